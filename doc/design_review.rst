@@ -1,0 +1,165 @@
+==============================================================================
+Polkadot-EQ engine design review
+==============================================================================
+
+1. Scope
+========
+
+The plan of the engine was reviewed against the customer requirements before
+design work began, by reviewers who had no part in it and who worked concrete
+cases through it by reading and arithmetic. A second review of the plan added
+finding R17. Each finding below gives the failing case, its severity, the fix
+taken into the specification or the reason for none, and the bench run, check
+or flow run that covers it. The bench runs are named as in the specification,
+section 11.
+
+2. Findings
+===========
+
+The findings are listed in the table below.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Window sums, the unwrap's previous index and the quadrant count are
+       recurrences. A random start value stays in a sum for ever (sums of 100
+       and 150 with start values 300 and 0 pick the wrong phase for good),
+       and an unknown quadrant count keeps ``out_data`` unknown.
+     - Serious
+     - The internal reset clears every register that feeds back on itself
+       (specification 3.2).
+     - Bench runs ``reset`` and ``start``; gate simulation from random and
+       all-ones starts; the four-state reset simulation.
+   * - R2
+     - Taps and histories without reset. From an all-equal start both outputs
+       are equal and the filters never separate the polarizations. A random
+       older T/2 sample adds a false update.
+     - Serious
+     - Reset loads unit centre taps on XX and YY and zero elsewhere, and
+       clears the FIR history and the held older sample (specification 3.2,
+       8.1).
+     - Bench run ``convergence``; every run in gate simulation from random
+       starts.
+   * - R3
+     - A configuration bank gated on its decoded write sees no clock edge
+       during reset, so a freeze bit that powered up set stays set.
+     - Serious
+     - Every gated bank with a reset value has gate enable = load enable or
+       reset.
+     - Bench run ``start`` (reset only, taps must adapt); mutants on the gate
+       enables.
+   * - R4
+     - The read address is issued one clock before its data is used, so an
+       odd write-to-data delay puts the read and the write of a clock in one
+       bank.
+     - Serious
+     - The write address and the read address of a clock differ by an odd
+       number. The write-to-data delay is then even, and a line with an odd
+       delay adds a register (specification 9.2).
+     - Assertion in ``eq_delay_line``; every bench run exercises the delays
+       24, 32 and 34.
+   * - R5
+     - Regions of equal thirds put about 63% and 65% of the free area under
+       cells in the west and centre before scan and repair, and the centre
+       passes 70% after scan.
+     - Serious
+     - Regions sized by their units' cell area, about 42%, 42% and 16% of the
+       core width.
+     - Floorplan check (density per region) and the placed run record.
+   * - R6
+     - Three 64x28 SRAMs per edge with their 8 um pin channel need about
+       68 um, more than a third of the core.
+     - Serious
+     - A stacked column of three on each edge, pin edges facing the window
+       sums.
+     - Floorplan check (legal macros, channel at each pin edge) and global
+       route without overflow at the macro pins.
+   * - R7
+     - The stage budget used 20 ps of skew against the 40 ps goal and left out
+       about 25 ps of clock OCV, so logic has about 685 ps, not 730.
+     - Serious
+     - A 685 ps logic budget, and 45 ps more setup uncertainty in the flow
+       until the clock tree is built.
+     - Placed timing of the trial netlist, and the first run after the clock
+       tree compared with it.
+   * - R8
+     - A 160 by 80 um core with 1 um margins gives a die of 1.976:1, outside
+       the limit of 1.98 to 2.02.
+     - Serious
+     - The die is exactly 2:1 and the x margin is twice the y margin.
+     - Floorplan check and the ``die_aspect`` goal of every sign-off run.
+   * - R9
+     - A tap position counter that advances every clock meets a regular gap
+       pattern (one idle beat in three) on the same position every time.
+     - Minor
+     - The position advances on every valid error (specification 8.2).
+     - Bench run ``gaps`` (all twelve taps move).
+   * - R10
+     - The window of symbol m (m - 16 to m + 15) is complete 15 clocks after
+       the symbol, not 16.
+     - Minor
+     - The span is stated and the row is 15 clocks, 39 in total
+       (specification 9.1).
+     - Bench run ``latency`` (loop latency asserted at 44 or fewer).
+   * - R11
+     - Every SDFH stage inverts, so only a chain of odd length inverts its
+       data.
+     - Minor
+     - The scan shift simulation takes each chain's polarity from its
+       stitched length.
+     - Scan shift simulation, seen to fail on a chain with the wrong
+       polarity.
+   * - R12
+     - A single 1.6 ns shift budget would set -min too and check no hold at
+       the chain ends.
+     - Minor
+     - -max 1.6 ns and -min 0 in shift mode.
+     - The sign-off ``sdc`` check in shift mode.
+   * - R13
+     - The 60 ps early SRAM clock shrinks to about 35 ps at FF, leaving 0 to
+       14 ps of hold under the ECO's 10 ps uncertainty.
+     - Minor
+     - The SRAM clock offset is set for at least 10 ps of hold slack at FF
+       under 10 ps of uncertainty.
+     - Hold at FF in the first full pass and in the ECO revision.
+   * - R14
+     - The 3% IR limit would be shared with the chip and cut to 1% for the
+       engine.
+     - Not adopted
+     - The engine is the only level of this project and 3% per rail is its
+       own specified limit from its M9 pins. Feeding only at the strap ends on
+       the north and south edges is harsher than bumps over the block. The
+       integration notes state that the chip holds the M9 straps at the
+       engine's edges within its own budget.
+     - Sign-off ``ir`` with sources at the strap ends only.
+   * - R15
+     - The locked limits lack the reset crossing and the ECO level.
+     - Not adopted
+     - Crossings follow the implementation and stand in the project's own
+       configuration. The ECO limits are locked with the ECO.
+     - Sign-off ``crossings``; the ECO configuration.
+   * - R16
+     - The cells ceiling is twice the planned 52,000.
+     - Not adopted
+     - Synthesis settings alone move the count by half. The count is brought
+       near 52,000 by ``BPS_PHASES`` and reported against 52,000 at every
+       synthesis.
+     - Synthesis record in runs/.
+   * - R17
+     - An idle gap of 32 beats or more empties every window sum, the tie rule
+       then picks index 0, and an unwrap that advances on bubbles reads the
+       resumed index (8 before the gap, 9 after) as a jump of more than half
+       the phases, a lasting 90-degree slip that the LMS cannot correct.
+     - Serious
+     - The unwrap updates its previous index and quadrant count only on valid
+       symbol slots, and a bubble carries the held phase (specification 6.5).
+     - Bench run ``gaps`` (40-beat gaps with the index moving from 8 to 9,
+       checked against the transmitted symbols); the model's own test shows
+       the slip when the unwrap is updated on bubbles.
