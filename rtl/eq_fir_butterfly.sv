@@ -1,0 +1,140 @@
+//------------------------------------------------------------------------------
+// eq_fir_butterfly.sv
+// Butterfly of four complex three-tap T/2 filters
+//------------------------------------------------------------------------------
+
+module eq_fir_butterfly (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic [79:0]  samples,
+  input  logic         sample_valid,
+  input  logic [287:0] coefficients,
+  output logic [19:0]  symbol_x,
+  output logic [19:0]  symbol_y,
+  output logic         symbol_valid
+);
+
+  logic [19:0]           history_x;
+  logic [19:0]           history_y;
+  logic                  history_enable;
+  logic                  history_clk;
+  logic [1:0][2:0][19:0] filter_inputs;
+  wire  [1:0][2:0][23:0] partial_real;
+  wire  [1:0][2:0][23:0] partial_imag;
+  wire  [1:0][19:0]      symbols;
+  logic [3:0]            valid_stages;
+
+  // History of the newest sample
+  assign history_enable = sample_valid | reset;
+
+  eq_clock_gate history_gate (
+    .clk         (clk),
+    .enable      (history_enable),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    if (reset) begin
+      history_x <= '0;
+      history_y <= '0;
+    end else begin
+      history_x <= samples[39:20];
+      history_y <= samples[79:60];
+    end
+  end
+
+  // Filter inputs by polarization and position
+  assign filter_inputs[0] = {history_x, samples[19:0], samples[39:20]};
+  assign filter_inputs[1] = {history_y, samples[59:40], samples[79:60]};
+
+  // Products and first adder level
+  for (genvar o = 0; o < 2; o++) begin : polarization
+    for (genvar k = 0; k < 3; k++) begin : position
+      logic signed [23:0] sum_real;
+      logic signed [23:0] sum_imag;
+
+      for (genvar i = 0; i < 2; i++) begin : source
+        logic signed [11:0] coefficient_real;
+        logic signed [11:0] coefficient_imag;
+        logic signed [9:0]  input_real;
+        logic signed [9:0]  input_imag;
+        logic signed [21:0] real_real;
+        logic signed [21:0] imag_imag;
+        logic signed [21:0] real_imag;
+        logic signed [21:0] imag_real;
+
+        assign coefficient_real = coefficients[((2 * o + i) * 3 + k) * 24 +: 12];
+        assign coefficient_imag = coefficients[((2 * o + i) * 3 + k) * 24 + 12 +: 12];
+        assign input_real       = filter_inputs[i][k][9:0];
+        assign input_imag       = filter_inputs[i][k][19:10];
+
+        always_ff @(posedge clk) begin
+          real_real <= 22'(coefficient_real) * 22'(input_real);
+          imag_imag <= 22'(coefficient_imag) * 22'(input_imag);
+          real_imag <= 22'(coefficient_real) * 22'(input_imag);
+          imag_real <= 22'(coefficient_imag) * 22'(input_real);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        sum_real <= 24'(source[0].real_real) - 24'(source[0].imag_imag)
+                  + 24'(source[1].real_real) - 24'(source[1].imag_imag);
+        sum_imag <= 24'(source[0].real_imag) + 24'(source[0].imag_real)
+                  + 24'(source[1].real_imag) + 24'(source[1].imag_real);
+      end
+
+      assign partial_real[o][k] = sum_real;
+      assign partial_imag[o][k] = sum_imag;
+    end
+  end
+
+  // Second adder level, rounding and saturation
+  for (genvar o = 0; o < 2; o++) begin : accumulator
+    logic signed [24:0] total_real;
+    logic signed [24:0] total_imag;
+    logic [19:0]        symbol;
+
+    always_ff @(posedge clk) begin
+      total_real <= 25'(signed'(partial_real[o][0])) + 25'(signed'(partial_real[o][1]))
+                  + 25'(signed'(partial_real[o][2]));
+      total_imag <= 25'(signed'(partial_imag[o][0])) + 25'(signed'(partial_imag[o][1]))
+                  + 25'(signed'(partial_imag[o][2]));
+    end
+
+    always_ff @(posedge clk) begin
+      symbol <= {round_saturate(total_imag), round_saturate(total_real)};
+    end
+
+    assign symbols[o] = symbol;
+  end
+
+  assign symbol_x = symbols[0];
+  assign symbol_y = symbols[1];
+
+  // Valid bit
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_stages <= '0;
+    end else begin
+      valid_stages <= {valid_stages[2:0], sample_valid};
+    end
+  end
+
+  assign symbol_valid = valid_stages[3];
+
+  // round_8 then sat_10
+  function automatic logic [9:0] round_saturate(logic signed [24:0] total);
+    logic signed [16:0] rounded;
+
+    rounded = 17'((total + 25'sd128) >>> 8);
+    if (rounded > 17'sd511) begin
+      return 10'sd511;
+    end else if (rounded < -17'sd511) begin
+      return -10'sd511;
+    end
+    return rounded[9:0];
+  endfunction
+
+endmodule
