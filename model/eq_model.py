@@ -196,7 +196,7 @@ class PhaseSearch:
 # ------------------------------------------------------------------------------
 
 class EqEngineModel:
-    def __init__(self, phases=16, record=False):
+    def __init__(self, phases=12, record=False):
         if not 12 <= phases <= 24:
             raise ValueError(f"BPS_PHASES {phases} outside 12 to 24")
         self.phases  = phases
@@ -381,7 +381,7 @@ class EqEngineModel:
                 self.taps[filter_index][k] = updated_tap(self.taps[filter_index][k], delta, step)
 
 
-def simulate(beats, phases=16, record=False, model_class=EqEngineModel):
+def simulate(beats, phases=12, record=False, model_class=EqEngineModel):
     model = model_class(phases, record=record)
     outputs = [model.step(*beat) for beat in beats]
     return outputs, model

@@ -447,7 +447,7 @@ def read_phases(folder):
 def main():
     parser = argparse.ArgumentParser(description="Write tests/cases from the engine model")
     parser.add_argument("runs", nargs="*", default=list(RUN_NAMES))
-    parser.add_argument("--phases", type=int, default=16)
+    parser.add_argument("--phases", type=int, default=12)
     parser.add_argument("--out", default=CASES)
     arguments = parser.parse_args()
 

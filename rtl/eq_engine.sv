@@ -4,7 +4,7 @@
 //------------------------------------------------------------------------------
 
 module eq_engine #(
-  parameter int BPS_PHASES = 16
+  parameter int BPS_PHASES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
