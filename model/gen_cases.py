@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import cmath
 import math
 import os
 import sys
@@ -15,7 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import ChannelSettings, pack_beat, transmit
 from eq_model import (FREEZE, NOP, OUTPUT_LATENCY, PHASE_READ, POSITIONS, RUN, SAMPLE, SET_STEP, TAP_READ,
-                      TAP_RESET, UPDATE_EDGE, simulate)
+                      TAP_RESET, UPDATE_EDGE, PhaseSearch, derotate, phase_angle, phase_constants, simulate)
 
 ROOT          = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES         = os.path.join(ROOT, "tests", "cases")
@@ -24,6 +25,7 @@ START_LOW     = 4
 RESET_HOLD    = 6
 DRAIN         = 48
 MINIMUM_RESET = 3
+LONG_RESET    = 12
 LONG_GAP      = 40
 
 # Channels
@@ -76,6 +78,8 @@ class Run:
             self.sample_beat(rst_n)
         elif kind == "idle":
             self.beats.append((rst_n, 0, int(self.rng.integers(0, 2)), self.junk()))
+        elif kind == "zero":
+            self.beats.append((rst_n, 0, 0, 0))
         elif kind == "random":
             self.beats.append((rst_n, int(self.rng.integers(0, 2)), int(self.rng.integers(0, 2)), self.junk()))
         else:
@@ -88,6 +92,10 @@ class Run:
         self.symbol_of_slot[self.cycle] = k
         self.beats.append((rst_n, 1, 0, pack_beat(self.samples[k])))
         self.next_symbol += 1
+
+    def held_symbol(self, symbol):
+        # Same sample at both T/2 positions and on both polarizations, outside the channel's symbols
+        self.beats.append((1, 1, 0, pack_beat(symbol * 4)))
 
     def packet(self, opcode, argument=0, rst_n=1):
         data = (self.junk() & ~0xFF) | (argument & 0xF) << 4 | (opcode & 0xF)
@@ -306,6 +314,37 @@ def build_config(phases):
     return run
 
 
+POSITIVE_LEVELS = (1, 3, 5, 7)
+
+
+def narrow_symbol(phases, index):
+    # Symbol that only phase index fits best, by less than the zero symbol's distance
+    search = PhaseSearch(phases)
+    cosines, sines = phase_constants(phases)
+    stale = search.distances((0, 0), (0, 0))
+    neighbour = index + 1 if index + 1 < phases else index - 1
+    spacing = phase_angle(phases, neighbour) - phase_angle(phases, index)
+    points = [complex(i, q) * 32 for q in POSITIVE_LEVELS for i in POSITIVE_LEVELS]
+
+    for fraction in (0.25, 0.125, 0.375):
+        turn = cmath.exp(1j * (phase_angle(phases, index) + fraction * spacing))
+        for point in points:
+            symbol = (round((point * turn).real), round((point * turn).imag))
+            distances = search.distances(symbol, symbol)
+            shifted = distances.copy()
+            shifted[index] += stale[index]
+            other = int(np.argmin(shifted))
+            if int(np.argmin(distances)) != index or other == index:
+                continue
+
+            # The first symbol after reset keeps quadrant 0
+            ours = derotate(symbol, 0, cosines[index], sines[index])
+            theirs = derotate(symbol, 0, cosines[other], sines[other])
+            if ours != theirs:
+                return symbol
+    raise RuntimeError(f"reset: no symbol that phase {index} of {phases} wins narrowly")
+
+
 def build_reset(phases):
     run = Run("reset", phases, MIXING, 2600, seed=16)
     run.start()
@@ -330,12 +369,21 @@ def build_reset(phases):
     run.read_all_taps()
 
     # Longer pulse, idle then a packet first
-    run.reset_pulse(12, "idle")
+    run.reset_pulse(LONG_RESET, "idle")
     run.idle(2)
     run.packet(PHASE_READ)
     run.traffic(run.indices.shape[0] - run.next_symbol)
     run.read_all_taps()
     run.packet(PHASE_READ)
+
+    # Zero samples through a long pulse, then one symbol that a test phase wins narrowly. The zero
+    # symbol has the largest distance at every phase, so a rotator that still counts it after the
+    # reset loses that phase's decision.
+    for index in range(phases):
+        run.reset_pulse(LONG_RESET, "zero")
+        run.idle(2)
+        run.held_symbol(narrow_symbol(phases, index))
+        run.idle(OUTPUT_LATENCY)
     run.finish()
     return run
 

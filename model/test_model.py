@@ -14,14 +14,16 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
 from eq_model import (FREEZE, NOP, OUTPUT_LATENCY, PHASE_READ, POSITIONS, SAMPLE, SET_STEP, TAP_READ, TAP_RESET,
-                      UNITY_TAP, EqEngineModel, distance_width, output_decision, output_error, phase_angle,
-                      phase_constants, round_k, sat, signed, simulate, slice_error, slice_level)
+                      UNITY_TAP, WINDOW, EqEngineModel, distance_width, fir_output, output_decision, output_error,
+                      phase_angle, phase_constants, round_k, sat, signed, simulate, slice_error, slice_level,
+                      unpack_samples)
 
 SETTLED_SYMBOLS = 1000
 BLOCK           = 200
 SER_LIMIT       = 5e-3
 LOOP_LIMIT      = 44
 TIE_MARGIN      = 1e-6
+FIR_OUTPUT      = 5
 
 CHECKS = []
 
@@ -40,6 +42,40 @@ class EveryClockPosition(EqEngineModel):
     def accept_samples(self, slot):
         self.position = slot[0] % POSITIONS
         return super().accept_samples(slot)
+
+
+class StaleRotator(EqEngineModel):
+    # The rotator of one test phase loads its input valid bit as 1 during reset, so it adds the
+    # distance of the symbol that the FIR output register held in the last reset cycle
+    index = 0
+
+    def __init__(self, phases, record=False):
+        self.presented   = None
+        self.symbols     = {}
+        self.after_reset = False
+        super().__init__(phases, record)
+
+    def step(self, rst_n, in_valid, in_type, in_data):
+        cycle = self.cycle
+
+        # FIR output of every beat, valid or not, with the taps and history of the next cycle
+        if self.presented is not None:
+            x_centre, x_late, y_centre, y_late = unpack_samples(self.presented)
+            inputs_x = (x_late, x_centre, self.history[0])
+            inputs_y = (y_late, y_centre, self.history[1])
+            self.symbols[cycle - 1] = fir_output(self.taps, inputs_x, inputs_y)
+        self.presented = in_data
+
+        # Stale distance in the slot of the last reset cycle's FIR output
+        resetting = self.sync_second is None or self.sync_second == 0
+        if self.after_reset and not resetting:
+            slot = cycle - 1 - FIR_OUTPUT
+            if slot in self.symbols:
+                distance = int(self.search.distances(*self.symbols[slot])[self.index])
+                self.ring[(slot + 1) % WINDOW][self.index] += distance
+                self.sums[self.index] += distance
+        self.after_reset = resetting
+        return super().step(rst_n, in_valid, in_type, in_data)
 
 
 # ------------------------------------------------------------------------------
@@ -347,6 +383,23 @@ def reset_pulses_drop_and_restart(inject):
     ok = not problems and lengths.count(3) >= 2 and max(lengths) > 3 and phase and all(
         p == phases_in_use() // 2 for p in phase) and 4 in status
     return ok, f"pulses {lengths}, phase read after reset {phase}" + (f", {problems}" if problems else "")
+
+
+@check
+def reset_stale_distance(inject):
+    # Every test phase decides some symbol after a reset by less than a stale distance
+    run = built("reset")
+    phases = phases_in_use()
+    outputs, _ = outputs_of("reset")
+    changed = []
+    for index in range(phases):
+        variant = EqEngineModel if inject else type("StaleRotator", (StaleRotator,), {"index": index})
+        stale, _ = simulate(run.beats, phases, model_class=variant)
+        if stale != outputs:
+            changed.append(index)
+    missed = sorted(set(range(phases)) - set(changed))
+    return not missed, f"a stale distance changes an output at {len(changed)} of {phases} test phases" + (
+        f", not at {missed}" if missed else "")
 
 
 @check
