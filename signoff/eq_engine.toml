@@ -24,6 +24,22 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Scan ports in the functional mode
+# ------------------------------------------------------------------------------
+
+# The specification budgets the scan ports only in shift. In func they carry
+# the budgets of their edge's stream, since they sit beside those pins.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.425]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

@@ -4,7 +4,7 @@
 #==============================================================================
 
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getOrient] eq "MY" && [string match sample_delay/* [$inst getName]]} {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY" && [string match sample_delay/* [$inst getName]]} {
     set bbox [$inst getBBox]
     set x [$bbox xMin]
     set y [$bbox yMin]

@@ -1,0 +1,150 @@
+#==============================================================================
+# common.tcl
+# Libraries, corners and unit lookup for every stage
+#==============================================================================
+
+source flow/settings.tcl
+
+set build    $::env(BUILD)
+set platform $::env(PLATFORM_DIR)
+
+#------------------------------------------------------------------------------
+# Libraries
+#------------------------------------------------------------------------------
+
+set vt_tags {}
+foreach vt $::env(ASAP7_USE_VT) {
+  lappend vt_tags [string map {VT {}} $vt]
+}
+
+proc read_technology {} {
+  global platform vt_tags
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach tag $vt_tags {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+}
+
+# Slow corner for setup, fast corner for hold. The SRAM views are typical
+# only and serve both
+proc read_corners {} {
+  global platform vt_tags
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt $vt_tags {
+      foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_2*.lib*]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach lib $::env(ADDITIONAL_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_stage {stage} {
+  global build platform
+  read_corners
+  read_db $build/$stage.odb
+  read_sdc flow/flow.sdc
+  source $platform/setRC.tcl
+}
+
+proc write_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+}
+
+#------------------------------------------------------------------------------
+# Units
+#------------------------------------------------------------------------------
+
+# The unit of an instance is the module of its top-level instance, read from
+# the synthesized netlist and kept in the database from the floorplan on
+proc netlist_units {netlist} {
+  set units {}
+  set inside 0
+  set file [open $netlist]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^module eq_engine\(} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^endmodule} $line]} {
+      break
+    } elseif {$inside && [regexp {^\s+\\?(eq_[a-z_0-9]+)\S*\s+(\S+)\s+\($} $line -> unit child]} {
+      dict set units [string map {\\ {}} $child] $unit
+    }
+  }
+  close $file
+  return $units
+}
+
+proc instance_unit {name} {
+  global unit_of_child
+  set child [string map {\\ {}} [lindex [split $name /] 0]]
+  if {[info exists unit_of_child($child)]} {
+    return $unit_of_child($child)
+  }
+  return ""
+}
+
+proc load_units {{units ""}} {
+  global unit_of_child region_of_unit regions region_units
+  array unset unit_of_child
+  if {$units eq ""} {
+    set property [odb::dbStringProperty_find [ord::get_db_block] unit_map]
+    if {$property eq "NULL"} {
+      error "the database holds no unit map"
+    }
+    set units [$property getValue]
+  }
+  array set unit_of_child $units
+  foreach region $regions {
+    foreach unit $region_units($region) {
+      set region_of_unit($unit) $region
+    }
+  }
+}
+
+proc region_box {region} {
+  set property [odb::dbStringProperty_find [ord::get_db_block] region_$region]
+  if {$property eq "NULL"} {
+    error "the database holds no box for region $region"
+  }
+  return [$property getValue]
+}
+
+#------------------------------------------------------------------------------
+# Geometry
+#------------------------------------------------------------------------------
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+}
+
+proc die_box {} {
+  set die [[ord::get_db_block] getDieArea]
+  return [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+}
+
+# A macro with its halo, whose box holds the widths on each side
+proc halo_box {inst} {
+  set bbox [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    return [list [microns [$bbox xMin]] [microns [$bbox yMin]] [microns [$bbox xMax]] [microns [$bbox yMax]]]
+  }
+  return [list [microns [expr {[$bbox xMin] - [$halo xMin]}]] [microns [expr {[$bbox yMin] - [$halo yMin]}]] \
+               [microns [expr {[$bbox xMax] + [$halo xMax]}]] [microns [expr {[$bbox yMax] + [$halo yMax]}]]]
+}

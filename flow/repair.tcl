@@ -1,0 +1,55 @@
+#==============================================================================
+# repair.tcl
+# Electrical and setup repair, then detailed placement
+#==============================================================================
+
+source flow/common.tcl
+source flow/report.tcl
+
+load_stage place
+load_units
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+#------------------------------------------------------------------------------
+# Ports and electrical repair
+#------------------------------------------------------------------------------
+
+buffer_ports
+
+# Slew is repaired with 30% margin, so that few data nets exceed the 80 ps
+# that the ECO revision allows
+repair_design -slew_margin 30 -cap_margin 20
+
+#------------------------------------------------------------------------------
+# Setup repair
+#------------------------------------------------------------------------------
+
+# The SDC still carries the 45 ps of setup uncertainty that stands for the
+# clock tree. Hold waits for the tree
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
+#------------------------------------------------------------------------------
+# Detailed placement
+#------------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+#------------------------------------------------------------------------------
+# Report
+#------------------------------------------------------------------------------
+
+write_stage repair
+
+estimate_parasitics -placement
+set summary [timing_report repair]
+lappend summary utilization_pct [utilization_pct]
+lappend summary slvt_pct [slvt_pct]
+lappend summary {*}[density_report repair]
+stage_summary repair $summary
+save_picture repair

@@ -1,0 +1,73 @@
+#==============================================================================
+# settings.tcl
+# Floorplan, placement and scan settings
+#==============================================================================
+
+#------------------------------------------------------------------------------
+# Outline
+#------------------------------------------------------------------------------
+
+# Cells and macros over the core at the first placement
+set utilization         0.50
+
+# The die is exactly twice as wide as tall, and so is the core, because the
+# x margin is twice the y margin
+set die_aspect          2.0
+set margin_rows         4
+
+#------------------------------------------------------------------------------
+# Regions along the data flow
+#------------------------------------------------------------------------------
+
+set regions             {west center east}
+set region_units(west)   {eq_reset_sync eq_ingress eq_fir_butterfly eq_tap_bank eq_sample_delay}
+set region_units(center) {eq_bps_rotator eq_bps_window}
+set region_units(east)   {eq_bps_select eq_symbol_delay eq_derotator eq_egress}
+
+#------------------------------------------------------------------------------
+# Macros
+#------------------------------------------------------------------------------
+
+set macro_halo          2.0
+set sample_unit         eq_sample_delay
+set symbol_unit         eq_symbol_delay
+set distance_unit       eq_bps_window
+
+# Core left free beside every pin edge, and the shortest row that still gets
+# a tap. A shorter row beside a macro is left without taps by tapcell, so the
+# floorplan keeps rows beside macros longer than that, endcaps included
+set pin_channel         8.0
+set tap_row_min         14.0
+set macro_row           16.0
+set tap_distance        25.0
+
+#------------------------------------------------------------------------------
+# Pins
+#------------------------------------------------------------------------------
+
+set pin_layer           M4
+set pin_length          0.24
+
+#------------------------------------------------------------------------------
+# Held M7 bands for the buses that cross the engine
+#------------------------------------------------------------------------------
+
+set held_layer          M7
+set held_centres        {0.125 0.375 0.625 0.875}
+set held_width          [expr {1.0 / 12}]
+
+#------------------------------------------------------------------------------
+# Routing layers
+#------------------------------------------------------------------------------
+
+set min_routing_layer   M2
+set max_routing_layer   M7
+set supply_layers       {M8 M9}
+
+#------------------------------------------------------------------------------
+# Placement and scan
+#------------------------------------------------------------------------------
+
+set place_density       0.60
+set scan_chains         8
+set scan_column         2.0

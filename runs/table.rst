@@ -1,0 +1,25 @@
+==============================================================================
+Run table
+==============================================================================
+
+Every run of the flow that decided something is listed below, failed ones
+too. WNS and TNS are setup at the slow corner with ideal clocks and 45 ps of
+extra setup uncertainty in place of the clock tree. Hold is the worst of the
+slow and fast corners, before any hold repair. Overflow and DRC count need
+global and detailed routing, which no run has reached yet. Area is standard
+cell area (um2) after the stage.
+
+=====  ======================  ========  ===========  ==========  ========  ==========  =====  ===========
+Run    Stage reached           Phases    WNS (ps)     TNS (ps)    Hold      Overflow    DRC    Area (um2)
+=====  ======================  ========  ===========  ==========  ========  ==========  =====  ===========
+r01    synthesis               16        --           --          --        --          --     13,509.7
+r02    synthesis               12        --           --          --        --          --     12,508.1
+r03    detailed placement      12        -437.4       -153,746    -10.6     not run     --     15,077
+r04    detailed placement      12        -31.5        -495.3      -11.9     not run     --     14,579
+=====  ======================  ========  ===========  ==========  ========  ==========  =====  ===========
+
+Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
+trial placement record. The RTL logic is that of commit 2a33d3c in every run
+(r04 was synthesized from commit fe3fdbf, which only sets the default of
+``BPS_PHASES`` to 12). r03 and r04 differ only in the global placement
+setting named in their record.

@@ -1,0 +1,74 @@
+# Polkadot-EQ engine
+
+`eq_engine` is the joint 2x2 MIMO equalizer and carrier recovery engine for
+one digital subcarrier of a coherent DSP. A butterfly of four complex 3-tap
+T/2 FIRs equalizes the two polarizations, a blind phase search over
+`BPS_PHASES` test phases (12) with a 32-clock window recovers the carrier
+phase across quadrants, and the LMS error, formed after derotation and
+rotated back, adapts one tap position of all four filters each clock. It
+runs one 64-QAM symbol per polarization per clock at 1.06 GHz (943 ps) in
+ASAP7, as one flat hard block with 18 single-port SRAMs.
+
+![Placed engine, cell density](runs/placed.png)
+
+The block is **not signed off**. The work so far reaches detailed placement
+with scan; the clock tree, routing, GDS and the whole sign-off run are still
+to come, as listed under Open items.
+
+## Targets and results
+
+Each figure names the run that produced it (records in `runs/`) and the
+commit of its inputs.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Function, bench on RTL | 8 runs pass | 8 of 8 pass | signoff `--only lock,design,bench`, 78d2e97 |
+| Throughput | 1.06 GBd per polarization | 1.000 symbols per beat, 1.06 GBd at 943 ps | bench run `workload`, 78d2e97 |
+| Adaptation loop | 44 clocks or fewer | 39 (38 for the newest sample) | bench run `latency`, 78d2e97 |
+| Coverage, lines and branches | 90% | passes | signoff `--only coverage`, 78d2e97 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | signoff `--only mutants`, 78d2e97 |
+| Logic cells | about 52,000 (ceiling 104,000) | PLACEHOLDER | PLACEHOLDER |
+| Placed setup WNS at SS, scan and clock gates in | -47 ps or better | PLACEHOLDER | PLACEHOLDER |
+| SLVT share of cells | 32% at most | PLACEHOLDER | PLACEHOLDER |
+| Die aspect | 1.98 to 2.02 | PLACEHOLDER | PLACEHOLDER |
+| Starting utilization | 50% | PLACEHOLDER | PLACEHOLDER |
+| Clock 943 ps at SS, hold at FF | slack 0 or better | not measured (no clock tree yet) | |
+| Max transition | 110 ps | not measured | |
+| Static IR drop | 3% per rail | not measured | |
+| Hold buffers | under 10% of cell area | not measured | |
+| M7 held for FEC buses | one third | four blockages placed, not measured | |
+| DRC, LVS, antennas | clean | not run | |
+
+## Tools
+
+The project needs, on the machine's path: `signoff` (the project's sign-off
+command), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`),
+OpenROAD, Yosys with read_slang, Verilator 5 and Python 3 with numpy. The
+ASAP7 files are used where they are installed and none are copied here.
+
+## Use
+
+    make test          # the test command: model, bench, coverage, mutants, flow to global placement, early sign-off, floorplan check
+    make repair        # synthesis through repair and detailed placement (database per stage in build/eq_engine)
+    python3 model/gen_cases.py   # regenerate the bench cases from the model
+
+`build/` is a link to a folder outside the checkout, or a plain folder.
+Each stage restarts only when the content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, design review, integration notes |
+| `rtl/`, `macros/` | RTL, one module per file, and the SRAM models |
+| `model/` | bit-exact reference model and the bench case generator |
+| `tb/`, `tests/cases/` | self-checking bench and its generated cases |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | synthesis settings and the OpenROAD stages |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `scripts/` | floorplan and scan target check |
+| `runs/` | run table, run records, layout picture |
+
+## Open items
+
+PLACEHOLDER
