@@ -11,7 +11,7 @@ cases through it by reading and arithmetic. A second review of the plan added
 finding R17. Each finding below gives the failing case, its severity, the fix
 taken into the specification or the reason for none, and the bench run, check
 or flow run that covers it. The bench runs are named as in the specification,
-section 11.
+section 13.
 
 2. Findings
 ===========

@@ -392,10 +392,126 @@ rotators, the distance width W = floor(84 / B), the window-sum width W + 5
 and the argmin tree. The throughput is one symbol per polarization per clock
 at every B.
 
-11. Verification
+The first synthesis counted 106,684 logic cells at 16 phases and 99,094 at
+12, against the planned 52,000. No value from 12 to 24 comes near the plan,
+so B is set to 12, the value whose count is nearest.
+
+11. Floorplan and power grid
+============================
+
+11.1 Outline
+------------
+
+The die is exactly twice as wide as it is tall, and the core sits inside it
+with an x margin twice the y margin, so the core is 2:1 as well. The core
+area is the synthesized standard-cell and macro area at 50% utilization,
+rounded to whole rows (0.270 um) and sites. The outline was last computed
+from the 12-phase synthesis of section 10, as listed below.
+
+======================  ================================================
+Item                    Value
+======================  ================================================
+Standard cells          12,508.9 um2 (synthesis)
+Macros                  18 SRAMs, 1,267.2 um2
+Core                    235.440 x 117.720 um (436 rows)
+Margins                 2.160 um in x, 1.080 um in y
+Die                     239.760 x 119.880 um, aspect 2.000
+Starting utilization    49.7%
+======================  ================================================
+
+11.2 Regions and macros
+-----------------------
+
+The core is divided along the data flow into three regions, sized by the
+synthesized cell area of their units and not fenced. The west region holds
+the ingress, the FIR, the tap bank and the eight sample-delay SRAMs (55.7%
+of the core width), the centre the rotators, the window sums and the six
+distance SRAMs (31.0%), and the east the four symbol-delay SRAMs, the
+argmin and unwrap, the derotator and the egress (13.3%).
+
+The SRAMs sit flush with the north and south core edges, half of each group
+on each edge. The 64x21 SRAMs stand in back-to-back pairs (R0 beside MY),
+so that both pin edges face open core. The 64x28 SRAMs stand in a stacked
+column of three on each edge, their pin edges facing the window sums with
+at least 8 um of core beside them. Every macro has a 2 um halo.
+
+The inputs are spread along the west edge on M4 in ``in_data`` bit order,
+with the control and scan inputs beside them and ``clk`` at mid-height. The
+outputs are on the east edge on M4.
+
+11.3 Routing layers
+-------------------
+
+Signal and clock nets use M1 to M7. Four M7 routing blockages, each one
+twelfth of the core width over the full core height, are centred at one
+eighth, three eighths, five eighths and seven eighths of the width. They
+hold a third of M7's tracks for the chip's FEC buses. M8 and M9 carry power
+only.
+
+11.4 Power grid
+---------------
+
+The grid has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um
+pitch over the standard cells and across every SRAM (reaching its M4 power
+pins), a pair of M7 straps in each gap between the held bands, and M8 and
+M9 straps at a 10 um pitch. The engine's power pins are its M9 straps,
+which run on across the north and south die edges. The static IR analysis
+feeds each rail only at those strap ends and counts each SRAM at 2 mW. The
+drop must stay within 3% of the supply on each rail.
+
+12. Timing budget
+=================
+
+One clock at SS leaves about 685 ps for logic and wire. The budget is given
+below, with the figures that the first placed run measured where they are
+known.
+
+=====================================  ========  ====================
+Item                                   Budget    Measured (placed)
+=====================================  ========  ====================
+Period                                 943 ps
+Setup uncertainty                      28 ps
+SDFH clock to QN                       85 ps     60 ps
+SDFH setup                             45 ps     23 ps
+OCV on the data path (5%)              35 ps
+Clock skew                             40 ps     (no tree yet)
+OCV on unshared clock branches         25 ps     (no tree yet)
+Logic and wire                         685 ps
+=====================================  ========  ====================
+
+Until the tree is built, the flow times setup with 45 ps more uncertainty,
+which stands for the skew and clock OCV still to come. Paths into the SRAMs
+also lose the 60 ps by which the SRAM clock pins are early. Input and
+output paths have 943 - 380 = 563 ps and 943 - 425 = 518 ps inside the
+block, less the uncertainty. No multiplier and its sum share a stage.
+
+13. Verification
 ================
 
 The reference model in ``model/`` follows this document bit for bit and
 cycle for cycle. It writes the stimulus and the expected output of every
 bench run into ``tests/cases/``. The self-checking bench compares every
 output port in every cycle after the first reset, with a watchdog.
+
+The bench runs are listed below.
+
+=============  ====================================================================
+Run            Purpose
+=============  ====================================================================
+workload       Sustained traffic on a mixing channel with phase noise, frequency
+               offset and noise. Measures ``symbols_per_beat`` and gives the
+               activity for power
+convergence    Taps and phase from reset on a strongly mixing channel, with a
+               readback of every tap
+phase_slips    Phase crossing several quadrants, with no slip against the
+               transmitted symbols
+gaps           One idle beat in three (every tap position moves) and 40-beat gaps
+               across which the chosen index moves by one
+config         Every opcode, readback of every tap, back-to-back packets and every
+               meeting case of the interface specification
+reset          Resets of the minimum length in mid-traffic and among packets, an
+               access in the first accepted cycle, and stale data after reset
+latency        The adaptation loop, measured from the ports and held to 44 clocks
+start          A random start and a reset with no configuration, after which the
+               taps must adapt
+=============  ====================================================================

@@ -27,11 +27,11 @@ commit of its inputs.
 | Adaptation loop | 44 clocks or fewer | 39 (38 for the newest sample) | bench run `latency`, 78d2e97 |
 | Coverage, lines and branches | 90% | passes | signoff `--only coverage`, 78d2e97 |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | signoff `--only mutants`, 78d2e97 |
-| Logic cells | about 52,000 (ceiling 104,000) | PLACEHOLDER | PLACEHOLDER |
-| Placed setup WNS at SS, scan and clock gates in | -47 ps or better | PLACEHOLDER | PLACEHOLDER |
-| SLVT share of cells | 32% at most | PLACEHOLDER | PLACEHOLDER |
-| Die aspect | 1.98 to 2.02 | PLACEHOLDER | PLACEHOLDER |
-| Starting utilization | 50% | PLACEHOLDER | PLACEHOLDER |
+| Logic cells | about 52,000 (ceiling 104,000) | 99,094 at 12 phases (106,684 at 16) | r02 (r01), fe3fdbf |
+| Placed setup WNS at SS, scan and clock gates in | -47 ps or better | -31.5 ps (TNS -495 ps), with 45 ps tree allowance | r04, fe3fdbf |
+| SLVT share of cells | 32% at most | 14.4% after repair | r04, fe3fdbf |
+| Die aspect | 1.98 to 2.02 | 2.000 (239.760 x 119.880 um) | r04, fe3fdbf |
+| Starting utilization | 50% | 49.7%; 57.2% after repair, regions 58.0%, 60.0%, 52.9% | r04, fe3fdbf |
 | Clock 943 ps at SS, hold at FF | slack 0 or better | not measured (no clock tree yet) | |
 | Max transition | 110 ps | not measured | |
 | Static IR drop | 3% per rail | not measured | |
@@ -69,6 +69,43 @@ Each stage restarts only when the content of its inputs changes.
 | `scripts/` | floorplan and scan target check |
 | `runs/` | run table, run records, layout picture |
 
+## Checks in CI
+
+`.ci/run` installs what it needs and runs `make test`, which runs every step
+below and closes with a line counting the steps passed and failed.
+
+| Step | What it holds |
+|---|---|
+| `model-test` | the model's own tests, each seen to fail on an injected fault |
+| `function` | `signoff` lock, design, bench, coverage and mutants |
+| `repair` | synthesis, floorplan, scan, power grid (`check_power_grid` on both rails), placement, repair and detailed placement (`check_placement`) |
+| `early` | `signoff --early` on the placed database: constraints, unconstrained endpoints, names that match nothing, exceptions, taps |
+| `check-floorplan` | die aspect, margins, utilization and density per region, macro legality, orientation, halos and pin-edge facing, pin sides and order, the M7 bands, routing layers, scan chains |
+| `check-floorplan-fault` | the same check fails on each faulty database in `tests/faults/` |
+
 ## Open items
 
-PLACEHOLDER
+The block is not signed off. What is known to be open:
+
+- The clock tree (LVT buffers, M5 clock wires, SRAM clock pins early), hold
+  repair, global and detailed routing, fill, the GDS and the whole sign-off
+  run in both modes at SS, TT and FF have not been run. No figure of slack
+  after the tree, transition, IR drop, power, DRC, LVS or antennas exists
+  yet, and `signoff/pending` has no rows because no full run has been made.
+- The project's own checks for what `signoff` does not measure (four-state
+  reset simulation, scan shift simulation through every chain, SLVT share,
+  hold-buffer share, clock skew and insertion, the M7 share) are not written
+  yet. Gate-level simulation, equivalence and crossings need the final
+  netlist and have not been run.
+- The logic-cell count is about twice the planned 52,000 at every phase
+  count. The FIR's 48 registered 12 by 10 products set it (see the
+  synthesis record).
+- Placed WNS is -31.5 ps, inside the trial bar of -47 ps, with the FIR's
+  first adder level as the worst stage. Hold at FF is -11.9 ps before any
+  hold repair.
+- Two mutants survive (28 of 30 caught). Neither can change an output: one
+  changes only rotated values whose square already saturates the distance,
+  the other a sign bit of a comparison that cannot cross its bound. A proof
+  by the tool did not finish, so they stay listed as survivors.
+- The mode `shift` has constraints but has only been timed at placement in
+  the flow, with `scan_en` left free.
