@@ -16,10 +16,13 @@ r01    synthesis               16        --           --          --        --  
 r02    synthesis               12        --           --          --        --          --     12,508.1
 r03    detailed placement      12        -437.4       -153,746    -10.6     not run     --     15,077
 r04    detailed placement      12        -31.5        -495.3      -11.9     not run     --     14,579
+r05    detailed placement      12        -31.5        -495.3      -11.9     not run     --     14,579
 =====  ======================  ========  ===========  ==========  ========  ==========  =====  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
 trial placement record. The RTL logic is that of commit 2a33d3c in every run
 (r04 was synthesized from commit fe3fdbf, which only sets the default of
 ``BPS_PHASES`` to 12). r03 and r04 differ only in the global placement
-setting named in their record.
+setting named in their record. r05 is the CI entry point run on a clean
+clone of commit aa086d6, whose flow scripts are those of r04. It repeated
+r04's figures exactly.

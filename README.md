@@ -28,10 +28,10 @@ commit of its inputs.
 | Coverage, lines and branches | 90% | passes | signoff `--only coverage`, 78d2e97 |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | signoff `--only mutants`, 78d2e97 |
 | Logic cells | about 52,000 (ceiling 104,000) | 99,094 at 12 phases (106,684 at 16) | r02 (r01), fe3fdbf |
-| Placed setup WNS at SS, scan and clock gates in | -47 ps or better | -31.5 ps (TNS -495 ps), with 45 ps tree allowance | r04, fe3fdbf |
-| SLVT share of cells | 32% at most | 14.4% after repair | r04, fe3fdbf |
-| Die aspect | 1.98 to 2.02 | 2.000 (239.760 x 119.880 um) | r04, fe3fdbf |
-| Starting utilization | 50% | 49.7%; 57.2% after repair, regions 58.0%, 60.0%, 52.9% | r04, fe3fdbf |
+| Placed setup WNS at SS, scan and clock gates in | -47 ps or better | -31.5 ps (TNS -495 ps), with 45 ps tree allowance | r04, r05, aa086d6 |
+| SLVT share of cells | 32% at most | 14.4% after repair | r04, r05, aa086d6 |
+| Die aspect | 1.98 to 2.02 | 2.000 (239.760 x 119.880 um) | r04, r05, aa086d6 |
+| Starting utilization | 50% | 49.7%; 57.2% after repair, regions 58.0%, 60.0%, 52.9% | r04, r05, aa086d6 |
 | Clock 943 ps at SS, hold at FF | slack 0 or better | not measured (no clock tree yet) | |
 | Max transition | 110 ps | not measured | |
 | Static IR drop | 3% per rail | not measured | |
@@ -72,7 +72,10 @@ Each stage restarts only when the content of its inputs changes.
 ## Checks in CI
 
 `.ci/run` installs what it needs and runs `make test`, which runs every step
-below and closes with a line counting the steps passed and failed.
+below and closes with a line counting the steps passed and failed. A run of
+`.ci/run` on a clean clone of commit aa086d6 (run r05) passed all six steps
+in 37 minutes on 4 threads, against an aim of 20 minutes; synthesis, global
+placement and repair take most of it.
 
 | Step | What it holds |
 |---|---|
@@ -109,3 +112,19 @@ The block is not signed off. What is known to be open:
   by the tool did not finish, so they stay listed as survivors.
 - The mode `shift` has constraints but has only been timed at placement in
   the flow, with `scan_en` left free.
+- The flow's own SDC (`flow/flow.sdc`, not read by sign-off) gives
+  `scan_en` a multicycle of 4 for setup and 3 for hold in the functional
+  view, so that repair does not spend itself on a net that never switches
+  at speed. It has no proof or bench assertion yet; sign-off times
+  `scan_en` in shift mode without it.
+- Power grid strap sizes on M8 and M9 and the M7 to M8 cut pitch are not
+  yet checked by IR analysis or DRC. The SRAMs are reached by the core M5
+  straps that run over them.
+- The east SRAM pair keeps a 16 um row to the core edge and reaches into
+  the centre region, and the 64x28 columns face west while the window logic
+  settled around and east of them. Each R0 and MY pair of 64x21 SRAMs has a
+  54 nm site-rounding gap instead of a true abutment.
+- Scan chains run in horizontal bands while the scan pins sit at the south
+  of their edges, so some scan wires run up to about 110 um.
+- Two source pairs repeat each other by design (the two SRAM wrappers and
+  the two SRAM models, one per macro).
