@@ -123,12 +123,13 @@ $(BUILD)/repair.odb: $(BUILD)/repair.stamp
 # Clock tree, routing and finishing
 #------------------------------------------------------------------------------
 
-.PHONY: cts grt route finish gds
-cts:    $(BUILD)/cts.odb
-grt:    $(BUILD)/grt.odb
-route:  $(BUILD)/route.odb
-finish: $(BUILD)/final.odb
-gds:    $(BUILD)/final.gds
+.PHONY: cts grt route closure finish gds
+cts:     $(BUILD)/cts.odb
+grt:     $(BUILD)/grt.odb
+route:   $(BUILD)/route.odb
+closure: $(BUILD)/closure.odb
+finish:  $(BUILD)/final.odb
+gds:     $(BUILD)/final.gds
 
 $(BUILD)/cts.stamp: FORCE | $(BUILD)/repair.odb
 	$(call stamp,$(BUILD)/repair.odb flow/cts.tcl $(FLOW_TCL) $(FLOW_SDC))
@@ -148,8 +149,15 @@ $(BUILD)/route.stamp: FORCE | $(BUILD)/grt.odb
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	taskset -c $(ROUTE_CPUS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/route.log flow/route.tcl
 
-$(BUILD)/final.stamp: FORCE | $(BUILD)/route.odb
-	$(call stamp,$(BUILD)/route.odb flow/finish.tcl $(FLOW_TCL) $(FLOW_SDC))
+# Repair on extracted parasitics, and the router again on what it changed
+$(BUILD)/closure.stamp: FORCE | $(BUILD)/route.odb
+	$(call stamp,$(BUILD)/route.odb flow/closure.tcl $(FLOW_TCL) $(FLOW_SDC))
+
+$(BUILD)/closure.odb: $(BUILD)/closure.stamp
+	taskset -c $(ROUTE_CPUS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/closure.log flow/closure.tcl
+
+$(BUILD)/final.stamp: FORCE | $(BUILD)/closure.odb
+	$(call stamp,$(BUILD)/closure.odb flow/finish.tcl $(FLOW_TCL) $(FLOW_SDC))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
@@ -279,10 +287,13 @@ own-checks: $(BUILD)/final.odb
 	$(OPENROAD) -log $(BUILD)/own_checks.log scripts/own_checks.tcl
 
 # Each fault must fail its own check and leave every other check as it is on
-# the clean database. A check that already fails there cannot show its fault
+# the clean database. A check that already fails there cannot show its fault.
+# The faults add nets that no extraction holds, so the clean and the faulty
+# runs both time with placement estimates
+own-checks-fault: export SPEF =
 own-checks-fault: $(BUILD)/final.odb
-	@$(OPENROAD) -log $(BUILD)/own_checks.log scripts/own_checks.tcl > /dev/null 2>&1; \
-	cut -f 1,2 $(BUILD)/own_checks.tsv > $(BUILD)/own_checks.clean; \
+	@RESULTS=$(BUILD)/own_checks_estimate.tsv $(OPENROAD) -log $(BUILD)/own_checks_estimate.log scripts/own_checks.tcl > /dev/null 2>&1; \
+	cut -f 1,2 $(BUILD)/own_checks_estimate.tsv > $(BUILD)/own_checks.clean; \
 	missed=0; \
 	for fault in tests/faults/own_*.tcl; do \
 	  key=$$(basename $$fault .tcl); key=$${key#own_}; \

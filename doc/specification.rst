@@ -437,8 +437,10 @@ argmin and unwrap, the derotator and the egress (13.3%).
 The SRAMs sit flush with the north and south core edges, half of each group
 on each edge. The 64x21 SRAMs stand in back-to-back pairs (R0 beside MY),
 so that both pin edges face open core. The 64x28 SRAMs stand in a stacked
-column of three on each edge, their pin edges facing the window sums with
-at least 8 um of core beside them. Every macro has a 2 um halo.
+column of three on each edge, 0.576 um apart (twelve M4 tracks) so that
+the pins at their corners keep M4 spacing, their pin edges facing the
+window sums with at least 8 um of core beside them. Every macro has a 2 um
+halo.
 
 The inputs are spread along the west edge on M4 in ``in_data`` bit order,
 with the control and scan inputs beside them and ``clk`` at mid-height. The
@@ -456,13 +458,17 @@ only.
 11.4 Power grid
 ---------------
 
-The grid has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um
-pitch over the standard cells and across every SRAM (reaching its M4 power
-pins), a pair of M7 straps in each gap between the held bands, and M8 and
-M9 straps at a 10 um pitch. The engine's power pins are its M9 straps,
-which run on across the north and south die edges. The static IR analysis
-feeds each rail only at those strap ends and counts each SRAM at 2 mW. The
-drop must stay within 3% of the supply on each rail.
+The grid has M1 and M2 rails on every row, M5 straps at a 5.4 um pitch
+over the standard cells and across every SRAM (reaching its M4 power pins),
+0.544 um M6 straps at a 1.792 um pitch, pairs of M7 straps at a 6.016 um
+pitch everywhere outside the held bands, and 2 um M8 and M9 straps at a
+6 um pitch. Each 64x21 SRAM also has M5 straps at a 1.08 um pitch of its
+own, joined to the M6 straps above. No M7 strap may come down inside a held
+band, so M6 carries the current across each band to the cells and SRAMs
+below it. The engine's power pins are its M9 straps, which run on across the
+north and south die edges. The static IR analysis feeds each rail only at
+those strap ends and counts each SRAM at 2 mW. The drop must stay within 3%
+of the supply on each rail.
 
 12. Timing budget
 =================

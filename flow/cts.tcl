@@ -12,6 +12,7 @@ source flow/report.tcl
 
 # LVT buffers; the tag of the first Vt is appended
 set clock_root_buffer      BUFx24_ASAP7_75t_
+set clock_port_buffer      BUFx24_ASAP7_75t_
 set clock_buffers          {BUFx4_ASAP7_75t_ BUFx8_ASAP7_75t_ BUFx12_ASAP7_75t_}
 set clock_cluster_size     20
 set clock_cluster_diameter 50
@@ -22,7 +23,7 @@ set trunk_layers           {M4 M5 M6 M7}
 # register arrival at SS, with wire delay counted at a flat rate per micron
 set sram_clock_lead        60.0
 set clock_ps_per_um        0.1
-set sram_clock_reach       60.0
+set sram_clock_reach       120.0
 set sram_clock_buffer      BUFx8_ASAP7_75t_
 set sram_buffer_delay      22.0
 
@@ -77,14 +78,36 @@ clock_tree_synthesis \
   -apply_ndr                    none \
   -repair_clock_nets
 
-# Double width and spacing on the trunk, every clock net that drives
-# further tree buffers rather than registers
+# The clk port sits mid-way up the west edge, while the tree's roots sit in
+# the middle of the core. A buffer at the port drives that run, which the
+# port's own driver leaves at over 200 ps of slew
+set port_term   [$block findBTerm clk]
+set port_net    [$port_term getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_port_buffer$tag] clkbuf_port]
+set root_net    [odb::dbNet_create $block clk_port_buffered]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $root_net
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set port_box [lindex [[lindex [$port_term getBPins] 0] getBoxes] 0]
+$port_buffer setLocation [dbu $core_x0] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+$port_buffer setPlacementStatus PLACED
+detailed_placement
+puts "Clock port buffer at [lmap value [$port_buffer getLocation] {microns $value}]"
+
+# Double spacing on the trunk, every clock net that drives further tree
+# buffers rather than registers. The width stays single, because the width
+# tables of M4 to M7 admit no even multiple of the minimum width
 set rule_widths {}
 set rule_spacings {}
 foreach layer $trunk_layers {
-  set width [[[ord::get_db_tech] findLayer $layer] getWidth]
-  lappend rule_widths $layer [microns [expr {2 * $width}]]
-  lappend rule_spacings $layer [microns [expr {2 * [[[ord::get_db_tech] findLayer $layer] getSpacing]}]]
+  set layer_object [[ord::get_db_tech] findLayer $layer]
+  lappend rule_widths $layer [microns [$layer_object getWidth]]
+  lappend rule_spacings $layer [microns [expr {2 * [$layer_object getSpacing]}]]
 }
 create_ndr -name clock_trunk -width $rule_widths -spacing $rule_spacings
 
@@ -117,7 +140,7 @@ foreach net [clock_tree_nets] {
     incr trunk_nets
   }
 }
-puts "Trunk nets with double width and spacing: $trunk_nets"
+puts "Trunk nets with double spacing: $trunk_nets"
 
 #------------------------------------------------------------------------------
 # SRAM clocks, early on the register tree
@@ -280,7 +303,7 @@ report_clock_latency -digits 1 >> $build/cts.skew.rpt
 set summary [timing_report cts]
 lappend summary utilization_pct [utilization_pct]
 lappend summary slvt_pct [slvt_pct]
-lappend summary hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
+lappend summary hold_buffers [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {(^|/)hold[0-9]+$}]]
 lappend summary {*}[density_report cts]
 stage_summary cts $summary
 save_picture cts

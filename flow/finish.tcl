@@ -6,7 +6,7 @@
 source flow/common.tcl
 source flow/report.tcl
 
-load_stage route
+load_stage closure
 load_units
 set block [ord::get_db_block]
 set tag [lindex $vt_tags 0]
@@ -48,7 +48,7 @@ read_spef $build/final.spef
 set summary [timing_report final]
 lappend summary utilization_pct [utilization_pct]
 lappend summary slvt_pct [slvt_pct]
-lappend summary hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
+lappend summary hold_buffers [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {(^|/)hold[0-9]+$}]]
 lappend summary {*}[density_report final]
 stage_summary final $summary
 report_clock_skew -digits 1 > $build/final.skew.rpt

@@ -205,8 +205,8 @@ place_macro_at [lindex $distance_macros $half] $distance_x $core_y0 R0
 set north_y [microns [[[lindex $distance_macros 0] getBBox] yMin]]
 set south_y [microns [[[lindex $distance_macros $half] getBBox] yMin]]
 for {set i 1} {$i < $half} {incr i} {
-  place_macro_at [lindex $distance_macros $i] $distance_x [expr {$north_y - $i * $distance_height}] R0
-  place_macro_at [lindex $distance_macros [expr {$i + $half}]] $distance_x [expr {$south_y + $i * $distance_height}] R0
+  place_macro_at [lindex $distance_macros $i] $distance_x [expr {$north_y - $i * ($distance_height + $stack_gap)}] R0
+  place_macro_at [lindex $distance_macros [expr {$i + $half}]] $distance_x [expr {$south_y + $i * ($distance_height + $stack_gap)}] R0
 }
 
 # The halo of an instance holds its widths on each side

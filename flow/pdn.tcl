@@ -9,9 +9,6 @@ source flow/report.tcl
 read_corners
 read_db $build/scan.odb
 
-lassign [core_box] core_x0 core_y0 core_x1 core_y1
-set core_width [expr {$core_x1 - $core_x0}]
-
 #------------------------------------------------------------------------------
 # Supplies
 #------------------------------------------------------------------------------
@@ -32,19 +29,19 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps keep out of the held bands: one pair in each of the four gaps
-# west of the band centres, a quarter of the core apart
-set m7_width   0.544
-set m7_spacing 1.0
-set m7_pair    [expr {2 * $m7_width + $m7_spacing}]
-set m7_pitch   [expr {round($core_width / 4 / 0.064) * 0.064}]
-set m7_offset  [expr {round(($core_width / 24 - $m7_pair / 2) / 0.064) * 0.064}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+# M6 carries the current sideways under the held bands, where no M7 strap
+# may come down, to the SRAMs and cells below them
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 1.792 -offset 0.513
 
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 10.0 -offset 2.0 -extend_to_boundary
+# M7 pairs over the whole core, which pdngen cuts away inside the held
+# bands' blockages
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 6.016 -offset 1.024
+
+# M8 and M9 at their widest, since the feed reaches M9 only at the north
+# and south strap ends
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -extend_to_boundary
 
 # Cut pitches on M6 to M7 and M8 to M9 keep pdngen's via arrays within the
 # deck's via spacing, which its default arrays break
@@ -59,12 +56,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grid
 #------------------------------------------------------------------------------
 
-# The core M5 straps run on across every SRAM, at least one pair over each,
-# and drop onto its M4 supply rails. Straps of a grid of its own stop short
-# in the middle SRAM of a stacked column, whose neighbours' halos cover it
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x21 fakeram7_64x28} \
+# The core M5 straps run on across every SRAM and drop onto its M4 supply
+# rails. Each 64x21 also gets dense M5 straps of its own up to the core M6,
+# since its 2 mW comes through a few um2. The stacked 64x28 column keeps to
+# the core straps, because a grid of its own loses its vias to the halos of
+# the neighbours
+define_pdn_grid -name sram_narrow -voltage_domains CORE -macro -cells {fakeram7_64x21} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_stripe -grid sram_narrow -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid sram_narrow -layers {M4 M5}
+add_pdn_connect -grid sram_narrow -layers {M5 M6}
+
+define_pdn_grid -name sram_wide -voltage_domains CORE -macro -cells {fakeram7_64x28} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram_wide -layers {M4 M5}
 
 pdngen
 

@@ -39,6 +39,9 @@ set distance_unit       eq_bps_window
 set pin_channel         8.0
 set tap_row_min         14.0
 set macro_row           16.0
+# Space of twelve M4 tracks between the SRAMs of a stacked column, so that
+# the pins at their corners keep M4 spacing to the neighbour
+set stack_gap           0.576
 set tap_distance        25.0
 
 #------------------------------------------------------------------------------
@@ -69,7 +72,7 @@ set supply_layers       {M8 M9}
 # Placement and scan
 #------------------------------------------------------------------------------
 
-set place_density       0.60
+set place_density       0.55
 set scan_chains         8
 set scan_column         2.0
 

@@ -108,9 +108,10 @@ foreach inst $macros {
   set flush_south [expr {$y0 - $core_y0 < 0.048}]
   set flush_north [expr {$core_y1 - $y1 < 0.048}]
   set stacked 0
+  set gap [expr {$stack_gap + 0.002}]
   foreach other $macros {
     lassign [box_of $other] ox0 oy0 ox1 oy1
-    if {$other ne $inst && [near $ox0 $x0] && ([near $oy1 $y0] || [near $oy0 $y1])} {
+    if {$other ne $inst && [near $ox0 $x0] && ([near $oy1 $y0 $gap] || [near $oy0 $y1 $gap])} {
       set stacked 1
     }
   }

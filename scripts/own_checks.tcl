@@ -12,6 +12,9 @@ if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
 set floorplan_database $build/floorplan.odb
 
 set results_file $build/own_checks.tsv
+if {[info exists ::env(RESULTS)] && $::env(RESULTS) ne ""} {
+  set results_file $::env(RESULTS)
+}
 if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
   set results_file $build/own_checks_fault.tsv
 }
@@ -465,6 +468,14 @@ proc clock_session {} {
     read_spef -corner slow $::env(SPEF)
     set parasitics "SPEF [file tail $::env(SPEF)]"
 
+    # The fast corner's extraction lies beside the slow one's
+    set fast_spef [file join [file dirname $::env(SPEF)] FF.spef]
+    if {![file exists $fast_spef]} {
+      error "no fast-corner parasitics $fast_spef"
+    }
+    read_spef -corner fast $fast_spef
+    append parasitics " and [file tail $fast_spef]"
+
     # A clock net missing from the extraction would drop its wire from the
     # latency, so every driver in the clock network must be annotated
     sta::redirect_string_begin
@@ -531,6 +542,62 @@ proc measure_clock_insertion {} {
   lassign [clock_latencies] flops srams parasitics
   lassign [lindex $flops end] late late_pin
   return [list [expr {$late <= 300.0}] [format %.1f $late] "at $late_pin, slow corner, $parasitics"]
+}
+
+# Hold at the SRAM inputs at the fast corner, under the ECO revision's 10 ps
+# of hold uncertainty in place of the SDC's own
+proc measure_sram_hold_ff {} {
+  lassign [clock_latencies] flops srams parasitics
+  set_clock_uncertainty -hold 10 [all_clocks]
+
+  set cells [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
+  if {![llength $cells]} {
+    error "no SRAM instance"
+  }
+  set pins {}
+  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend pins $pin
+    }
+  }
+  set paths [find_timing_paths -path_delay min -to $pins -scenes fast \
+    -group_path_count [llength $pins] -endpoint_path_count 1]
+  set worst 1e9
+  set timed {}
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    dict set timed $endpoint 1
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_pin $endpoint
+    }
+  }
+
+  # An input without a hold path must be tied
+  set tied 0
+  foreach pin $pins {
+    if {[dict exists $timed [get_full_name $pin]]} {
+      continue
+    }
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1 || ![string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      error "no hold path to [get_full_name $pin], which no tie cell drives"
+    }
+    incr tied
+  }
+
+  # SRAM inputs whose driver is a hold buffer
+  set buffered 0
+  foreach pin $pins {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      if {[regexp {(^|/)hold[0-9]+$} [get_full_name [get_cells -of_objects $driver]]]} {
+        incr buffered
+      }
+    }
+  }
+  return [list [expr {$worst >= 10.0}] [format %.1f $worst] \
+    [format "at %s, %d SRAM inputs, %d tied, %d driven by hold buffers, fast corner, %s" $worst_pin [llength $pins] $tied $buffered $parasitics]]
 }
 
 #------------------------------------------------------------------------------
@@ -705,6 +772,7 @@ foreach {key limit} {
   m7_held_share       >=0.331,shapes=0
   clock_skew          <=40ps
   clock_insertion     <=300ps
+  sram_hold_ff        >=10ps
   loop_latency        <=44
 } {
   run_check $key $limit
