@@ -61,128 +61,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis; scan_en is held low in the functional comparison"
 
-# Synthesis drops register bits that are constant or equal to another bit:
-# the low bits of the rotators' constant products, the repeated bits of the
-# derotator's rotation table, and bit 0 of the later select offsets and tap
-# positions. The list is the sign-off's own list of RTL registers without a
-# partner in the layout
-[[retimed]]
-registers = [
-  "derotator.rotation_stages[0][18]",
-  "derotator.rotation_stages[0][8]",
-  "derotator.rotation_stages[1][18]",
-  "derotator.rotation_stages[1][8]",
-  "derotator.rotation_stages[2][18]",
-  "derotator.rotation_stages[2][8]",
-  "tap_bank.position_stages[1][0]",
-  "select.group_offset[1][0]",
-  "select.group_offset[2][0]",
-  "phase[11].rotator.polarization[0].in_phase_cosine[7]",
-  "phase[11].rotator.polarization[0].in_phase_cosine[6]",
-  "phase[11].rotator.polarization[0].quadrature_sine[5]",
-  "phase[11].rotator.polarization[0].quadrature_sine[4]",
-  "phase[11].rotator.polarization[0].quadrature_sine[3]",
-  "phase[11].rotator.polarization[0].quadrature_sine[2]",
-  "phase[11].rotator.polarization[0].quadrature_sine[1]",
-  "phase[11].rotator.polarization[0].quadrature_sine[0]",
-  "phase[11].rotator.polarization[1].in_phase_cosine[7]",
-  "phase[11].rotator.polarization[1].in_phase_cosine[6]",
-  "phase[11].rotator.polarization[1].quadrature_sine[5]",
-  "phase[11].rotator.polarization[1].quadrature_sine[4]",
-  "phase[11].rotator.polarization[1].quadrature_sine[3]",
-  "phase[11].rotator.polarization[1].quadrature_sine[2]",
-  "phase[11].rotator.polarization[1].quadrature_sine[1]",
-  "phase[11].rotator.polarization[1].quadrature_sine[0]",
-  "phase[10].rotator.polarization[0].quadrature_cosine[0]",
-  "phase[10].rotator.polarization[0].in_phase_minus_sine[2]",
-  "phase[10].rotator.polarization[0].in_phase_minus_sine[1]",
-  "phase[10].rotator.polarization[1].quadrature_cosine[0]",
-  "phase[10].rotator.polarization[1].in_phase_minus_sine[2]",
-  "phase[10].rotator.polarization[1].in_phase_minus_sine[1]",
-  "phase[9].rotator.polarization[0].quadrature_sine[0]",
-  "phase[9].rotator.polarization[0].in_phase_minus_sine[1]",
-  "phase[9].rotator.polarization[0].in_phase_minus_sine[0]",
-  "phase[9].rotator.polarization[1].in_phase_cosine[2]",
-  "phase[9].rotator.polarization[1].in_phase_cosine[1]",
-  "phase[9].rotator.polarization[1].quadrature_sine[0]",
-  "phase[8].rotator.polarization[0].quadrature_sine[3]",
-  "phase[8].rotator.polarization[0].quadrature_sine[2]",
-  "phase[8].rotator.polarization[0].quadrature_sine[1]",
-  "phase[8].rotator.polarization[1].quadrature_sine[3]",
-  "phase[8].rotator.polarization[1].quadrature_sine[2]",
-  "phase[8].rotator.polarization[1].quadrature_sine[1]",
-  "phase[7].rotator.polarization[0].in_phase_cosine[1]",
-  "phase[7].rotator.polarization[0].in_phase_cosine[0]",
-  "phase[7].rotator.polarization[1].in_phase_minus_sine[2]",
-  "phase[7].rotator.polarization[1].in_phase_minus_sine[1]",
-  "phase[6].rotator.polarization[0].in_phase_cosine[3]",
-  "phase[6].rotator.polarization[0].in_phase_cosine[2]",
-  "phase[6].rotator.polarization[0].in_phase_cosine[1]",
-  "phase[6].rotator.polarization[0].in_phase_cosine[0]",
-  "phase[6].rotator.polarization[1].in_phase_cosine[3]",
-  "phase[6].rotator.polarization[1].in_phase_cosine[2]",
-  "phase[6].rotator.polarization[1].in_phase_cosine[1]",
-  "phase[6].rotator.polarization[1].in_phase_cosine[0]",
-  "phase[5].rotator.polarization[0].quadrature_sine[3]",
-  "phase[5].rotator.polarization[0].quadrature_sine[2]",
-  "phase[5].rotator.polarization[0].quadrature_sine[1]",
-  "phase[5].rotator.polarization[0].quadrature_sine[0]",
-  "phase[5].rotator.polarization[1].quadrature_sine[3]",
-  "phase[5].rotator.polarization[1].quadrature_sine[2]",
-  "phase[5].rotator.polarization[1].quadrature_sine[1]",
-  "phase[5].rotator.polarization[1].quadrature_sine[0]",
-  "phase[4].rotator.polarization[0].quadrature_sine[2]",
-  "phase[4].rotator.polarization[0].quadrature_sine[1]",
-  "phase[4].rotator.polarization[1].quadrature_sine[2]",
-  "phase[4].rotator.polarization[1].quadrature_sine[1]",
-  "phase[3].rotator.polarization[0].in_phase_cosine[3]",
-  "phase[3].rotator.polarization[0].in_phase_cosine[2]",
-  "phase[3].rotator.polarization[0].in_phase_cosine[1]",
-  "phase[3].rotator.polarization[1].in_phase_minus_sine[3]",
-  "phase[3].rotator.polarization[1].in_phase_minus_sine[2]",
-  "phase[3].rotator.polarization[1].in_phase_minus_sine[1]",
-  "phase[2].rotator.polarization[0].quadrature_sine[1]",
-  "phase[2].rotator.polarization[0].quadrature_sine[0]",
-  "phase[2].rotator.polarization[0].in_phase_minus_sine[0]",
-  "phase[2].rotator.polarization[1].quadrature_sine[1]",
-  "phase[2].rotator.polarization[1].quadrature_sine[0]",
-  "phase[2].rotator.polarization[1].in_phase_minus_sine[0]",
-  "phase[1].rotator.polarization[0].in_phase_cosine[0]",
-  "phase[1].rotator.polarization[0].quadrature_sine[2]",
-  "phase[1].rotator.polarization[0].quadrature_sine[1]",
-  "phase[1].rotator.polarization[1].in_phase_cosine[0]",
-  "phase[1].rotator.polarization[1].quadrature_sine[2]",
-  "phase[1].rotator.polarization[1].quadrature_sine[1]",
-  "phase[0].rotator.polarization[0].quadrature_cosine[7]",
-  "phase[0].rotator.polarization[0].quadrature_cosine[6]",
-  "phase[0].rotator.polarization[0].in_phase_minus_sine[5]",
-  "phase[0].rotator.polarization[0].in_phase_minus_sine[4]",
-  "phase[0].rotator.polarization[0].in_phase_minus_sine[3]",
-  "phase[0].rotator.polarization[0].in_phase_minus_sine[2]",
-  "phase[0].rotator.polarization[0].in_phase_minus_sine[1]",
-  "phase[0].rotator.polarization[0].in_phase_minus_sine[0]",
-  "phase[0].rotator.polarization[1].quadrature_cosine[7]",
-  "phase[0].rotator.polarization[1].quadrature_cosine[6]",
-  "phase[0].rotator.polarization[1].in_phase_minus_sine[5]",
-  "phase[0].rotator.polarization[1].in_phase_minus_sine[4]",
-  "phase[0].rotator.polarization[1].in_phase_minus_sine[3]",
-  "phase[0].rotator.polarization[1].in_phase_minus_sine[2]",
-  "phase[0].rotator.polarization[1].in_phase_minus_sine[1]",
-  "phase[0].rotator.polarization[1].in_phase_minus_sine[0]",
-  "select.group_offset[2][1]",
-  "select.group_offset[1][1]",
-  "tap_bank.position_stages[1][1]",
-  "tap_bank.filter[0].shifted_real[13]",
-  "tap_bank.filter[0].shifted_imag[13]",
-  "tap_bank.filter[1].shifted_real[13]",
-  "tap_bank.filter[1].shifted_imag[13]",
-  "tap_bank.filter[2].shifted_real[13]",
-  "tap_bank.filter[2].shifted_imag[13]",
-  "tap_bank.filter[3].shifted_real[13]",
-  "tap_bank.filter[3].shifted_imag[13]",
-]
-reason = "synthesis removes constant and duplicate register bits"
-
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
