@@ -149,12 +149,12 @@ $(BUILD)/route.stamp: FORCE | $(BUILD)/grt.odb
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	taskset -c $(ROUTE_CPUS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/route.log flow/route.tcl
 
-# Repair on extracted parasitics, and the router again on what it changed
+# Setup repair by Vt swap on extracted parasitics, which leaves the wiring
 $(BUILD)/closure.stamp: FORCE | $(BUILD)/route.odb
 	$(call stamp,$(BUILD)/route.odb flow/closure.tcl $(FLOW_TCL) $(FLOW_SDC))
 
 $(BUILD)/closure.odb: $(BUILD)/closure.stamp
-	taskset -c $(ROUTE_CPUS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/closure.log flow/closure.tcl
+	$(OPENROAD) -log $(BUILD)/closure.log flow/closure.tcl
 
 $(BUILD)/final.stamp: FORCE | $(BUILD)/closure.odb
 	$(call stamp,$(BUILD)/closure.odb flow/finish.tcl $(FLOW_TCL) $(FLOW_SDC))

@@ -1,6 +1,6 @@
 #==============================================================================
 # closure.tcl
-# Timing repair and reroute on the routed database
+# Setup repair by Vt swap on the routed database
 #==============================================================================
 
 source flow/common.tcl
@@ -11,13 +11,11 @@ source flow/report.tcl
 #------------------------------------------------------------------------------
 
 set setup_margin 5
-set hold_margin  5
 
 load_stage route
 load_units
 set block [ord::get_db_block]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_mode func
@@ -42,99 +40,61 @@ puts "Before repair: $before"
 # Repair
 #------------------------------------------------------------------------------
 
-# Master and location of every cell, to find what the repair touched
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-global_route -start_incremental
-repair_modes $setup_margin $hold_margin
-
-# Only new and resized cells move in legalisation
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] &&
-      [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lrange [dict get $placed $name] 1 2] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-set changed [lsort -unique $changed]
-
-#------------------------------------------------------------------------------
-# Nets to reroute
-#------------------------------------------------------------------------------
-
-# Nets on a changed cell, and nets named in the router's last markers
-set reroute {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] $net
-    }
-  }
-}
-
-set marked 0
-if {[file exists $build/route.drc.rpt]} {
-  set report [open $build/route.drc.rpt]
-  while {[gets $report line] >= 0} {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source $sources {
-      if {[regsub {^net:} $source {} name] && [set net [$block findNet $name]] ne "NULL" && ![$net isSpecial]} {
-        dict set reroute $name $net
-        incr marked
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  close $report
+  return [lsort $shapes]
 }
 
-dict for {name net} $reroute {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Vt swaps alone, LVT to SLVT on the worst path until it meets the margin:
+# the flavours of a cell share its outline and pin shapes, so every wire
+# stays connected. Sizing, buffers and hold repair would need the router
+# again, which on this database rips up far more than it changes.
+# repair_timing's own Vt move crashed here on the routed database
+set slow_tag [lindex $vt_tags 0]
+set fast_tag SL
+set swapped {}
+for {set round 0} {$round < 500} {incr round} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq "" || [get_property $path slack] >= $setup_margin} {
+    break
+  }
+  set changed 0
+  foreach point [get_property $path points] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+    if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]
+        || ![regsub "_$slow_tag\$" [$master getName] "_$fast_tag" faster]} {
+      continue
+    }
+    set faster [[ord::get_db] findMaster $faster]
+    if {$faster eq "NULL"} {
+      continue
+    }
+    # A swap that changed the outline or a pin would leave an open
+    if {[$master getWidth] != [$faster getWidth] || [pin_shapes $master] ne [pin_shapes $faster]} {
+      error "[$master getName] and [$faster getName] differ in outline or pins"
+    }
+    $inst swapMaster $faster
+    dict set swapped [$inst getName] [$master getName]
+    incr changed
+  }
+  if {!$changed} {
+    puts "No LVT cell left on the path to [get_full_name [get_property $path endpoint]]"
+    break
   }
 }
-puts [format "Cells changed %d, nets rerouted %d (%d from markers)" [llength $changed] [dict size $reroute] $marked]
-
-global_route -end_incremental -congestion_report_file $build/closure.congestion.rpt
-
-#------------------------------------------------------------------------------
-# Detailed route
-#------------------------------------------------------------------------------
-
-detailed_route \
-  -output_drc           $build/closure.drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose              1
-if {[check_antennas -report_file $build/closure.antenna.rpt]} {
-  repair_antennas
-  detailed_route \
-    -output_drc           $build/closure.drc.rpt \
-    -verbose              1
-  check_antennas -report_file $build/closure.antenna.rpt
-}
+puts [format "Cells swapped to SLVT: %d in %d rounds" [dict size $swapped] $round]
 
 write_stage closure
 
@@ -142,10 +102,7 @@ write_stage closure
 # Report
 #------------------------------------------------------------------------------
 
-extract_routed closure_after
 set summary [timing_report closure]
-lappend summary cells_changed [llength $changed] nets_rerouted [dict size $reroute]
-lappend summary utilization_pct [utilization_pct]
+lappend summary cells_swapped [dict size $swapped]
 lappend summary slvt_pct [slvt_pct]
-lappend summary hold_buffers [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {(^|/)hold[0-9]+$}]]
 stage_summary closure $summary
