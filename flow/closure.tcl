@@ -1,6 +1,6 @@
 #==============================================================================
 # closure.tcl
-# Setup repair by Vt swap on the routed database
+# Vt swaps for setup, slew and hold on the routed database
 #==============================================================================
 
 source flow/common.tcl
@@ -11,6 +11,8 @@ source flow/report.tcl
 #------------------------------------------------------------------------------
 
 set setup_margin 5
+set hold_margin  2
+set max_rounds   500
 
 load_stage route
 load_units
@@ -24,21 +26,26 @@ read_mode func
 # Routed parasitics
 #------------------------------------------------------------------------------
 
-proc extract_routed {name} {
-  global build platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$name.spef
-  read_spef $build/$name.spef
-}
-
+# Extraction drops the router's patches from this session's database, so the
+# stage writes its swaps into a fresh copy of the routed database instead
 define_process_corner -ext_model_index 0 X
-extract_routed closure_before
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/closure_before.spef
+read_spef $build/closure_before.spef
 set before [timing_report closure_before]
 puts "Before repair: $before"
 
 #------------------------------------------------------------------------------
-# Repair
+# Vt swaps
 #------------------------------------------------------------------------------
+
+# The flavours of a cell share its outline and pin shapes, so a swap leaves
+# every wire connected. Sizing, buffers and hold buffers would need the
+# router again, which on this database rips up far more than it changes.
+# repair_timing's own Vt move crashed here (signal 11)
+set slow_tag [lindex $vt_tags 0]
+set fast_tag SL
+set swapped {}
 
 proc pin_shapes {master} {
   set shapes {}
@@ -53,50 +60,111 @@ proc pin_shapes {master} {
   return [lsort $shapes]
 }
 
-# Vt swaps alone, LVT to SLVT on the worst path until it meets the margin:
-# the flavours of a cell share its outline and pin shapes, so every wire
-# stays connected. Sizing, buffers and hold repair would need the router
-# again, which on this database rips up far more than it changes.
-# repair_timing's own Vt move crashed here on the routed database
-set slow_tag [lindex $vt_tags 0]
-set fast_tag SL
-set swapped {}
-for {set round 0} {$round < 500} {incr round} {
+# Swaps a logic cell from one Vt tag to another, and reports whether it did
+proc swap_vt {inst from to} {
+  global swapped
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE|TAP|FILL)} [$master getName]]
+      || [regexp {^(clkbuf|sram_clock_buffer)} [$inst getName]]
+      || ![regsub "_$from\$" [$master getName] "_$to" other]} {
+    return 0
+  }
+  set other [[ord::get_db] findMaster $other]
+  if {$other eq "NULL"} {
+    return 0
+  }
+  if {[$master getWidth] != [$other getWidth] || [pin_shapes $master] ne [pin_shapes $other]} {
+    error "[$master getName] and [$other getName] differ in outline or pins"
+  }
+  $inst swapMaster $other
+  dict set swapped [$inst getName] [$other getName]
+  return 1
+}
+
+proc path_instances {path} {
+  set found {}
+  foreach point [get_property $path points] {
+    lappend found [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+  }
+  return [lsort -unique $found]
+}
+
+# Setup: LVT to SLVT on the worst path until it meets the margin
+set setup_swaps 0
+for {set round 0} {$round < $max_rounds} {incr round} {
   set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   if {$path eq "" || [get_property $path slack] >= $setup_margin} {
     break
   }
   set changed 0
-  foreach point [get_property $path points] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
-    if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
-      continue
-    }
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]
-        || ![regsub "_$slow_tag\$" [$master getName] "_$fast_tag" faster]} {
-      continue
-    }
-    set faster [[ord::get_db] findMaster $faster]
-    if {$faster eq "NULL"} {
-      continue
-    }
-    # A swap that changed the outline or a pin would leave an open
-    if {[$master getWidth] != [$faster getWidth] || [pin_shapes $master] ne [pin_shapes $faster]} {
-      error "[$master getName] and [$faster getName] differ in outline or pins"
-    }
-    $inst swapMaster $faster
-    dict set swapped [$inst getName] [$master getName]
-    incr changed
+  foreach inst [path_instances $path] {
+    incr changed [swap_vt $inst $slow_tag $fast_tag]
   }
+  incr setup_swaps $changed
   if {!$changed} {
-    puts "No LVT cell left on the path to [get_full_name [get_property $path endpoint]]"
+    puts "Setup: no LVT cell left on the path to [get_full_name [get_property $path endpoint]]"
     break
   }
 }
-puts [format "Cells swapped to SLVT: %d in %d rounds" [dict size $swapped] $round]
 
-write_stage closure
+# Slew: the driver of every pin over its limit to SLVT
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set slew_swaps 0
+foreach pin [slew_violators] {
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]] -filter "direction == output"] {
+    incr slew_swaps [swap_vt [sta::sta_to_db_inst [get_cells -of_objects $driver]] $slow_tag $fast_tag]
+  }
+}
+
+# Hold at the fast corner: SLVT to LVT on each violating path, one cell at a
+# time, undone where the worst setup slack would fall
+# The paths are read before the first swap, which invalidates them
+set hold_paths {}
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -sort_by_slack] {
+  if {[get_property $path slack] < $hold_margin} {
+    lappend hold_paths [path_instances $path]
+  }
+}
+set hold_swaps 0
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+foreach instances $hold_paths {
+  foreach inst $instances {
+    if {![swap_vt $inst $fast_tag $slow_tag]} {
+      continue
+    }
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < min($setup_worst, $setup_margin)} {
+      swap_vt $inst $slow_tag $fast_tag
+      continue
+    }
+    incr hold_swaps
+  }
+}
+puts [format "Cells swapped: %d for setup, %d for slew, %d for hold" $setup_swaps $slew_swaps $hold_swaps]
+
+#------------------------------------------------------------------------------
+# Closure database
+#------------------------------------------------------------------------------
+
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/route.odb
+set routed_block [[$routed getChip] getBlock]
+dict for {name master} $swapped {
+  [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+}
+odb::write_db $routed $build/closure.odb
 
 #------------------------------------------------------------------------------
 # Report

@@ -10,12 +10,14 @@ source flow/report.tcl
 # Settings
 #------------------------------------------------------------------------------
 
-# LVT buffers; the tag of the first Vt is appended
+# LVT buffers; the tag of the first Vt is appended. Leaf clusters of 50 um
+# left six clock pins over the 60 ps slew limit at TT, so they span
+# 25 um at most
 set clock_root_buffer      BUFx24_ASAP7_75t_
 set clock_port_buffer      BUFx24_ASAP7_75t_
 set clock_buffers          {BUFx4_ASAP7_75t_ BUFx8_ASAP7_75t_ BUFx12_ASAP7_75t_}
 set clock_cluster_size     20
-set clock_cluster_diameter 50
+set clock_cluster_diameter 25
 set clock_rc_layer         M5
 set trunk_layers           {M4 M5 M6 M7}
 

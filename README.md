@@ -95,11 +95,9 @@ Each stage restarts only when the content of its inputs changes.
 
 `.ci/run` installs what it needs and runs `make test`, which runs every step
 below and closes with a line counting the steps passed and failed. A run of
-`.ci/run` on a clean clone of commit aa086d6 (run r05) passed all six steps
-then in 37 minutes on 4 threads, against an aim of 20 minutes; synthesis,
-global placement and repair take most of it. The steps have not been run on
-a clean clone since; on the build of r06, `check-floorplan` and
-`check-floorplan-fault` passed and the reset steps take seconds.
+`.ci/run` on a clean clone of commit e22ed90 (run r08) passed all eight
+steps in 35 minutes on 4 threads, against an aim of 20 minutes; synthesis,
+global placement and repair take most of it.
 
 | Step | What it holds |
 |---|---|
