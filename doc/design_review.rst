@@ -128,7 +128,8 @@ The findings are listed in the table below.
      - Minor
      - The SRAM clock offset is set for at least 10 ps of hold slack at FF
        under 10 ps of uncertainty.
-     - Hold at FF in the first full pass and in the ECO revision.
+     - Hold at FF in the first full pass and in the ECO revision; the own
+       check ``sram_hold_ff`` measures it (-3.8 ps in r10, open).
    * - R14
      - The 3% IR limit would be shared with the chip and cut to 1% for the
        engine.

@@ -21,6 +21,9 @@ r04    detailed placement      12        -31.5        -495.3      -11.9     not 
 r05    detailed placement      12        -31.5        -495.3      -11.9     not run     --     14,579
 r06    GDS, whole sign-off     12        -16.9        -29.3       +0.3      0           13     14,813
 r07    whole sign-off again    12        -16.9        -29.3       +0.3      0           13     14,813
+r08    CI on a clean clone     12        --           --          --        not run     --     --
+r09    GDS, whole sign-off     12        -13.8        -49.9       -1.3      0           36,845 14,884
+r10    GDS, whole sign-off     12        -7.2         -7.9        +1.2      0           0      14,870
 =====  ======================  ========  ===========  ==========  ========  ==========  =====  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -32,4 +35,9 @@ clone of commit aa086d6, whose flow scripts are those of r04. It repeated
 r04's figures exactly. r06 is the first full pass to GDS with the whole
 sign-off run, on the flow of commit 0404303, and r07 the whole sign-off run
 again on the same layout after the bench and crossing fixes of that commit
-(first full pass record).
+(first full pass record). r08 is ``.ci/run`` on a clean clone of commit
+e22ed90, whose eight steps passed. r09 is the second pass to GDS on the flow
+of commit 93ca79d, whose closure stage dropped the router's patches (DRC
+column: the sign-off command's router markers). r10 takes r09's placement
+through a clock tree with 25 um leaf clusters to GDS on the flow of commit
+f0e48d3, and ran ``make signoff`` (second full pass record).
