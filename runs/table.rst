@@ -24,6 +24,7 @@ r07    whole sign-off again    12        -16.9        -29.3       +0.3      0   
 r08    CI on a clean clone     12        --           --          --        not run     --     --
 r09    GDS, whole sign-off     12        -13.8        -49.9       -1.3      0           36,845 14,884
 r10    GDS, whole sign-off     12        -7.2         -7.9        +1.2      0           0      14,870
+r11    CI on a clean clone     12        --           --          --        not run     --     --
 =====  ======================  ========  ===========  ==========  ========  ==========  =====  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -40,4 +41,6 @@ e22ed90, whose eight steps passed. r09 is the second pass to GDS on the flow
 of commit 93ca79d, whose closure stage dropped the router's patches (DRC
 column: the sign-off command's router markers). r10 takes r09's placement
 through a clock tree with 25 um leaf clusters to GDS on the flow of commit
-f0e48d3, and ran ``make signoff`` (second full pass record).
+f0e48d3, and ran ``make signoff`` (second full pass record). r11 is
+``.ci/run`` on a clean clone of commit ee4e41a, whose eight steps passed in
+31 minutes.

@@ -99,9 +99,10 @@ Each stage restarts only when the content of its inputs changes.
 
 `.ci/run` installs what it needs and runs `make test`, which runs every step
 below and closes with a line counting the steps passed and failed. A run of
-`.ci/run` on a clean clone of commit e22ed90 (run r08) passed all eight
-steps in 35 minutes on 4 threads, against an aim of 20 minutes; synthesis,
-global placement and repair take most of it.
+`.ci/run` on a clean clone of commit ee4e41a (run r11) passed all eight
+steps in 31 minutes on 4 threads (r08, on commit e22ed90, took 35), against
+an aim of 20 minutes; synthesis, global placement and repair take most of
+it.
 
 | Step | What it holds |
 |---|---|
@@ -164,7 +165,7 @@ FAIL with these misses, each in `signoff/pending` with its figure:
 - `record` failed in r10 only on the wire length (3.6% over r07's). Runs
   of `signoff run --only ... --record` on the r10 layout renewed the wire
   length, slack and power figures in `runs/signoff.csv`.
-- CI took 35 minutes on a clean clone (r08), against an aim of 20.
+- CI took 31 minutes on a clean clone (r11), against an aim of 20.
 - Each R0 and MY pair of 64x21 SRAMs has a 54 nm site-rounding gap instead
   of a true abutment, and scan chains run in horizontal bands while the
   scan pins sit at the south of their edges, so some scan wires run up to
