@@ -40,21 +40,7 @@ puts "Before repair: $before"
 #------------------------------------------------------------------------------
 
 # Clock nets and their drivers are held, so that no clock wire changes
-set held {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [is_clock_net $net]} {
-    lappend held $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend held [$iterm getInst]
-      }
-    }
-  }
-}
-set held [lsort -unique [lmap object $held {expr {[$object isDoNotTouch] ? [continue] : $object}}]]
-foreach object $held {
-  $object setDoNotTouch 1
-}
+set held [hold_clock_tree]
 
 set snapshot [netlist_snapshot]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -75,22 +61,10 @@ repair_modes $setup_margin $hold_margin
 puts "Signal nets without wire after repair: [llength [unrouted_nets]]"
 
 legalize_changed $snapshot $max_displacement
-foreach object $held {
-  $object setDoNotTouch 0
-}
+release_held $held
 
 set changes [instance_changes $snapshot]
-set touched [touched_nets $snapshot $changes]
-set clock_touched [lmap name [dict keys $touched] {
-  expr {[is_clock_net [dict get $touched $name]] ? $name : [continue]}
-}]
-if {[llength $clock_touched]} {
-  error "the repair touched clock nets: [lrange $clock_touched 0 9]"
-}
-puts [format "Cells added %d, resized %d, swapped %d, moved %d, removed %d; nets touched %d" \
-  [llength [dict get $changes added]] [llength [dict get $changes resized]] \
-  [llength [dict get $changes swapped]] [llength [dict get $changes moved]] \
-  [llength [dict get $changes removed]] [dict size $touched]]
+set touched [touched_data_nets $snapshot $changes repair]
 
 #------------------------------------------------------------------------------
 # Local reroute
@@ -118,11 +92,7 @@ write_spef $build/closure.spef
 read_spef $build/closure.spef
 
 set summary [timing_report closure]
-lappend summary cells_added     [llength [dict get $changes added]]
-lappend summary cells_resized   [llength [dict get $changes resized]]
-lappend summary cells_vt_swapped [llength [dict get $changes swapped]]
-lappend summary cells_moved     [llength [dict get $changes moved]]
-lappend summary cells_removed   [llength [dict get $changes removed]]
+lappend summary {*}[change_figures $changes]
 lappend summary nets_touched    [dict size $touched]
 lappend summary nets_rerouted   [llength $rerouted]
 lappend summary router_markers  $markers

@@ -95,21 +95,7 @@ puts "Before the ECO: $before"
 #------------------------------------------------------------------------------
 
 # Clock nets and their drivers are held, so that the tree stays as built
-set held {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [is_clock_net $net]} {
-    lappend held $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend held [$iterm getInst]
-      }
-    }
-  }
-}
-set held [lsort -unique [lmap object $held {expr {[$object isDoNotTouch] ? [continue] : $object}}]]
-foreach object $held {
-  $object setDoNotTouch 1
-}
+set held [hold_clock_tree]
 
 set snapshot [netlist_snapshot]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -220,26 +206,14 @@ read_mode eco_func
 #------------------------------------------------------------------------------
 
 legalize_changed $snapshot $max_displacement
-foreach object $held {
-  $object setDoNotTouch 0
-}
+release_held $held
 
 set changes [instance_changes $snapshot]
 set moved_pct [expr {100.0 * [llength [dict get $changes moved]] / $base_instances}]
 if {$moved_pct > $moved_cap_pct} {
   error [format "%.2f%% of the base's instances moved, over the cap of %.1f%%" $moved_pct $moved_cap_pct]
 }
-set touched [touched_nets $snapshot $changes]
-set clock_touched [lmap name [dict keys $touched] {
-  expr {[is_clock_net [dict get $touched $name]] ? $name : [continue]}
-}]
-if {[llength $clock_touched]} {
-  error "the ECO touched clock nets: [lrange $clock_touched 0 9]"
-}
-puts [format "Cells added %d, resized %d, swapped %d, moved %d, removed %d; nets touched %d" \
-  [llength [dict get $changes added]] [llength [dict get $changes resized]] \
-  [llength [dict get $changes swapped]] [llength [dict get $changes moved]] \
-  [llength [dict get $changes removed]] [dict size $touched]]
+set touched [touched_data_nets $snapshot $changes ECO]
 
 set rerouted [reroute_touched $touched eco]
 set markers  [drt::detailed_route_num_drvs]
@@ -277,11 +251,7 @@ read_spef $build/final.spef
 set after [eco_figures]
 set summary [timing_report final]
 lappend summary {*}$after
-lappend summary cells_added     [llength [dict get $changes added]]
-lappend summary cells_resized   [llength [dict get $changes resized]]
-lappend summary cells_vt_swapped [llength [dict get $changes swapped]]
-lappend summary cells_removed   [llength [dict get $changes removed]]
-lappend summary cells_moved     [llength [dict get $changes moved]]
+lappend summary {*}[change_figures $changes]
 lappend summary moved_pct       [format %.2f $moved_pct]
 lappend summary nets_touched    [dict size $touched]
 lappend summary nets_rerouted   [llength $rerouted]

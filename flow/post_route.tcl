@@ -151,6 +151,63 @@ proc touched_nets {snapshot changes} {
 }
 
 #------------------------------------------------------------------------------
+# Held clock tree
+#------------------------------------------------------------------------------
+
+# Clock nets and their drivers are marked do-not-touch during the repair, so
+# that the tree stays as built. Objects that were held already stay held
+proc hold_clock_tree {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [is_clock_net $net]} {
+      lappend held $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend held [$iterm getInst]
+        }
+      }
+    }
+  }
+  set held [lsort -unique [lmap object $held {expr {[$object isDoNotTouch] ? [continue] : $object}}]]
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  return $held
+}
+
+proc release_held {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+# Nets that the edits touched. An edit that reached a clock net stops the stage
+proc touched_data_nets {snapshot changes stage} {
+  set touched [touched_nets $snapshot $changes]
+  set clock_touched [lmap name [dict keys $touched] {
+    expr {[is_clock_net [dict get $touched $name]] ? $name : [continue]}
+  }]
+  if {[llength $clock_touched]} {
+    error "the $stage touched clock nets: [lrange $clock_touched 0 9]"
+  }
+  puts [format "Cells added %d, resized %d, swapped %d, moved %d, removed %d; nets touched %d" \
+    [llength [dict get $changes added]] [llength [dict get $changes resized]] \
+    [llength [dict get $changes swapped]] [llength [dict get $changes moved]] \
+    [llength [dict get $changes removed]] [dict size $touched]]
+  return $touched
+}
+
+# Change counts for a stage summary
+proc change_figures {changes} {
+  return [list \
+    cells_added      [llength [dict get $changes added]] \
+    cells_resized    [llength [dict get $changes resized]] \
+    cells_vt_swapped [llength [dict get $changes swapped]] \
+    cells_moved      [llength [dict get $changes moved]] \
+    cells_removed    [llength [dict get $changes removed]]]
+}
+
+#------------------------------------------------------------------------------
 # Local legalization
 #------------------------------------------------------------------------------
 
