@@ -76,6 +76,10 @@ puts "SRAM clock pins taken off the tree: [llength $srams]"
 
 repair_clock_inverters
 
+# No clock net repair: it strung four BUFx3 along the 60 um run from the
+# north pin to the roots, which made the mean register arrival 40 ps later
+# and put the gated tap bank 47 ps behind the FIR leaves, against 18 ps
+# without it. The BUFx24 at the port below drives that run instead
 set tag $clock_vt
 clock_tree_synthesis \
   -root_buf                     $clock_root_buffer$tag \
@@ -84,8 +88,7 @@ clock_tree_synthesis \
   -sink_clustering_buffer       $clock_leaf_buffer$tag \
   -sink_clustering_size         $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -apply_ndr                    none \
-  -repair_clock_nets
+  -apply_ndr                    none
 
 # The clk port sits on the north edge, 60 um from the tree's roots in the
 # middle of the core. A buffer at the port drives that run, which the port's
