@@ -337,7 +337,7 @@ own-checks-fault: $(BUILD)/final.odb
 # project's own checks of what the command does not measure. Every step
 # runs, and the closing line counts the steps that failed
 SIGNOFF_STEPS = signoff-run reset-x reset-x-fault scan-sim scan-sim-fault own-checks own-checks-fault \
-                scan-enable scan-enable-fault \
+                scan-enable scan-enable-fault clock-groups \
                 views views-fault eco-gds views-eco signoff-eco-run power-frozen power-frozen-fault
 
 .PHONY: signoff signoff-run
@@ -382,3 +382,4 @@ signoff:
 include flow/eco.mk
 include flow/views.mk
 include flow/scan_enable.mk
+include flow/clock_groups.mk
