@@ -57,7 +57,12 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef $build/closure_before.spef
 repair_design -slew_margin $closure_slew_margin -cap_margin $closure_slew_margin
-repair_modes $setup_margin $hold_margin
+read_mode func
+routed_setup_repair $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+read_mode shift
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+read_mode func
 puts "Signal nets without wire after repair: [llength [unrouted_nets]]"
 
 legalize_changed $snapshot $max_displacement

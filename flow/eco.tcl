@@ -189,7 +189,7 @@ puts "After hold repair: $after_hold"
 
 # Buffers stay, so that no hold buffer is taken out again
 read_mode eco_func
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+routed_setup_repair $setup_margin -skip_buffer_removal
 if {[slvt_pct] > $slvt_cap_pct} {
   error "SLVT cells at [slvt_pct]% exceed the cap of $slvt_cap_pct%"
 }

@@ -208,6 +208,25 @@ proc change_figures {changes} {
 }
 
 #------------------------------------------------------------------------------
+# Setup repair
+#------------------------------------------------------------------------------
+
+# Buffering, buffer removal and cloning build their trees from the open
+# incremental global route. A net whose route reaches only some of its pins
+# stops the repair with RSZ-0074, and buffer removal then crashed on the same
+# net, so the repair runs again with sizing and pin swaps alone
+proc routed_setup_repair {margin args} {
+  if {[catch {repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$args} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "Setup repair stopped on RSZ-0074, repeated with sizing and pin swaps alone"
+    repair_timing -setup -setup_margin $margin -repair_tns 100 \
+      -skip_buffering -skip_buffer_removal -skip_gate_cloning {*}[lsearch -all -inline -not -exact $args -skip_buffer_removal]
+  }
+}
+
+#------------------------------------------------------------------------------
 # Local legalization
 #------------------------------------------------------------------------------
 
