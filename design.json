@@ -8,6 +8,7 @@
     "rtl/eq_sram_64x28.sv",
     "rtl/eq_delay_line.sv",
     "rtl/eq_ingress.sv",
+    "rtl/eq_fir_position.sv",
     "rtl/eq_fir_butterfly.sv",
     "rtl/eq_tap_bank.sv",
     "rtl/eq_sample_delay.sv",

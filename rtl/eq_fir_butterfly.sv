@@ -55,35 +55,14 @@ module eq_fir_butterfly (
       logic signed [23:0] sum_real;
       logic signed [23:0] sum_imag;
 
-      for (genvar i = 0; i < 2; i++) begin : source
-        logic signed [11:0] coefficient_real;
-        logic signed [11:0] coefficient_imag;
-        logic signed [9:0]  input_real;
-        logic signed [9:0]  input_imag;
-        logic signed [21:0] real_real;
-        logic signed [21:0] imag_imag;
-        logic signed [21:0] real_imag;
-        logic signed [21:0] imag_real;
-
-        assign coefficient_real = coefficients[((2 * o + i) * 3 + k) * 24 +: 12];
-        assign coefficient_imag = coefficients[((2 * o + i) * 3 + k) * 24 + 12 +: 12];
-        assign input_real       = filter_inputs[i][k][9:0];
-        assign input_imag       = filter_inputs[i][k][19:10];
-
-        always_ff @(posedge clk) begin
-          real_real <= 22'(coefficient_real) * 22'(input_real);
-          imag_imag <= 22'(coefficient_imag) * 22'(input_imag);
-          real_imag <= 22'(coefficient_real) * 22'(input_imag);
-          imag_real <= 22'(coefficient_imag) * 22'(input_real);
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        sum_real <= 24'(source[0].real_real) - 24'(source[0].imag_imag)
-                  + 24'(source[1].real_real) - 24'(source[1].imag_imag);
-        sum_imag <= 24'(source[0].real_imag) + 24'(source[0].imag_real)
-                  + 24'(source[1].real_imag) + 24'(source[1].imag_real);
-      end
+      eq_fir_position tap (
+        .clk          (clk),
+        .coefficients ({coefficients[((2 * o + 1) * 3 + k) * 24 +: 24],
+                        coefficients[((2 * o) * 3 + k) * 24 +: 24]}),
+        .inputs       ({filter_inputs[1][k], filter_inputs[0][k]}),
+        .sum_real     (sum_real),
+        .sum_imag     (sum_imag)
+      );
 
       assign partial_real[o][k] = sum_real;
       assign partial_imag[o][k] = sum_imag;
