@@ -56,6 +56,9 @@ global_route -start_incremental
 # on this database worse by 36 ps, as they read long against the routed wires
 estimate_parasitics -placement
 read_spef $build/closure_before.spef
+# repair_design leaves nets that case analysis holds constant, while sign-off
+# judges the slew of scan_en's nets as well, so its case is lifted here
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $closure_slew_margin -cap_margin $closure_slew_margin
 read_mode func
 routed_setup_repair $setup_margin

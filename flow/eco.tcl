@@ -112,8 +112,10 @@ read_spef $build/eco_before.spef
 
 # repair_design sizes the driver up first and buffers where that falls short.
 # It reads only the design-wide limit, so that limit drops to the data nets'
-# 80 ps for the repair; the clock nets are held and stay as they are
+# 80 ps for the repair; the clock nets are held and stay as they are. The
+# case on scan_en is lifted, or the repair would leave its nets alone
 set_max_transition 80 [current_design]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 read_mode eco_func
 set after_slew [eco_figures]
