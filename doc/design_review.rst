@@ -185,85 +185,98 @@ third-pass record in runs/.
    * - 1
      - Stock clock tree: skew 46.9 ps, insertion 385.7 ps, gated branches
        early and the FIR leaves late.
-     - The clk pin moves to the north edge above the flops' centre of mass
-       (60 um from the root instead of 118 um), the tree is built of SLVT
-       buffers with BUFx12 leaves over 35 um clusters, and a leaf balance
-       step resizes leaf buffers whose registers fall outside a 6 ps band
-       around the mean. Insertion counts from the clk pin, without the
-       delay of the chip's driver that the SDC models.
-     - Open. In the tree trials the north pin alone left the latest flop at
-       391 ps (LVT); SLVT brought it to 333 ps and the leaf settings to
-       329 ps estimated, skew 44 ps. The leaf balance ran, but no routed run
-       includes it yet.
+     - The clk pin is on the north edge above the flops' centre of mass, the
+       tree is built of SLVT buffers with BUFx12 leaves over 35 um clusters,
+       a BUFx24 at the port drives the run to the roots without the tree
+       builder's clock-net repair (which had strung four BUFx3 along it),
+       and a leaf balance step resizes leaves outside a 6 ps band.
+       Insertion counts from the clk pin. ``make clock-groups`` reports the
+       latency of the ungated tree, each clock gate's group and the SRAMs
+       at SS and FF.
+     - Open. r14: skew 50.3 ps, insertion 304.7 ps at SS; the ungated tree
+       spans 295.8 to 329.3 ps and the tap bank's gated groups start at
+       279.1 ps. In r13 every gated group lay inside the ungated tree's
+       span (282 to 335 ps). The leaf balance does not converge in four
+       rounds. Bypassing the latency-balance buffers ahead
+       of the gates was tried and spread the registers over 77 ps (fourth
+       pass record, section 3).
    * - 2
      - Setup on the FIR sums, 22 SLVT gates.
-     - The tree's launch-late, capture-early skew of 41 ps on these paths is
-       the first cause; no RTL change is made before a balanced tree has
-       been judged at global route.
-     - Open, pending the next full run.
+     - After the tree changes r13 still missed by 14.8 ps on the FIR sums.
+       Synthesis maps the whole FIR module in one ABC run and brings every
+       path to about 830 ps; with each filter position's products and sum
+       in a module of its own (commit a0da470, no change of function, no
+       new stage) the products came out 69 ps and the sums 97 ps shorter
+       in synthesis, for 3% more cells.
+     - Met in r14: setup +5.6 ps at SS on the routed layout, worst path now
+       in the tap bank's coefficient update. r14 missed the frozen outline
+       for another cause (row 11).
    * - 3
      - Stage correlation between placement, global route and routing.
      - Per-layer wire RC and the clock wire RC were fitted to r10's
        extraction and are sourced by every stage (record "Parasitic
-       calibration" in runs/). Placement signal wires take the measured
-       ratios.
-     - Done on r10's databases: global-route slack -24.8 ps became
-       -10.9 ps against -7.2 ps routed, the tree's latest arrival 404.5 ps
-       became 385.2 ps against 385.7 ps.
+       calibration" in runs/).
+     - Done. In r13 global route read -19.8 ps against -13.4 ps routed, in
+       r14 +0.1 ps against +1.6 ps.
    * - 4
      - Repair after routing could only swap Vt.
-     - The closure stage opens an incremental global route on the routed
-       database with its guides, repairs slew, setup and hold with added
-       and resized cells, legalizes only new and resized cells, destroys the
-       wires of the touched nets and routes them. It checks that outline,
-       pins, macros, clock cells, clock wires and power shapes are
-       unchanged. The Vt-move crash is a tool defect: on a routed database,
-       the first netlist edit calls the global router's dirty-net callback
-       before its net map exists. Opening the incremental global route
-       first avoids it.
-     - Done on r10's routed database: 6 cells added, 18 nets touched, 201
-       rerouted, 0 router markers, clock and power unchanged. It did not
-       close setup (-7.4 ps), because the repair judges edited nets by
-       placement estimates.
+     - The closure stage repairs with added and resized cells on the routed
+       database, legalizes only what changed, destroys and reroutes the
+       touched nets, and checks that clock and power wiring are unchanged.
+       Its rebuffering stopped with RSZ-0074 on r13 and r14, and buffer
+       removal then crashed on the same net, so the stage falls back to
+       sizing and pin swaps when RSZ-0074 stops it.
+     - Done. r14: 5 cells added, 1 swapped in Vt, 12 nets rerouted, 0
+       markers, clock and power unchanged, setup +1.6 to +5.6 ps. In r13
+       its estimate (+2.6 ps) did not hold after the reroute (-14.8 ps).
    * - 5
      - Five FIR data pins over 110 ps.
-     - Repair uses a fan-out limit of 16 besides the 30% slew margin, and
-       every stage reports the data nets over 80 ps.
-     - Open. After repair in the first trial of the new flow 14 data nets
-       exceeded 80 ps at placement; the ECO on r10 started from 150 data
-       pins over 80 ps.
+     - Repair uses a fan-out limit of 16 and a slew margin; the post-route
+       repair and the ECO lift the case on ``scan_en`` for slew repair.
+     - r13: one ``scan_en`` pin at 110.1 ps, which that change answers
+       (65.1 ps worst in r14). r14: no data pin over 110 ps; one clock-net
+       pin at 115.5 ps, an SRAM clock buffer's input (pending). The base
+       leaves 16 data nets over 80 ps for the ECO revision.
    * - 6
      - ``rtl``: 685 registers unmatched, six different.
-     - Constant and duplicate register bits were taken out of the RTL; the
-       six differences came from unpacked arrays that synthesis names as
-       one register, so those arrays are packed.
-     - Done against a fresh synthesis: 0 unmatched, 0 different. The routed
-       layout of this RTL has not been built yet.
+     - Constant and duplicate register bits were taken out of the RTL and
+       the two unpacked arrays packed.
+     - Done: ``rtl`` passes in r13 and r14.
    * - 7
      - ``scan_en`` is timed in neither mode.
-     - Leaving ``scan_en`` free in the shift mode was tried. In the flow's
-       sessions the functional mode's case on ``scan_en`` then stays behind
-       when the shift mode is read, which would take the scan paths out of
-       the shift-mode hold repair, and the report of its paths crashed
-       OpenROAD. The shift mode keeps its case analysis.
-     - Open. The delay is not measured.
+     - ``make scan-enable`` times it by standalone OpenSTA against the 4 ns
+       test clock with the 1.6 ns port budget, without case analysis, at
+       SS and FF, and fails on a late ``scan_en``.
+     - Done in r14: setup +1,591.9 ps, hold +51.5 ps at SS and +10.5 ps at
+       FF, worst slew 65.1 ps. r10 had missed setup by 1.6 ns through a
+       132-deep buffer chain; r13, with the fan-out limit, missed only on
+       one clock-gate SE pin at 110.1 ps (row 5).
    * - 8
      - SRAM hold under 10 ps with the lead measured against the mean
        arrival.
-     - A lead measured against each SRAM's earliest driving register was
-       tried. It stopped the tree stage with no register path found to the
-       first SRAM's inputs, a cause not yet found, so the mean-arrival lead
-       stays. The ECO revision closes
-       these pins with delay cells at the SRAM inputs.
-     - Open. The ECO on r10 brought hold at FF under 10 ps uncertainty from
-       -7.3 ps to +0.3 ps.
+     - The mean-arrival lead stays; the ECO revision closes the SRAM inputs
+       with delay cells, since only it carries the 10 ps of uncertainty.
+     - Own check ``sram_hold_ff`` on the base: +15.4 ps in r13, +2.5 ps in
+       r14. The ECO on r14 ends with hold at FF of +0.3 ps in the
+       functional mode and +1.3 ps in the shift mode, every endpoint with
+       10 ps of uncertainty, so the SRAM inputs meet it there (flow
+       extraction; its sign-off run is in the fourth pass record).
    * - 9
      - Scan pins at the south of their edges.
      - Each chain's ``scan_in`` and ``scan_out`` is placed at the middle of
        its band among the stream pins.
-     - Open until the next full run; the floorplan places them.
+     - Done in r13 and r14; the scan shift simulation passes 8 of 8 chains.
    * - 10
      - Own-check faults of skew, insertion and SRAM hold not yet seen to
        fail on a passing database.
      - They can only show once those checks pass.
-     - Open.
+     - ``sram_hold_ff``'s fault failed its check alone in r13, and
+       ``clock_insertion``'s in r14, where the fault runs' placement
+       estimates pass the check. ``clock_skew`` has not passed on any
+       database, so its fault is still unseen.
+   * - 11
+     - (found in r14) The floorplan sized the core from the synthesized
+       cell area, so the RTL change of r14 grew the die to
+       241.920 x 120.960 um.
+     - The floorplan takes the frozen 436-row core whatever the cell area.
+     - Open until a full run of the change is signed off.

@@ -25,6 +25,10 @@ r08    CI on a clean clone     12        --           --          --        not 
 r09    GDS, whole sign-off     12        -13.8        -49.9       -1.3      0           36,845 14,884
 r10    GDS, whole sign-off     12        -7.2         -7.9        +1.2      0           0      14,870
 r11    CI on a clean clone     12        --           --          --        not run     --     --
+r12    clock tree (stopped)    12        --           --          --        not run     --     --
+r13    GDS, whole sign-off     12        -14.8        -47.1       +3.2      not read    0      14,938
+r14    GDS, whole sign-off     12        +5.6         0           +4.0      not read    0      14,863
+r15    CI on a clean clone     12        --           --          --        not run     --     --
 =====  ======================  ========  ===========  ==========  ========  ==========  =====  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -44,3 +48,11 @@ through a clock tree with 25 um leaf clusters to GDS on the flow of commit
 f0e48d3, and ran ``make signoff`` (second full pass record). r11 is
 ``.ci/run`` on a clean clone of commit ee4e41a, whose eight steps passed in
 31 minutes.
+
+r12 is a trial of the third pass's flow that stopped in its tree stage
+(third pass record). r13 is the first full run of that flow, and r14 the
+same flow on the RTL of commit a0da470, whose FIR positions are modules of
+their own (fourth pass record); r14's die followed the cell area and missed
+the frozen outline. r15 is ``.ci/run`` on a clean clone of commit 9d927c6,
+whose ten steps passed in 36 minutes. The overflow of global routing was
+not read in r13 and r14, whose detailed routing ended with 0 markers.

@@ -9,63 +9,75 @@ rotated back, adapts one tap position of all four filters each clock. It
 runs one 64-QAM symbol per polarization per clock at 1.06 GHz (943 ps) in
 ASAP7, as one flat hard block with 18 single-port SRAMs.
 
-![Routed engine, run r10](runs/routed.png)
+![Placed and routed engine, run r14](runs/r14/routed.png)
 
-The block is **not signed off**. The last full run, r10 (commit f0e48d3),
-reached a routed layout and a GDS, and `make signoff` ended in SIGNOFF FAIL
-with 25 checks passed, routing, DRC, LVS, IR, hold and clocks among them.
-The third pass (record in `runs/third-pass.rst`) changed the RTL (constant
-and duplicate register bits removed, so that `rtl` passes against a fresh
-synthesis), moved the clk pin to the north edge, rebuilt the clock tree from
-SLVT buffers with a leaf balance step, calibrated the parasitic estimates
-against r10's extraction, and added a post-route repair stage, the ECO
-revision `eq_engine_eco`, its sign-off configuration and the hand-off
-views. None of these has been through a full run yet: the table below
-still gives r10's figures. Every miss stands in `signoff/pending`.
+The block is **not signed off**. The last full run, r14 (RTL of commit
+a0da470, flow of commit fd4af88), closed setup at the slow corner for the
+first time (+5.6 ps) and passed DRC, LVS, IR, hold, equivalence, `rtl` and
+the clock checks of the sign-off command. Its `make signoff` still ended in
+SIGNOFF FAIL on three items:
 
-The RTL was frozen at commit fe3fdbf (12 phases) and changed once since, at
-commit 26f25d2, for the `rtl` report of r10. The freeze fixes the die at
-239.760 x 119.880 um and the core at 235.440 x 117.720 um, from 12,508.9 um2
-of synthesized standard cells and 1,267.2 um2 of SRAM at 49.7% starting
-utilization (specification, section 11.1). From the freeze on, every RTL
-change names its reason: a report, a review finding or a failing test.
+- its die is 241.920 x 120.960 um, because the floorplan sized the core
+  from the synthesized cell area, which the RTL change of commit a0da470
+  raised by 2.7%, while the frozen outline is 239.760 x 119.880 um
+  (`goals`);
+- the recorded synthesized-cell count moved by the same 2.7% (`record`);
+- one clock-net pin, the input of an SRAM clock buffer, reaches 115.5 ps
+  against 110 ps (`electrical`, a pending row).
+
+The floorplan now takes the frozen outline whatever the cell area; no
+full run of that change has been signed off yet. The run records are `runs/fourth-pass.rst` (r13
+and r14), `runs/third-pass.rst` and the run table `runs/table.rst`. Every
+miss stands in `signoff/pending`.
+
+The RTL was frozen at commit fe3fdbf (12 phases) and changed twice since:
+at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
+register bits removed), and at commit a0da470 for r13's setup miss on the
+FIR sums (each filter position's products and sum in a module of its own,
+so that synthesis maps them apart; function unchanged). The freeze fixes
+the die at 239.760 x 119.880 um and the core at 235.440 x 117.720 um
+(specification, section 11.1).
 
 ## Targets and results
 
 Each figure names the run that produced it (records in `runs/`) and the
-commit of its inputs.
+commit of its inputs. r14 ran the flow of commit fd4af88 on the RTL of
+commit a0da470; its sign-off steps ran at commit 9d927c6, whose stage
+inputs are the same.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Function, bench on RTL | 8 runs pass | 8 of 8 pass | r10, f0e48d3 |
-| Bench on the synthesized and final netlists | 8 runs from 4 starts each | 16 of 16 pass | r10 |
-| Throughput | 1.06 GBd per polarization | 1.000 symbols per beat, 1.06 GBd at 943 ps | r10 |
-| Adaptation loop | 44 clocks or fewer | 39 | r10, own check `loop_latency` |
-| Coverage, lines and branches | 90% | 99.7% of lines, 98.1% of branches | r10 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | r10 |
-| Logic cells | about 52,000 (ceiling 104,000) | 99,094 at 12 phases; 104,739 synthesized cells in all | r02, r10 |
-| Setup at SS, routed | slack 0 or better | -7.2 ps, 3 FIR endpoints (TNS -7.9 ps) | r10 |
-| Hold at FF, routed | slack 0 or better | +1.2 ps, met in both modes at every corner | r10 |
-| Max transition | 110 ps | 5 data pins over at SS, worst 122.9 ps | r10 |
-| Clock-pin slew at TT | 60 ps | 38.3 ps | r10 |
-| Clock skew at SS | 40 ps | 46.9 ps with the sign-off parasitics | r10, own check `clock_skew` |
-| Clock insertion at SS, from the clk pin | 300 ps | 361.4 ps (385.7 ps with the modelled driver) | r10 layout, own check of this commit |
-| SRAM hold at FF under 10 ps of uncertainty (R13) | 10 ps | -3.8 ps; SRAM clock pins at 270 to 340 ps against registers at 339 to 386 ps at SS | r10, own check `sram_hold_ff` |
-| SLVT share of cells | 32% at most | 16.0% | r10, own check `slvt_share` |
-| Hold buffers | under 10% of cell area | 0.50% (1,012 buffers) | r10, own check `hold_buffer_share` |
-| Die aspect | 1.98 to 2.02 | 2.000 (239.760 x 119.880 um) | r10 |
-| Utilization, start and routed | 50%, below 70% per bin | 49.7% and 58.6%; regions 59.0%, 57.3%, 56.8%; worst 10 um bin 68.7% | r10, own checks |
-| M7 held for FEC buses | one third | 0.3333 of the core width, no engine shape inside | r10, own check `m7_held_share` |
-| Static IR drop | 3% per rail | 2.30% on VDD, 1.85% on VSS | r10 |
-| Power at the workload | recorded | 155.2 mW at TT | r10 |
-| Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | r10 |
-| Equivalence | proved | final = synthesized netlist; RTL against netlist fails on 685 registers (r10); 0 unmatched against a fresh synthesis of the changed RTL | r10; 26f25d2 |
-| ECO revision: data nets over 80 ps, hold at FF under 10 ps, setup at SS | 0, slack 0, slack 0 | 1 pin (SRAM clock buffer input), +0.3 ps, -6.2 ps; 64 cells added, 1 moved; not signed off | ECO script on r10's layout, this commit |
+| Function, bench on RTL | every run passes | 11 of 11 bench items pass | r14, 9d927c6 |
+| Bench on the synthesized and final netlists | 8 runs from 4 starts each | 16 of 16 pass | r14 |
+| Throughput | 1.06 GBd per polarization | 1.000 symbols per beat, 1.0604 GBd at 943 ps | r14 |
+| Adaptation loop | 44 clocks or fewer | 39 | r14, own check `loop_latency` |
+| Coverage, lines and branches | 90% | 99.7% of lines, 98.1% of branches | r14 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | r14 |
+| Logic cells | about 52,000 (ceiling 104,000) | 101,959 logic cells; 107,608 synthesized cells in all | r14 |
+| Setup at SS, routed | slack 0 or better | +5.6 ps, met in both modes | r14 |
+| Hold, routed | slack 0 or better | +4.0 ps at FF, +18.0 ps at SS, both modes | r14 |
+| Max transition | 110 ps | 1 pin over at every corner: `sram_clock_buffer_5/A`, 115.5 ps at SS (clock net) | r14 |
+| Clock-pin slew at TT | 60 ps | 57.4 ps | r14 |
+| Clock skew at SS | 40 ps | 50.3 ps, from a tap-bank gated group (279.1 ps) to the latest ungated leaf (329.3 ps); the ungated tree alone spans 33.5 ps | r14, own check `clock_skew` |
+| Clock insertion at SS, from the clk pin | 300 ps | 304.7 ps | r14, own check `clock_insertion` |
+| SRAM hold at FF under 10 ps of uncertainty (R13) | 10 ps | +2.5 ps (r14); +15.4 ps in r13 | r14, own check `sram_hold_ff` |
+| SLVT share of cells | 32% at most | 15.4% | r14, own check `slvt_share` |
+| Hold buffers | under 10% of cell area | 0.40% (808 buffers) | r14, own check `hold_buffer_share` |
+| Die outline | 239.760 x 119.880 um (frozen) | 241.920 x 120.960 um: missed | r14, sign-off `goals` |
+| Die aspect | 1.98 to 2.02 | 2.000 | r14 |
+| Utilization, start and routed | 50%, below 70% per bin | 49.7% and 57.5%; regions 57.5%, 56.6%, 55.9%; worst 10 um bin 64.2% | r14, own checks |
+| M7 held for FEC buses | one third | 0.3333 of the core width, no engine shape inside | r14, own check `m7_held_share` |
+| Static IR drop | 3% per rail | 2.72% on VDD, 2.33% on VSS | r14 |
+| Power at the workload | recorded | 155.8 mW at TT | r14 |
+| Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | r14 |
+| Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | r14 |
+| `scan_en` on the 4 ns test clock | slack 0 or better, 110 ps | setup +1,591.9 ps, hold +51.5 ps at SS and +10.5 ps at FF, worst slew 65.1 ps | r14, `make scan-enable` |
+| ECO revision: pins over 80 ps, hold at FF under 10 ps, setup at SS | 0, slack 0, slack 0 | 4 SRAM clock-buffer inputs (worst 112.1 ps) that the held tree carries; +0.3 ps (+1.3 ps in shift); +5.7 ps. 107 cells added, 4 resized, 3 swapped, 48 moved (0.04%), 289 nets rerouted, 0 markers | ECO stage on r14, flow extraction |
 
-r10 is the second full pass: r09's placement through a new clock tree,
-routing, the closure stage, fill and the GDS, then `make signoff`. r09 was
-the same flow with 50 um leaf clusters and a closure stage that dropped the
-router's patches. r08 is CI on a clean clone. Records are in `runs/`.
+r13 is the first full run of the third pass's flow (north clk pin, SLVT
+tree, calibrated estimates, fan-out limit, post-route repair): it missed
+setup by 14.8 ps on the FIR sums, which the RTL change of r14 answers.
+r10 is the second full pass. Records are in `runs/`.
 
 ## Tools
 
@@ -83,6 +95,8 @@ The ASAP7 files are used where they are installed and none are copied here.
     make eco           # the ECO revision on the routed base, into build/eq_engine_eco
     make views         # hand-off views of the base (views-eco for the ECO revision)
     make signoff       # the whole flow and ECO, both sign-off runs, the views and the project's own checks
+    make clock-groups  # clock arrival by group (ungated tree, each clock gate, SRAMs) at SS and FF
+    make scan-enable   # scan_en timed on the test clock at SS and FF
     python3 model/gen_cases.py   # regenerate the bench cases from the model
 
 `build/` is a link to a folder outside the checkout, or a plain folder.
@@ -96,20 +110,20 @@ Each stage restarts only when the content of its inputs changes.
 | `rtl/`, `macros/` | RTL, one module per file, and the SRAM models |
 | `model/` | bit-exact reference model and the bench case generator |
 | `tb/`, `tests/cases/` | self-checking bench and its generated cases |
-| `constraints/` | SDC of the `func` and `shift` modes |
+| `constraints/` | SDC of the `func` and `shift` modes, of the ECO revision, and of the scan-enable check |
 | `flow/` | synthesis settings and the OpenROAD stages |
-| `signoff/` | sign-off configuration, locked limits, pending items |
-| `scripts/` | floorplan and scan check, own checks, scan shift and reset simulations, IR feed points |
-| `runs/` | run table, run records, layout picture |
+| `signoff/` | sign-off configurations, locked limits, pending items |
+| `scripts/` | floorplan and scan check, own checks, scan shift and reset simulations, scan-enable timing, clock groups, IR feed points |
+| `views/` | hand-off views that are committed (LEF, Liberty per corner, SDC per mode, checksums of the large views) |
+| `runs/` | run table, run records, layout pictures |
 
 ## Checks in CI
 
 `.ci/run` installs what it needs and runs `make test`, which runs every step
 below and closes with a line counting the steps passed and failed. A run of
-`.ci/run` on a clean clone of commit ee4e41a (run r11) passed all eight
-steps in 31 minutes on 4 threads (r08, on commit e22ed90, took 35), against
-an aim of 20 minutes; synthesis, global placement and repair take most of
-it.
+`.ci/run` on a clean clone of commit 9d927c6, with an empty HOME, passed all
+ten steps in 36 minutes on 4 threads, against an aim of 20 minutes;
+synthesis, global placement and repair take most of it.
 
 | Step | What it holds |
 |---|---|
@@ -129,12 +143,14 @@ of what the command does not measure. Each is a short script that was seen
 to fail on a bad input, and each miss stands in `signoff/pending` under its
 own key.
 
-| Step | What it holds | r10 |
+| Step | What it holds | r14 |
 |---|---|---|
 | `reset-x` | Icarus, four-state: every register and SRAM word starts unknown, and `out_valid`, `out_type`, `out_data` and `scan_out` are never unknown from cycle 3 | pass |
 | `scan-sim` | each chain traced in the final netlist and shifted with walking and random patterns, polarity from the traced length | 8 of 8 chains pass |
 | `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 8 of 11 pass; clock skew, clock insertion and SRAM hold miss |
-| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, one fault per own-check key) | scan and reset faults fail as they should; 8 own-check faults fail their own check alone; the faults of `clock_skew`, `clock_insertion` and `sram_hold_ff` show nothing while those checks miss on the clean database |
+| `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints); r13 failed on one clock-gate SE pin at 110.1 ps |
+| `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | r13 in `runs/r13/clock_groups.rpt` |
+| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, one fault per own-check key) | scan, reset and `scan_en` faults fail as they should; 9 own-check faults fail their own check alone, `clock_insertion`'s among them (on placement estimates, where the check passes); those of `clock_skew` and `sram_hold_ff` show nothing while their checks miss on the clean database (`sram_hold_ff`'s failed alone in r13) |
 
 Flat timing across levels does not apply: the engine is a single flat
 level, and sign-off times it whole.
@@ -147,43 +163,36 @@ extraction holds.
 ## Open items
 
 The block is not signed off. Each miss stands in `signoff/pending` with its
-figure and cause:
+figure and cause, or below:
 
-- No full run of this commit exists. The flow changes of the third pass
-  (north clk pin, scan pins at their chains' bands, SLVT tree with leaf
-  balance, calibrated estimates, fan-out limit, post-route repair) and the
-  changed RTL have not been routed together. A trial run (r12) stopped in
-  the tree stage on an SRAM clock lead measured against each SRAM's own
-  registers, which was then taken out.
-- r10's setup miss (-7.2 ps on three FIR endpoints), five data pins over
-  110 ps, clock skew 46.9 ps and insertion 361.4 ps from the pin, and SRAM
-  hold at FF under 10 ps of uncertainty (-3.8 ps) stand until that run.
-  The leaf balance had not converged in its one trial.
-- The post-route repair works on r10's routed database (0 router markers,
-  clock and power unchanged) but did not close setup, because it judges
-  edited nets by placement estimates.
-- The ECO revision ran on r10's database only. It left one 80.5 ps pin on
-  the input of an SRAM clock buffer, which the data-net limit of its SDC
-  reaches, and -6.2 ps of setup, and it has not been signed off.
-- The hand-off views and `make views` work on r10's database, but none are
-  committed, so the ECO configuration's rebuilt entries have nothing to
-  compare yet. There are no shift-mode Liberty views.
-- `scan_en`'s delay to the scan flops and clock-gate test enables is timed
-  in neither mode. Leaving it free in the shift mode was tried and taken
-  out again (design review, finding 7).
+- The die of r14 followed the cell area and missed the frozen outline
+  (`goals`), and the synthesized-cell count moved 2.7% from the recorded
+  figure (`record`). The floorplan now takes the frozen outline, and the
+  next sign-off run is to renew the record; neither has been through a
+  whole sign-off run yet.
+- One clock-net pin over 110 ps in r14: the input of the clock buffer of an
+  SRAM, which the tree stage drives from a tree net up to 120 um away. The
+  clock tree is held after that stage, so the post-route repair cannot
+  reach it. The ECO revision keeps the tree and carries the miss.
+- Clock skew (50.3 ps) and insertion (304.7 ps) miss in r14. The ungated
+  tree spans 33.5 ps, and the tap bank's gated groups arrive up to 17 ps
+  before it (`runs/r14/clock_groups.rpt`); in r13 they lay inside it and
+  the ungated tree spanned 52.7 ps. The leaf balance step does not
+  converge in four rounds.
+- SRAM hold at FF under 10 ps of uncertainty: +2.5 ps in r14 (+15.4 ps in
+  r13). The ECO revision closes it with delay cells.
+- The post-route repair's estimates of edited nets did not hold in r13
+  (+2.6 ps estimated, -14.8 ps after the reroute), and on r13 and r14 its
+  rebuffering stopped on RSZ-0074, so it now falls back to sizing and pin
+  swaps (`runs/fourth-pass.rst`, section 4).
+- The integration notes' generated tables are still r10's; the outline of
+  r14 is not the frozen one, so its tables were not written.
+- There are no shift-mode Liberty views.
 - Two mutants survive in the sign-off count (28 of 30 caught). Both are
-  proved equivalent by `make formal-mutants`; the third survivor of the
-  changed RTL is caught by a new stretch of the `reset` run.
-- CI took 31 minutes on a clean clone (r11), against an aim of 20.
+  proved equivalent by `make formal-mutants`.
+- CI took 36 minutes on a clean clone, against an aim of 20.
 - `repair_timing` on a routed database crashes on its first edit unless an
   incremental global route is open (global router's dirty-net callback).
   The flow opens one first.
-- `duplicates` on this pass flags repeated session setup between the
-  closure and ECO stages (about 28 lines), and between the views and the
-  integration-table scripts. They are not yet folded into
-  `flow/post_route.tcl`, because neither stage has been rerun since.
-- `make test` has not been run on a clean clone of this commit. Its steps
-  were run one by one: bench, coverage and mutants, the model test, the
-  mutant proofs, and the floorplan check with its faults on the trial r12.
 - Two source pairs repeat each other by design (the two SRAM wrappers and
   the two SRAM models, one per macro).
