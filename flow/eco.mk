@@ -21,11 +21,12 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.stamp
 	BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) $(OPENROAD) -log $(ECO_BUILD)/eco.log flow/eco.tcl
 
 # Streamed as the base is, from the ECO's own results folder. The later
-# WORK_HOME on the command line takes the place of the base's
+# WORK_HOME on the command line takes the place of the base's, and the
+# streaming step writes its log into a folder that only synthesis makes
 ECO_RESULTS = $(ECO_BUILD)/orfs/results/asap7/eq_engine/base
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/orfs/logs/asap7/eq_engine/base
 	cp $(ECO_BUILD)/final.def $(ECO_RESULTS)/6_final.def
 	rm -f $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_merged.gds
 	$(ORFS) WORK_HOME=$(ECO_BUILD)/orfs do-gds
