@@ -51,8 +51,7 @@ foreach inst [$block getInsts] {
 # core height is an even number of rows, so that the rails pair up
 set row_height  0.27
 set site_width  0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows        [expr {2 * int(ceil(sqrt($core_target / $die_aspect) / $row_height / 2))}]
+set rows        $core_rows
 set core_height [expr {$rows * $row_height}]
 set core_width  [expr {$die_aspect * $core_height}]
 set margin_y    [expr {$margin_rows * $row_height}]

@@ -7,7 +7,11 @@
 # Outline
 #------------------------------------------------------------------------------
 
-# Cells and macros over the core at the first placement
+# The outline is the one frozen at the RTL freeze (specification, section
+# 11.1): 436 rows make a 235.440 x 117.720 um core and, with the margins, a
+# 239.760 x 119.880 um die. It no longer follows the cell area, which grew
+# with later RTL changes; the planned starting utilization of 50% is checked
+set core_rows           436
 set utilization         0.50
 
 # The die is exactly twice as wide as tall, and so is the core, because the
