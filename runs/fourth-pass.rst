@@ -231,3 +231,27 @@ compared). The four pins left over their limit are inputs of SRAM clock
 buffers, the worst ``sram_clock_buffer_5/A`` at 112.1 ps. The timer judges
 them by the 80 ps data-net limit, although they belong to the clock tree,
 which the ECO holds as the base built it. The shift mode's hold at FF is +1.3 ps.
+
+The ECO revision's GDS and views were then written (``make eco-gds
+views-eco``; the streaming step first needed its log folder made), the
+views copied under ``views/eq_engine_eco/`` and the revision's sign-off run
+made. It passed 28 checks: ``frozen`` (clock tree, pins, pin order,
+outline, logic, M8, V8 and M9 unchanged against the base), setup (+5.7 ps)
+and hold under 10 ps of uncertainty (+0.5 ps at FF, +8.2 ps at TT, +16.5 ps
+at SS) in both modes, equivalence to the base's netlist, ``rtl``, ``rebuilt``
+(6 of 6 views), DRC, LVS, IR (the base's 2.72% and 2.33%), power and the
+moved share (0.04% against 3%). The power shapes on M1 to M7 equal the
+base's (``make power-frozen``), and the check fails on a moved strap. The
+run failed on ``goals`` (the base's die area) and ``record`` (no recorded
+row for the revision yet), and stayed open on ``electrical``: four SRAM
+clock-buffer inputs over the 80 ps limit, the worst 112.1 ps at SS.
+
+8. Checks of the pass
+=====================
+
+Run r15 is ``.ci/run`` on a clean clone of commit 9d927c6 with an empty
+HOME: all ten steps of ``make test`` passed in 2,152 s on 4 threads.
+``duplicates --change`` over this pass's commits lists only pairs of
+declaration shapes that it marks as boilerplate; the repeated session setup
+of the post-route repair and the ECO stage is now shared in
+``flow/post_route.tcl``.
