@@ -257,10 +257,9 @@ third-pass record in runs/.
      - The mean-arrival lead stays; the ECO revision closes the SRAM inputs
        with delay cells, since only it carries the 10 ps of uncertainty.
      - Own check ``sram_hold_ff`` on the base: +15.4 ps in r13, +2.5 ps in
-       r14. The ECO on r14 ends with hold at FF of +0.3 ps in the
-       functional mode and +1.3 ps in the shift mode, every endpoint with
-       10 ps of uncertainty, so the SRAM inputs meet it there (flow
-       extraction; its sign-off run is in the fourth pass record).
+       r14. The ECO revision's sign-off run on r14 gives hold at FF of
+       +0.5 ps in both modes with 10 ps of uncertainty on every endpoint,
+       so the SRAM inputs meet it there.
    * - 9
      - Scan pins at the south of their edges.
      - Each chain's ``scan_in`` and ``scan_out`` is placed at the middle of

@@ -72,7 +72,7 @@ inputs are the same.
 | Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | r14 |
 | Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | r14 |
 | `scan_en` on the 4 ns test clock | slack 0 or better, 110 ps | setup +1,591.9 ps, hold +51.5 ps at SS and +10.5 ps at FF, worst slew 65.1 ps | r14, `make scan-enable` |
-| ECO revision: pins over 80 ps, hold at FF under 10 ps, setup at SS | 0, slack 0, slack 0 | 4 SRAM clock-buffer inputs (worst 112.1 ps) that the held tree carries; +0.3 ps (+1.3 ps in shift); +5.7 ps. 107 cells added, 4 resized, 3 swapped, 48 moved (0.04%), 289 nets rerouted, 0 markers | ECO on r14, sign-off of the revision: SIGNOFF FAIL on the base's die area and the missing record row; hold +0.5 ps at FF with 10 ps of uncertainty |
+| ECO revision: pins over 80 ps, hold at FF under 10 ps, setup at SS | 0, slack 0, slack 0 | 4 SRAM clock-buffer inputs (worst 112.1 ps) that the held tree carries; +0.5 ps in both modes; +5.7 ps. 107 cells added, 4 resized, 3 swapped, 48 moved (0.04%), 289 nets rerouted, 0 markers | ECO on r14 and its sign-off run: SIGNOFF FAIL on the base's die area and the missing record row |
 
 r13 is the first full run of the third pass's flow (north clk pin, SLVT
 tree, calibrated estimates, fan-out limit, post-route repair): it missed
