@@ -25,10 +25,12 @@ SIGNOFF FAIL on three items:
 - one clock-net pin, the input of an SRAM clock buffer, reaches 115.5 ps
   against 110 ps (`electrical`, a pending row).
 
-The floorplan now takes the frozen outline whatever the cell area; no
-full run of that change has been signed off yet. The run records are `runs/fourth-pass.rst` (r13
-and r14), `runs/third-pass.rst` and the run table `runs/table.rst`. Every
-miss stands in `signoff/pending`.
+The floorplan takes the frozen outline whatever the cell area from commit
+4024d0e on; no full run of that change has been signed off yet. The run
+records are `runs/fourth-pass.rst` (r13 and r14), `runs/third-pass.rst`
+and the run table `runs/table.rst`. Every miss stands in
+`signoff/pending`. The sign-off steps of r13 and r14 ran as two lanes side
+by side, the base's and the ECO revision's, from the same build folder.
 
 The RTL was frozen at commit fe3fdbf (12 phases) and changed twice since:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
