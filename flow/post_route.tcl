@@ -399,43 +399,11 @@ proc reroute_touched {touched report_prefix} {
   set unrouted [unrouted_nets]
   puts [format "Nets to route: %d, of which %d touched by the repair" [llength $unrouted] [dict size $touched]]
 
-  # The router can stop with DRT-1231 on a pin of a net that the repair did
-  # not touch, when a new neighbour took its access. The pin is read from
-  # the stage's log, its net loses its wire too, and the routing runs again
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route \
-                   -output_drc           $build/$report_prefix.drc.rpt \
-                   -drc_report_iter_step 5 \
-                   -verbose              1} message]} {
-      break
-    }
-    set pin [access_failure_pin $build/$report_prefix.log]
-    if {$attempt >= 4 || ![string match *DRT-1231* $message] || $pin eq ""} {
-      error $message
-    }
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [[ord::get_db_block] findInst $name]
-    set net  [[$inst findITerm [file tail $pin]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend unrouted [$net getName]
-    puts "DRT-1231 on $pin: net [$net getName] rerouted as well"
-  }
+  detailed_route \
+    -output_drc           $build/$report_prefix.drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose              1
   return $unrouted
-}
-
-# The pin of the last DRT-1231 in a log, with the escapes of the database
-proc access_failure_pin {log} {
-  set pin ""
-  if {[file exists $log]} {
-    set file [open $log]
-    foreach line [split [read $file] \n] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-    }
-    close $file
-  }
-  return $pin
 }
 
 # Signal nets with pins on two or more terminals and no wire
