@@ -278,4 +278,5 @@ third-pass record in runs/.
        cell area, so the RTL change of r14 grew the die to
        241.920 x 120.960 um.
      - The floorplan takes the frozen 436-row core whatever the cell area.
-     - Open until a full run of the change is signed off.
+     - Open. r16 of the change has the frozen die and routed with +1.5 ps
+       of setup, then stopped in the post-route repair on DRT-1231.

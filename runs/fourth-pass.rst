@@ -246,7 +246,24 @@ run failed on ``goals`` (the base's die area) and ``record`` (no recorded
 row for the revision yet), and stayed open on ``electrical``: four SRAM
 clock-buffer inputs over the 80 ps limit, the worst 112.1 ps at SS.
 
-8. Checks of the pass
+9. Run r16 on the frozen outline
+================================
+
+r16 ran the content of commit 4024d0e (frozen 436-row outline) from an
+empty build folder in a second checkout, on 8 threads. The die is
+239.760 x 119.880 um with a starting utilization of 50.6%. Its figures
+(``runs/r16/stage_figures.txt``) were -18.0 ps after repair, +2.3 ps after
+the tree, +0.1 ps at global route and +1.5 ps routed, with hold at FF
++2.0 ps and 15 data nets over 80 ps. The post-route repair then stopped
+in its detailed routing with DRT-1231, a pin without an access point, on
+``phase[9].rotator/polarization[1].quadrature_low[0]$_DFF_P_/SI``, a net
+that the repair had not touched (``runs/r16/closure_stop.txt``). It
+stopped the same way in a second attempt, in which the repair resized 3
+cells and swapped 1 in Vt and added none. A retry that destroys the named
+pin's wire and routes again did not find the pin in the stage's log during
+the session, and was taken out again. r16 has no GDS and no sign-off run.
+
+10. Checks of the pass
 =====================
 
 Run r15 is ``.ci/run`` on a clean clone of commit 9d927c6 with an empty

@@ -29,6 +29,7 @@ r12    clock tree (stopped)    12        --           --          --        not 
 r13    GDS, whole sign-off     12        -14.8        -47.1       +3.2      not read    0      14,938
 r14    GDS, whole sign-off     12        +5.6         0           +4.0      not read    0      14,863
 r15    CI on a clean clone     12        --           --          --        not run     --     --
+r16    post-route repair       12        +1.5         0           +2.0      not read    0      --
 =====  ======================  ========  ===========  ==========  ========  ==========  =====  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -54,5 +55,7 @@ r12 is a trial of the third pass's flow that stopped in its tree stage
 same flow on the RTL of commit a0da470, whose FIR positions are modules of
 their own (fourth pass record); r14's die followed the cell area and missed
 the frozen outline. r15 is ``.ci/run`` on a clean clone of commit 9d927c6,
-whose ten steps passed in 36 minutes. The overflow of global routing was
+whose ten steps passed in 36 minutes. r16 ran the frozen outline of
+commit 4024d0e and stopped in its post-route repair on DRT-1231; its
+figures are those of detailed routing, from the flow's extraction. The overflow of global routing was
 not read in r13 and r14, whose detailed routing ended with 0 markers.

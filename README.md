@@ -26,7 +26,9 @@ SIGNOFF FAIL on three items:
   against 110 ps (`electrical`, a pending row).
 
 The floorplan takes the frozen outline whatever the cell area from commit
-4024d0e on; no full run of that change has been signed off yet. The run
+4024d0e on. Run r16 of that commit routed with +1.5 ps of setup and then
+stopped in its post-route repair on DRT-1231 (a pin without an access
+point), so no full run of the frozen outline has been signed off yet. The run
 records are `runs/fourth-pass.rst` (r13 and r14), `runs/third-pass.rst`
 and the run table `runs/table.rst`. Every miss stands in
 `signoff/pending`. The sign-off steps of r13 and r14 ran as two lanes side
@@ -172,6 +174,13 @@ figure and cause, or below:
   figure (`record`). The floorplan now takes the frozen outline, and the
   next sign-off run is to renew the record; neither has been through a
   whole sign-off run yet.
+- r16 (frozen outline) stopped in the post-route repair's detailed
+  routing on DRT-1231, at the scan input of a flop on a net that the
+  repair had not touched, twice. The tool notes report the same stop on
+  untouched nets after an ECO and a cure by destroying those nets' wires;
+  a retry that read the pin from the stage's log did not take effect and
+  was taken out. Until this is solved the closure stage cannot finish on
+  r16's layout.
 - One clock-net pin over 110 ps in r14: the input of the clock buffer of an
   SRAM, which the tree stage drives from a tree net up to 120 um away. The
   clock tree is held after that stage, so the post-route repair cannot
