@@ -214,14 +214,14 @@ on 8 threads. Its figures by class are listed below, from
 nets up to the last row, extraction in the last). Pins over the limit
 count the 80 ps data limit and the 110 ps clock limit together.
 
-=======================  ===========  ===========  ==============
+=======================  ===========  ============  ===============
 After                    Setup (ps)   Hold FF (ps)  Pins over limit
-=======================  ===========  ===========  ==============
+=======================  ===========  ============  ===============
 Start (base)             +5.6         -2.0          63
 Slew class               +2.8         -2.0          4
 Hold class               +2.8         +1.0          4
 Setup class, extracted   +5.7         +0.3          4
-=======================  ===========  ===========  ==============
+=======================  ===========  ============  ===============
 
 It added 107 cells, resized 4, swapped 3 in Vt (2 of them from SLVT to
 LVT for hold), moved 48 of the base's instances (0.04%, against 3% at most)
@@ -264,7 +264,7 @@ pin's wire and routes again did not find the pin in the stage's log during
 the session, and was taken out again. r16 has no GDS and no sign-off run.
 
 10. Checks of the pass
-=====================
+======================
 
 Run r15 is ``.ci/run`` on a clean clone of commit 9d927c6 with an empty
 HOME: all ten steps of ``make test`` passed in 2,152 s on 4 threads.

@@ -11,26 +11,26 @@ of every corner in both modes. Overflow is that of global routing, DRC the
 router's markers left after detailed routing. Area is standard cell area
 (um2) after the stage, fill aside.
 
-=====  ======================  ========  ===========  ==========  ========  ==========  =====  ===========
-Run    Stage reached           Phases    WNS (ps)     TNS (ps)    Hold      Overflow    DRC    Area (um2)
-=====  ======================  ========  ===========  ==========  ========  ==========  =====  ===========
-r01    synthesis               16        --           --          --        --          --     13,509.7
-r02    synthesis               12        --           --          --        --          --     12,508.1
-r03    detailed placement      12        -437.4       -153,746    -10.6     not run     --     15,077
-r04    detailed placement      12        -31.5        -495.3      -11.9     not run     --     14,579
-r05    detailed placement      12        -31.5        -495.3      -11.9     not run     --     14,579
-r06    GDS, whole sign-off     12        -16.9        -29.3       +0.3      0           13     14,813
-r07    whole sign-off again    12        -16.9        -29.3       +0.3      0           13     14,813
-r08    CI on a clean clone     12        --           --          --        not run     --     --
-r09    GDS, whole sign-off     12        -13.8        -49.9       -1.3      0           36,845 14,884
-r10    GDS, whole sign-off     12        -7.2         -7.9        +1.2      0           0      14,870
-r11    CI on a clean clone     12        --           --          --        not run     --     --
-r12    clock tree (stopped)    12        --           --          --        not run     --     --
-r13    GDS, whole sign-off     12        -14.8        -47.1       +3.2      not read    0      14,938
-r14    GDS, whole sign-off     12        +5.6         0           +4.0      not read    0      14,863
-r15    CI on a clean clone     12        --           --          --        not run     --     --
-r16    post-route repair       12        +1.5         0           +2.0      not read    0      --
-=====  ======================  ========  ===========  ==========  ========  ==========  =====  ===========
+=====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
+Run    Stage reached           Phases    WNS (ps)     TNS (ps)    Hold      Overflow    DRC     Area (um2)
+=====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
+r01    synthesis               16        --           --          --        --          --      13,509.7
+r02    synthesis               12        --           --          --        --          --      12,508.1
+r03    detailed placement      12        -437.4       -153,746    -10.6     not run     --      15,077
+r04    detailed placement      12        -31.5        -495.3      -11.9     not run     --      14,579
+r05    detailed placement      12        -31.5        -495.3      -11.9     not run     --      14,579
+r06    GDS, whole sign-off     12        -16.9        -29.3       +0.3      0           13      14,813
+r07    whole sign-off again    12        -16.9        -29.3       +0.3      0           13      14,813
+r08    CI on a clean clone     12        --           --          --        not run     --      --
+r09    GDS, whole sign-off     12        -13.8        -49.9       -1.3      0           36,845  14,884
+r10    GDS, whole sign-off     12        -7.2         -7.9        +1.2      0           0       14,870
+r11    CI on a clean clone     12        --           --          --        not run     --      --
+r12    clock tree (stopped)    12        --           --          --        not run     --      --
+r13    GDS, whole sign-off     12        -14.8        -47.1       +3.2      not read    0       14,938
+r14    GDS, whole sign-off     12        +5.6         0           +4.0      not read    0       14,863
+r15    CI on a clean clone     12        --           --          --        not run     --      --
+r16    post-route repair       12        +1.5         0           +2.0      not read    0       --
+=====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
 trial placement record. The RTL logic is that of commit 2a33d3c in every run
