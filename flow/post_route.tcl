@@ -137,13 +137,17 @@ proc touched_nets {snapshot changes} {
       dict set touched $name $net
     }
   }
-  foreach kind {added resized moved} {
+  # A cell swapped to another Vt keeps the router's access points of its old
+  # master, and the router stopped with DRT-1231 on such a pin (r16): its data
+  # nets are routed again, which gives their pins new access points
+  foreach kind {added resized moved swapped} {
     foreach inst [dict get $changes $kind] {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
+        if {$net eq "NULL" || [$net isSpecial] || ($kind eq "swapped" && [is_clock_net $net])} {
+          continue
         }
+        dict set touched [$net getName] $net
       }
     }
   }
@@ -194,6 +198,9 @@ proc touched_data_nets {snapshot changes stage} {
     [llength [dict get $changes added]] [llength [dict get $changes resized]] \
     [llength [dict get $changes swapped]] [llength [dict get $changes moved]] \
     [llength [dict get $changes removed]] [dict size $touched]]
+  foreach kind {resized swapped} {
+    puts "Cells $kind: [lmap inst [lrange [dict get $changes $kind] 0 19] {$inst getName}]"
+  }
   return $touched
 }
 
@@ -399,10 +406,39 @@ proc reroute_touched {touched report_prefix} {
   set unrouted [unrouted_nets]
   puts [format "Nets to route: %d, of which %d touched by the repair" [llength $unrouted] [dict size $touched]]
 
-  detailed_route \
-    -output_drc           $build/$report_prefix.drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose              1
+  # A pin without access point (DRT-1231) on a net that the repair did not
+  # touch stops the router: that net loses its wire as well and the routing
+  # runs again. The router's messages are captured to find the pin
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route \
+      -output_drc           $build/$report_prefix.drc.rpt \
+      -drc_report_iter_step 5 \
+      -verbose              1} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [dict create]
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+)} $messages] {
+      dict set pins $pin 1
+    }
+    if {$attempt >= 3 || ![dict size $pins]} {
+      error $message
+    }
+    foreach pin [dict keys $pins] {
+      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      set net  [[$inst findITerm [file tail $pin]] getNet]
+      if {[is_clock_net $net]} {
+        error "$message on the clock net [$net getName]"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend unrouted [$net getName]
+      puts "DRT-1231 on $pin: net [$net getName] is routed again"
+    }
+  }
   return $unrouted
 }
 
