@@ -29,9 +29,16 @@ set trunk_layers           {M4 M5 M6 M7}
 # register arrival at SS, with wire delay counted at a flat rate per micron
 set sram_clock_lead        60.0
 set clock_ps_per_um        0.1
-set sram_clock_reach       120.0
+set sram_clock_reach       100.0
 set sram_clock_buffer      BUFx8_ASAP7_75t_
 set sram_buffer_delay      22.0
+
+# A run from the tree net to an SRAM's buffer longer than this gets a tap
+# buffer on the tree net that drives it. Hung directly on the tree net, a
+# 120 um run reached 115.5 ps at the SRAM buffer's input (r14)
+set sram_tap_reach         30.0
+set sram_tap_buffer        BUFx16f_ASAP7_75t_
+set sram_tap_delay         20.0
 
 set setup_margin           0
 set hold_margin            8
@@ -271,81 +278,154 @@ proc ungated_tree_nets {} {
 
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the
 # nearby tree net whose arrival, with the buffer and the wire to it, comes
-# closest to the target. The buffer keeps the SRAM pin off the tree
+# closest to the target. The buffer keeps the SRAM pin off the tree. A long
+# run from the tree net gets a tap buffer at the net's nearest pin, so that
+# neither the tree net nor the run carries the other's load
 set candidates {}
 foreach net [ungated_tree_nets] {
+  set points {}
+  set driver ""
   foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend points [list $x $y]
     if {[$iterm isOutputSignal]} {
       set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      lassign [[$iterm getInst] getLocation] x y
-      lappend candidates [list $net [arrival $driver] $x $y]
+      lassign [[$iterm getInst] getLocation] dx dy
     }
+  }
+  if {$driver ne ""} {
+    lappend candidates [list $net [arrival $driver] $dx $dy $points]
   }
 }
 puts "Ungated tree nets with a cell driver: [llength $candidates]"
 
-# Tree net for a pin, given the delay from the net's driver to the pin
-# beyond the flat wire rate
-proc best_candidate {px py offset} {
-  global candidates sram_target clock_ps_per_um sram_clock_reach
+# The run from a net to a point: its nearest pin and the distance to it
+proc nearest_pin {points px py} {
+  set best ""
+  set best_distance 1e12
+  foreach point $points {
+    lassign $point x y
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $point
+    }
+  }
+  return [list $best [microns $best_distance]]
+}
+
+# Predicted SRAM pin arrival through a net: the net's arrival, the buffers,
+# and the wire from the net's driver at a flat rate per micron
+proc predicted_arrival {candidate px py} {
+  global clock_ps_per_um sram_buffer_delay sram_tap_reach sram_tap_delay
+  lassign $candidate net at x y points
+  lassign [nearest_pin $points $px $py] tap run
+  set distance [microns [expr {abs($px - $x) + abs($py - $y)}]]
+  set tapped [expr {$run > $sram_tap_reach}]
+  set predicted [expr {$at + $sram_buffer_delay + $tapped * $sram_tap_delay + $clock_ps_per_um * $distance}]
+  return [list $predicted $tapped $tap $run]
+}
+
+# The tree net for a pin, given a correction to the predicted arrival. Runs
+# beyond the reach are taken only when no net lies within it
+proc best_candidate {px py correction} {
+  global candidates sram_target sram_clock_reach
   set best ""
   set best_cost 1e9
   foreach candidate $candidates {
-    lassign $candidate net at x y
-    set distance [microns [expr {abs($px - $x) + abs($py - $y)}]]
-    set cost [expr {abs($at + $offset + $clock_ps_per_um * $distance - $sram_target)}]
-    if {$distance > $sram_clock_reach} {
-      set cost [expr {$cost + 1000 + $distance}]
+    lassign [predicted_arrival $candidate $px $py] predicted tapped tap run
+    set cost [expr {abs($predicted + $correction - $sram_target)}]
+    if {$run > $sram_clock_reach} {
+      set cost [expr {$cost + 1000 + $run}]
     }
     if {$cost < $best_cost} {
       set best_cost $cost
-      set best [list $net $at $distance]
+      set best [list [lindex $candidate 0] $predicted $tapped $tap $run]
     }
   }
   return $best
 }
 
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer$tag]
+set tap_master    [[ord::get_db] findMaster $sram_tap_buffer$tag]
+
+# Joins an SRAM's buffer to a tree net, through a tap buffer if the choice
+# asks for one, and returns the tap instance or NULL
+proc attach_sram_buffer {buffer choice} {
+  global block tap_master
+  lassign $choice net predicted tapped tap run
+  set input [$buffer findITerm A]
+  if {!$tapped} {
+    $input connect $net
+    return NULL
+  }
+  set name    [$buffer getName]_tap
+  set tap_inst [odb::dbInst_create $block $tap_master $name]
+  set tap_net  [odb::dbNet_create $block ${name}_clk]
+  $tap_net setSigType CLOCK
+  [$tap_inst findITerm A] connect $net
+  [$tap_inst findITerm Y] connect $tap_net
+  $input connect $tap_net
+  $tap_inst setLocation {*}$tap
+  $tap_inst setPlacementStatus PLACED
+  return $tap_inst
+}
+
+proc detach_sram_buffer {buffer tap_inst} {
+  [$buffer findITerm A] disconnect
+  if {$tap_inst ne "NULL"} {
+    set tap_net [[$tap_inst findITerm Y] getNet]
+    odb::dbInst_destroy $tap_inst
+    odb::dbNet_destroy $tap_net
+  }
+}
+
 set index 0
 foreach inst $srams {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] ok px py
-  lassign [best_candidate $px $py $sram_buffer_delay] net at distance
+  set choice [best_candidate $px $py 0.0]
 
   set name   sram_clock_buffer_$index
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   $pin connect $output
   $buffer setLocation $px $py
   $buffer setPlacementStatus PLACED
-  set chosen($inst) [list $buffer $at $distance]
+  set chosen($inst) [list $buffer $choice [attach_sram_buffer $buffer $choice]]
   incr index
 }
 detailed_placement
 estimate_parasitics -placement
 
-# One correction from the measured delay between the net and each SRAM
-set report [open $build/sram_clock.rpt w]
-puts $report [format "Mean register arrival at SS %.1f ps, SRAM target %.1f ps\n" $register_arrival $sram_target]
-puts $report [format "%-64s %-28s %8s %8s %8s" sram net "net (ps)" "um" "pin (ps)"]
+# One correction from the measured arrival at each SRAM against the
+# prediction; the choice is made again with it
 foreach inst $srams {
-  lassign $chosen($inst) buffer at distance
+  lassign $chosen($inst) buffer choice tap_inst
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] ok px py
-  set offset [expr {[arrival "[$inst getName]/clk"] - $at - $clock_ps_per_um * $distance}]
-  lassign [best_candidate $px $py $offset] net at distance
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
+  set correction [expr {[arrival "[$inst getName]/clk"] - [lindex $choice 1]}]
+  set again [best_candidate $px $py $correction]
+  if {[lrange $again 0 2] ne [lrange $choice 0 2]} {
+    detach_sram_buffer $buffer $tap_inst
+    set chosen($inst) [list $buffer $again [attach_sram_buffer $buffer $again]]
+  }
 }
+detailed_placement
 estimate_parasitics -placement
+
+set report [open $build/sram_clock.rpt w]
+puts $report [format "Mean register arrival at SS %.1f ps, SRAM target %.1f ps\n" $register_arrival $sram_target]
+puts $report [format "%-64s %-28s %4s %8s %8s %8s %8s" sram net tap "net (ps)" "run (um)" "slew (ps)" "pin (ps)"]
 foreach inst $srams {
-  set input [[lindex $chosen($inst) 0] findITerm A]
-  puts $report [format "%-64s %-28s %8.1f %8s %8.1f" [$inst getName] [[$input getNet] getName] \
-    [arrival "[[$input getInst] getName]/A"] "" [arrival "[$inst getName]/clk"]]
+  lassign $chosen($inst) buffer choice tap_inst
+  lassign $choice net predicted tapped tap run
+  set input "[$buffer getName]/A"
+  puts $report [format "%-64s %-28s %4s %8.1f %8.1f %8.1f %8.1f" [$inst getName] [$net getName] \
+    [expr {$tapped ? "yes" : "no"}] [arrival $input] $run \
+    [get_property [get_pins $input] slew_max] [arrival "[$inst getName]/clk"]]
 }
 close $report
 puts [exec cat $build/sram_clock.rpt]
