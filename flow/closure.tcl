@@ -62,9 +62,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $closure_slew_margin -cap_margin $closure_slew_margin
 read_mode func
 routed_setup_repair $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_hold $hold_margin
 read_mode shift
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_hold $hold_margin
 read_mode func
 puts "Signal nets without wire after repair: [llength [unrouted_nets]]"
 

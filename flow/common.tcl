@@ -72,14 +72,40 @@ proc read_mode {mode} {
   }
 }
 
+# The SRAM clock pins carry the repair's hold uncertainty, which binds the
+# hold checks at the SRAM inputs alone. It stays set until released, since
+# reading a mode leaves uncertainty on pins as it was
+proc sram_clock_pins {} {
+  set srams [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
+  if {![llength $srams]} {
+    error "no SRAM instance to guard"
+  }
+  return [get_pins -of_objects $srams -filter "lib_pin_name == clk"]
+}
+
+proc guard_sram_hold {} {
+  set_clock_uncertainty -hold $::sram_hold_uncertainty [sram_clock_pins]
+}
+
+proc release_sram_hold {} {
+  unset_clock_uncertainty -hold [sram_clock_pins]
+}
+
+# Hold repair in the mode that is read, with the SRAM inputs guarded
+proc repair_hold {hold_margin} {
+  guard_sram_hold
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  release_sram_hold
+}
+
 # Setup and hold in the functional mode, then hold of the shift paths in
 # scan shift, where scan_en selects the scan inputs
 proc repair_modes {setup_margin hold_margin} {
   read_mode func
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  repair_hold $hold_margin
   read_mode shift
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  repair_hold $hold_margin
   read_mode func
 }
 

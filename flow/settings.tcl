@@ -90,3 +90,10 @@ set scan_column         2.0
 set slew_margin         30
 set cap_margin          20
 set max_fanout          16
+
+# Hold at the SRAM inputs is repaired under this uncertainty at the SRAM
+# clock pins: the ECO revision's 10 ps and the 10 ps of hold slack at FF
+# that the early SRAM clock must leave (plan, section 8; design review, R13).
+# With the SDC's 5 ps alone, r14 and the trial of r16's tree left 2.5 and
+# 2.9 ps under 10 ps of uncertainty
+set sram_hold_uncertainty 20
