@@ -335,10 +335,11 @@ own-checks-fault: $(BUILD)/final.odb
 
 # The whole sign-off run on the final layout in both modes, then the
 # project's own checks of what the command does not measure. Every step
-# runs, and the closing line counts the steps that failed
-SIGNOFF_STEPS = signoff-run reset-x reset-x-fault scan-sim scan-sim-fault own-checks own-checks-fault \
+# runs, and the closing line counts the steps that failed. The views come
+# first, since each sign-off run compares the committed views with them
+SIGNOFF_STEPS = views signoff-run reset-x reset-x-fault scan-sim scan-sim-fault own-checks own-checks-fault \
                 scan-enable scan-enable-fault clock-groups \
-                views views-fault eco-gds views-eco signoff-eco-run power-frozen power-frozen-fault
+                views-fault eco-gds views-eco signoff-eco-run power-frozen power-frozen-fault
 
 .PHONY: signoff signoff-run
 signoff-run: $(BUILD)/final.gds

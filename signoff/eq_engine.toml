@@ -170,3 +170,20 @@ sources.VSS = [
 [power.macro_mw]
 fakeram7_64x21 = 2.0
 fakeram7_64x28 = 2.0
+
+# ------------------------------------------------------------------------------
+# Committed hand-off views
+# ------------------------------------------------------------------------------
+
+# make views writes them from the base's routed database
+[[rebuilt]]
+committed = "views/eq_engine/eq_engine.lef"
+built     = "build/eq_engine/views/eq_engine.lef"
+
+[[rebuilt]]
+committed = "views/eq_engine/eq_engine_*.lib"
+built     = "build/eq_engine/views/eq_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/eq_engine/eq_engine_*.sdc"
+built     = "build/eq_engine/views/eq_engine_*.sdc"
