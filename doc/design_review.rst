@@ -172,7 +172,8 @@ The routed result of run r10 was reviewed from its reports, and ten findings
 were raised against it. Each is answered in the table below by its number.
 Figures named "r10" come from that run's sign-off, those named "tree
 trials" from placement estimates on r10's placed database, recorded in the
-third-pass record in runs/.
+third-pass record in runs/. Run r17, the first to end in SIGNOFF PASS, is
+recorded in the fifth-pass record.
 
 .. list-table:: Findings on run r10
    :header-rows: 1
@@ -193,13 +194,12 @@ third-pass record in runs/.
        Insertion counts from the clk pin. ``make clock-groups`` reports the
        latency of the ungated tree, each clock gate's group and the SRAMs
        at SS and FF.
-     - Open. r14: skew 50.3 ps, insertion 304.7 ps at SS; the ungated tree
-       spans 295.8 to 329.3 ps and the tap bank's gated groups start at
-       279.1 ps. In r13 every gated group lay inside the ungated tree's
-       span (282 to 335 ps). The leaf balance does not converge in four
-       rounds. Bypassing the latency-balance buffers ahead
-       of the gates was tried and spread the registers over 77 ps (fourth
-       pass record, section 3).
+     - Met in r17: skew 38.1 ps, insertion 294.5 ps at SS. r14 had missed
+       with 50.3 and 304.7 ps. The change that closed it was the SRAM clock
+       taps (row 5): the SRAM buffers no longer load the trunk nets, which
+       took the flop spread at placement from 48.1 to 39.5 ps. The leaf
+       balance still does not converge in four rounds, and eight rounds
+       did no better (fifth pass record, section 3).
    * - 2
      - Setup on the FIR sums, 22 SLVT gates.
      - After the tree changes r13 still missed by 14.8 ps on the FIR sums.
@@ -229,14 +229,19 @@ third-pass record in runs/.
      - Done. r14: 5 cells added, 1 swapped in Vt, 12 nets rerouted, 0
        markers, clock and power unchanged, setup +1.6 to +5.6 ps. In r13
        its estimate (+2.6 ps) did not hold after the reroute (-14.8 ps).
+       On r16 the router stopped with DRT-1231 at a pin of an untouched
+       net; the stage now reroutes that net too and runs the router again
+       (r16 then ended with 0 markers). r17: 1 cell added, 1 resized, 3
+       swapped, 14 nets rerouted, 0 markers, setup from -4.6 to +5.7 ps.
    * - 5
      - Five FIR data pins over 110 ps.
      - Repair uses a fan-out limit of 16 and a slew margin; the post-route
        repair and the ECO lift the case on ``scan_en`` for slew repair.
-     - r13: one ``scan_en`` pin at 110.1 ps, which that change answers
-       (65.1 ps worst in r14). r14: no data pin over 110 ps; one clock-net
-       pin at 115.5 ps, an SRAM clock buffer's input (pending). The base
-       leaves 16 data nets over 80 ps for the ECO revision.
+     - Met in r17: no pin over 110 ps at any corner, worst 90.8 ps. r14's
+       one miss, an SRAM clock buffer's input at 115.5 ps on a 120 um run
+       from its tree net, is answered by a tap buffer on every run over
+       30 um. The base leaves 13 data nets over 80 ps for the ECO
+       revision (flow extraction).
    * - 6
      - ``rtl``: 685 registers unmatched, six different.
      - Constant and duplicate register bits were taken out of the RTL and
@@ -254,12 +259,12 @@ third-pass record in runs/.
    * - 8
      - SRAM hold under 10 ps with the lead measured against the mean
        arrival.
-     - The mean-arrival lead stays; the ECO revision closes the SRAM inputs
-       with delay cells, since only it carries the 10 ps of uncertainty.
-     - Own check ``sram_hold_ff`` on the base: +15.4 ps in r13, +2.5 ps in
-       r14. The ECO revision's sign-off run on r14 gives hold at FF of
-       +0.5 ps in both modes with 10 ps of uncertainty on every endpoint,
-       so the SRAM inputs meet it there.
+     - The mean-arrival lead stays. Every hold repair of the flow puts
+       20 ps of hold uncertainty on the SRAM clock pins (the ECO's 10 ps
+       and the 10 ps of slack asked at FF), so the base itself leaves the
+       slack at each SRAM input.
+     - Met in r17: ``sram_hold_ff`` +15.7 ps on the base, with 10 SRAM
+       inputs driven by hold buffers. r13 had +15.4 ps and r14 +2.5 ps.
    * - 9
      - Scan pins at the south of their edges.
      - Each chain's ``scan_in`` and ``scan_out`` is placed at the middle of
@@ -269,14 +274,16 @@ third-pass record in runs/.
      - Own-check faults of skew, insertion and SRAM hold not yet seen to
        fail on a passing database.
      - They can only show once those checks pass.
-     - ``sram_hold_ff``'s fault failed its check alone in r13, and
-       ``clock_insertion``'s in r14, where the fault runs' placement
-       estimates pass the check. ``clock_skew`` has not passed on any
-       database, so its fault is still unseen.
+     - In r17 every own check passes on the routed base. Each of the 11 own-check faults,
+       those of ``clock_skew``, ``clock_insertion`` and ``sram_hold_ff``
+       among them, fails its own check alone (``make own-checks-fault``).
+       The fault of ``clock_skew`` first failed ``clock_insertion`` too, as
+       it hung a flop on the clk port's net; it now hangs it on a tree
+       root's output.
    * - 11
      - (found in r14) The floorplan sized the core from the synthesized
        cell area, so the RTL change of r14 grew the die to
        241.920 x 120.960 um.
      - The floorplan takes the frozen 436-row core whatever the cell area.
-     - Open. r16 of the change has the frozen die and routed with +1.5 ps
-       of setup, then stopped in the post-route repair on DRT-1231.
+     - Met in r17: the die is 239.760 x 119.880 um (``goals``), and the
+       run's figures are recorded.

@@ -14,8 +14,8 @@ packets are specified in the Polkadot-EQ engine interface specification.
 Every figure below names the run that produced it. The tables marked as
 generated are written by ``scripts/integration_tables.tcl`` from the routed
 database (``make integration-tables``), so they follow the layout when a new
-run moves a pin. The next run moves the ``clk`` pin to the north edge, and
-its tables replace those of run r10.
+run moves a pin. They were written from run r17, the first run whose
+sign-off of the base revision ended in SIGNOFF PASS.
 
 2. Revisions and views
 ======================
@@ -45,6 +45,10 @@ supply pins and scan chains of sections 3 to 7 therefore hold for both
 revisions. Its timing views differ from the base's and must not be mixed
 with them.
 
+The ECO revision of run r17 is not delivered yet. Its stage stopped on r17's
+routed base because the router rewired two clock leaf nets, which the
+revision must keep as the base routed them (section 9).
+
 2.2 View files
 --------------
 
@@ -56,23 +60,27 @@ is written in an OpenROAD session of its own. The files of one revision are
 listed below, with ``NAME`` standing for the revision.
 
 =======================  ===========================================  ===============  =========
-File                     Contents                                     Size, r10 base   Committed
+File                     Contents                                     Size, r17 base   Committed
 =======================  ===========================================  ===============  =========
 ``NAME.lef``             Abstract: pins, supply pins, obstructions    33 kB            yes
 ``NAME_SS.lib``          Timing model, SS, 0.63 V, 100 C              117 kB           yes
 ``NAME_TT.lib``          Timing model, TT, 0.70 V, 25 C               117 kB           yes
 ``NAME_FF.lib``          Timing model, FF, 0.77 V, 0 C                117 kB           yes
-``NAME_func.sdc``        Constraints of the functional mode           69 kB            yes
+``NAME_func.sdc``        Constraints of the functional mode           78 kB            yes
 ``NAME_shift.sdc``       Constraints of scan shift                    78 kB            yes
-``NAME.sha256``          Checksums of the files below and the odb     1 kB             yes
-``NAME.gds``             Layout, a copy of the flow's GDS             157 MB           no
-``NAME.def``             Routed DEF                                   143 MB           no
-``NAME.spef``            Extracted parasitics, for every corner       154 MB           no
-``NAME.v``               Final netlist                                35 MB            no
+``NAME.sha256``          Checksums of the files below and the odb     0.4 kB           yes
+``NAME.gds``             Layout, a copy of the flow's GDS             171 MB           no
+``NAME.def``             Routed DEF                                   152 MB           no
+``NAME.spef``            Extracted parasitics, for every corner       158 MB           no
+``NAME.v``               Final netlist                                43 MB            no
 =======================  ===========================================  ===============  =========
 
 The committed views are kept under ``views/eq_engine/`` and
-``views/eq_engine_eco/``. The large views are rebuilt from the routed
+``views/eq_engine_eco/``. Those of the base were written from run r17, and
+its sign-off found each of them equal to the view rebuilt from the routed
+database of that run. Those of the ECO revision in the repository were
+written from the ECO on run r14, whose base is not the signed-off one, and
+must not be used with the views of run r17. The large views are rebuilt from the routed
 databases, and the checksum file identifies the files that were handed
 over. The GDS and SPEF carry the date they were written, so a rebuild gives
 new checksums for them.
@@ -116,9 +124,10 @@ them with each rebuild.
 3. Pins
 =======
 
-Signal pins are on M4, 0.24 um long, at the west and east edges, and follow
-the data flow. West carries the sample stream with its controls, the reset
-and the scan inputs. East carries the symbol stream and the scan outputs.
+Signal pins are 0.24 um long and follow the data flow. The west edge
+carries the sample stream with its controls, the reset and the scan inputs,
+and the east edge carries the symbol stream and the scan outputs, all on
+M4. The ``clk`` pin is on M5 on the north edge.
 
 .. include:: integration/pins.rst
 
@@ -126,8 +135,14 @@ and the scan inputs. East carries the symbol stream and the scan outputs.
 ========
 
 The engine has one clock pin, ``clk``, for the 943 ps DSP clock in the
-functional mode and the 4 ns test clock in scan shift. The SRAM clock pins
-hang on the register tree ahead of the registers to meet their hold time.
+functional mode and the 4 ns test clock in scan shift. The pin is on the
+north edge. A ``BUFx24_ASAP7_75t_SL`` placed 1 um inside the core below
+the pin drives the run to the roots of the tree in the middle of the core,
+and the tree is built from SLVT buffers. The SRAM clock pins are taken off
+the tree builder's macro tree and hung on the register tree, each through a
+buffer of its own, aimed about 60 ps ahead of the mean register arrival at
+SS to meet their hold time. A run longer than 30 um from the tree net to an
+SRAM's buffer gets a ``BUFx16f_ASAP7_75t_SL`` tap on that net.
 The chip's tree delivers ``clk`` to the pin and balances the engine's mean
 register arrival against the registers of CD compensation and the demapper.
 
@@ -164,8 +179,9 @@ data nets in the ECO revision. ``rst_n`` is asynchronous and enters a
 two-flop synchronizer. Its delay is bounded to one period and it has no
 hold check. Its low pulse must last at least 3 clock cycles.
 
-In the sign-off of run r10 the port registers lay within 19.3 ps of the
-mean arrival at SS, against an allowance of 47.2 ps.
+In the sign-off of run r17 the port registers lay within 13.9 ps of the
+mean arrival at SS, 13.0 ps at TT and 13.1 ps at FF, against an allowance
+of 47.15 ps.
 
 6. Power
 ========
@@ -188,10 +204,12 @@ the ends of its M9 straps, one point at each strap end, 1.000 um inside the
 south and north die edges (78 points on each rail). Each SRAM counts at
 2 mW. The limit is 3% of the supply on each rail.
 
-In the sign-off of run r10 the drop was 2.30% (16.1 mV) on VDD and 1.85%
-(12.9 mV) on VSS, at 155.2 mW on the functional workload at TT. The drops
-of the engine and of the chip's grid add, so the chip must hold the M9
-strap ends within its own share of the chip's IR budget.
+In the sign-off of run r17 the drop was 2.29% (16.0 mV) on VDD and 1.86%
+(13.0 mV) on VSS, at 155.7 mW on the functional workload at TT. Power and
+drop are estimates, because the SRAM power is only what their Liberty views
+and the 2 mW per macro state. The drops of the engine and of the chip's
+grid add, so the chip must hold the M9 strap ends within its own share of
+the chip's IR budget.
 
 7. Routing resources
 ====================
@@ -217,30 +235,33 @@ flop has only an inverting output.
 9. Open items
 =============
 
-The base revision is not signed off. The misses of run r10 that concern
-integration are listed below. They stand in the sign-off pending list with
-their causes.
+The sign-off of the base revision in run r17 ended in SIGNOFF PASS, with
+29 checks passed, setup slack of +5.7 ps at SS and hold slack of +2.2 ps at
+FF, both in the functional mode. The project's own checks of run r17 passed
+as well, 11 of 11. Those of the clock tree, which earlier runs missed, are
+listed below.
 
-=======================  ==================================================
-Item                     Figure in run r10
-=======================  ==================================================
-Setup at SS, func        -7.2 ps on 3 of 14,144 endpoints, FIR products
-Slew                     5 pins over 110 ps at SS, worst 122.9 ps
-Clock skew               46.9 ps at SS, goal 40 ps
-Clock insertion          385.7 ps at SS, goal 300 ps (see below)
-SRAM hold at FF          -3.8 ps under the ECO's 10 ps hold uncertainty
-=======================  ==================================================
+=====================  ===========  =================
+Item                   Goal         Figure in run r17
+=====================  ===========  =================
+Clock skew at SS       40 ps max    38.1 ps
+Clock insertion at SS  300 ps max   294.5 ps
+SRAM hold slack at FF  10 ps min    15.7 ps
+=====================  ===========  =================
 
-The clock insertion of the list is the latest late arrival at a register,
-with the port driver at ``clk`` and 5% OCV, so it lies above the midway
-figures of section 4.
+The skew and insertion of the list are taken from the late clock arrivals at
+the flops at SS. The insertion counts from the ``clk`` pin, so it
+lies above the midway figures of section 4. The SRAM hold slack is that of
+the SRAM inputs with the ECO revision's 10 ps hold uncertainty.
 
 The hand-off itself has these gaps:
 
-- The timing models cover the functional mode only. Scan shift at the chip
-  is timed from the netlist, SPEF and shift SDC.
-- The ECO revision's views are not built yet, since its database and its
-  constraints are not finished.
-- The views were made from run r10. The next run moves ``clk`` to the north
-  edge, so the pin and clock tables and every view must be regenerated
-  from it.
+- The ECO revision of run r17 has no database, views or sign-off yet
+  (section 2.1).
+- There are no Liberty views of scan shift. Scan shift at the chip is timed
+  from the netlist, SPEF and shift SDC.
+- The SRAM timing views are typical only, so the sign-off figures of paths
+  that touch an SRAM are estimates.
+- The kit has no antenna rules, so the sign-off of run r17 checked no
+  antennas. Its DRC deck ran on 58 of the die's 288 windows, and its LVS
+  traced the metal to the cell pins without extracting devices.

@@ -30,6 +30,8 @@ r13    GDS, whole sign-off     12        -14.8        -47.1       +3.2      not 
 r14    GDS, whole sign-off     12        +5.6         0           +4.0      not read    0       14,863
 r15    CI on a clean clone     12        --           --          --        not run     --      --
 r16    post-route repair       12        +1.5         0           +2.0      not read    0       --
+r17    GDS, whole sign-off     12        +5.7         0           +2.2      not read    0       14,820
+r18    CI on a clean clone     12        --           --          --        not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -57,5 +59,11 @@ their own (fourth pass record); r14's die followed the cell area and missed
 the frozen outline. r15 is ``.ci/run`` on a clean clone of commit 9d927c6,
 whose ten steps passed in 36 minutes. r16 ran the frozen outline of
 commit 4024d0e and stopped in its post-route repair on DRT-1231; its
-figures are those of detailed routing, from the flow's extraction. The overflow of global routing was
-not read in r13 and r14, whose detailed routing ended with 0 markers.
+figures are those of detailed routing, from the flow's extraction. r17
+is the first run of the fifth pass's flow (commit cbc43c5), from an empty
+build folder, and the first to end in SIGNOFF PASS for the base revision;
+its ECO revision stopped on the ECO stage's frozen-wiring check (fifth pass
+record). r18 is ``.ci/run`` on a clean clone of commit 4213b7e, with only
+the system's directories on the path, whose ten steps passed in 41
+minutes. The overflow of global routing was not read in r13, r14 and r17,
+whose detailed routing ended with 0 markers.

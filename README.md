@@ -9,30 +9,21 @@ rotated back, adapts one tap position of all four filters each clock. It
 runs one 64-QAM symbol per polarization per clock at 1.06 GHz (943 ps) in
 ASAP7, as one flat hard block with 18 single-port SRAMs.
 
-![Placed and routed engine, run r14](runs/r14/routed.png)
+![Placed and routed engine, run r17](runs/r17/routed.png)
 
-The block is **not signed off**. The last full run, r14 (RTL of commit
-a0da470, flow of commit fd4af88), closed setup at the slow corner for the
-first time (+5.6 ps) and passed DRC, LVS, IR, hold, equivalence, `rtl` and
-the clock checks of the sign-off command. Its `make signoff` still ended in
-SIGNOFF FAIL on three items:
-
-- its die is 241.920 x 120.960 um, because the floorplan sized the core
-  from the synthesized cell area, which the RTL change of commit a0da470
-  raised by 2.7%, while the frozen outline is 239.760 x 119.880 um
-  (`goals`);
-- the recorded synthesized-cell count moved by the same 2.7% (`record`);
-- one clock-net pin, the input of an SRAM clock buffer, reaches 115.5 ps
-  against 110 ps (`electrical`, a pending row).
-
-The floorplan takes the frozen outline whatever the cell area from commit
-4024d0e on. Run r16 of that commit routed with +1.5 ps of setup and then
-stopped in its post-route repair on DRT-1231 (a pin without an access
-point), so no full run of the frozen outline has been signed off yet. The run
-records are `runs/fourth-pass.rst` (r13 and r14), `runs/third-pass.rst`
-and the run table `runs/table.rst`. Every miss stands in
-`signoff/pending`. The sign-off steps of r13 and r14 ran as two lanes side
-by side, the base's and the ECO revision's, from the same build folder.
+The base revision `eq_engine` is **signed off**: run r17, built by
+`make gds` from commit cbc43c5 in an empty build folder and then taken
+through the steps of `make signoff` in two lanes, ended in SIGNOFF PASS
+with its 29 checks, and every own check of the project passes on it. The same
+layout passes `signoff run --release` for the base (30 checks, the record
+among them; `runs/r17/signoff_release.txt`). The ECO revision
+`eq_engine_eco` is **not** signed off on r17: its stage on r17's routed
+base repaired every data net over 80 ps and the hold at FF under 10 ps,
+and rerouted its 283 nets with 0 router markers, but the router moved the
+wiring of two clock leaf nets, so the stage stopped on its own frozen-wiring
+check and wrote no database (`runs/r17/eco_stop.txt`). Release 1.0, which
+needs both revisions signed off, is therefore not made. The ECO views in
+`views/eq_engine_eco/` are still those of the ECO on r14.
 
 The RTL was frozen at commit fe3fdbf (12 phases) and changed twice since:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
@@ -44,44 +35,44 @@ the die at 239.760 x 119.880 um and the core at 235.440 x 117.720 um
 
 ## Targets and results
 
-Each figure names the run that produced it (records in `runs/`) and the
-commit of its inputs. r14 ran the flow of commit fd4af88 on the RTL of
-commit a0da470; its sign-off steps ran at commit 9d927c6, whose stage
-inputs are the same.
+Each figure names the run that produced it (records in `runs/`). r17 ran
+the flow of commit cbc43c5 from an empty build folder; its sign-off steps
+ran on the same stage inputs at commits cbc43c5 and 4213b7e, which differ
+only in `.ci/run`. The base's figures come from its sign-off run (recorded
+in `runs/signoff.csv`) and the own checks, those of the ECO revision from
+its own sign-off run and the ECO stage's report.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Base `eq_engine` (r17) | ECO `eq_engine_eco` on r17 (stage stopped) |
 |---|---|---|---|
-| Function, bench on RTL | every run passes | 11 of 11 bench items pass | r14, 9d927c6 |
-| Bench on the synthesized and final netlists | 8 runs from 4 starts each | 16 of 16 pass | r14 |
-| Throughput | 1.06 GBd per polarization | 1.000 symbols per beat, 1.0604 GBd at 943 ps | r14 |
-| Adaptation loop | 44 clocks or fewer | 39 | r14, own check `loop_latency` |
-| Coverage, lines and branches | 90% | 99.7% of lines, 98.1% of branches | r14 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | r14 |
-| Logic cells | about 52,000 (ceiling 104,000) | 101,959 logic cells; 107,608 synthesized cells in all | r14 |
-| Setup at SS, routed | slack 0 or better | +5.6 ps, met in both modes | r14 |
-| Hold, routed | slack 0 or better | +4.0 ps at FF, +18.0 ps at SS, both modes | r14 |
-| Max transition | 110 ps | 1 pin over at every corner: `sram_clock_buffer_5/A`, 115.5 ps at SS (clock net) | r14 |
-| Clock-pin slew at TT | 60 ps | 57.4 ps | r14 |
-| Clock skew at SS | 40 ps | 50.3 ps, from a tap-bank gated group (279.1 ps) to the latest ungated leaf (329.3 ps); the ungated tree alone spans 33.5 ps | r14, own check `clock_skew` |
-| Clock insertion at SS, from the clk pin | 300 ps | 304.7 ps | r14, own check `clock_insertion` |
-| SRAM hold at FF under 10 ps of uncertainty (R13) | 10 ps | +2.5 ps (r14); +15.4 ps in r13 | r14, own check `sram_hold_ff` |
-| SLVT share of cells | 32% at most | 15.4% | r14, own check `slvt_share` |
-| Hold buffers | under 10% of cell area | 0.40% (808 buffers) | r14, own check `hold_buffer_share` |
-| Die outline | 239.760 x 119.880 um (frozen) | 241.920 x 120.960 um: missed | r14, sign-off `goals` |
-| Die aspect | 1.98 to 2.02 | 2.000 | r14 |
-| Utilization, start and routed | 50%, below 70% per bin | 49.7% and 57.5%; regions 57.5%, 56.6%, 55.9%; worst 10 um bin 64.2% | r14, own checks |
-| M7 held for FEC buses | one third | 0.3333 of the core width, no engine shape inside | r14, own check `m7_held_share` |
-| Static IR drop | 3% per rail | 2.72% on VDD, 2.33% on VSS | r14 |
-| Power at the workload | recorded | 155.8 mW at TT | r14 |
-| Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | r14 |
-| Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | r14 |
-| `scan_en` on the 4 ns test clock | slack 0 or better, 110 ps | setup +1,591.9 ps, hold +51.5 ps at SS and +10.5 ps at FF, worst slew 65.1 ps | r14, `make scan-enable` |
-| ECO revision: pins over 80 ps, hold at FF under 10 ps, setup at SS | 0, slack 0, slack 0 | 4 SRAM clock-buffer inputs (worst 112.1 ps) that the held tree carries; +0.5 ps in both modes; +5.7 ps. 107 cells added, 4 resized, 3 swapped, 48 moved (0.04%), 289 nets rerouted, 0 markers | ECO on r14 and its sign-off run: SIGNOFF FAIL on the base's die area and the missing record row |
+| Function, bench on RTL | every run passes | 11 of 11 bench items pass | -- |
+| Bench on the synthesized and final netlists | 8 runs from 4 starts each | 16 of 16 pass (`gatesim`) | -- |
+| Throughput | 1.06 GBd per polarization | 1.000 symbols per beat, 1.0604 GBd at 943 ps | -- |
+| Adaptation loop | 44 clocks or fewer | 39 (own check `loop_latency`) | -- |
+| Coverage, lines and branches | 90% | 99.7% of lines, 98.1% of branches | -- |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | -- |
+| Logic cells | about 52,000 (ceiling 104,000) | 101,959 logic cells; 107,608 synthesized cells in all | -- |
+| Setup at SS, routed, WNS and TNS | slack 0 or better | +5.7 ps, TNS 0, both modes | -5.0 ps after the hold repair, placement estimate; the stage stopped before its setup figures were extracted |
+| Hold, routed, both modes | slack 0 or better (5 ps uncertainty; 10 ps in the ECO) | +2.2 ps at FF, +18.2 ps at SS | +1.0 ps at FF, +16.7 ps at SS after the hold repair (estimate) |
+| Max transition | 110 ps (80 ps on data nets in the ECO) | 0 pins over at any corner; worst 90.8 ps at SS on a data pin, 67.4 ps at FF on a clock-leaf input | 0 data nets over 80 ps after the slew repair, worst 77.6 ps (estimate) |
+| Clock-pin slew at TT | 60 ps | 50.0 ps | -- |
+| Clock skew at SS | 40 ps | 38.1 ps (own check `clock_skew`); sign-off's port-register skew 13.9 ps | -- |
+| Clock insertion at SS, from the clk pin | 300 ps | 294.5 ps (own check `clock_insertion`) | -- |
+| SRAM hold at FF under 10 ps of uncertainty (R13) | 10 ps | +15.7 ps (own check `sram_hold_ff`) | -- |
+| SLVT share of cells | 32% at most | 15.6% | -- |
+| Hold buffers, both revisions | under 10% of cell area | 0.38% (764 buffers, 55.7 um2) | +1.0 ps at FF, +16.7 ps at SS after the hold repair (estimate)BUF |
+| Die outline | 239.760 x 119.880 um (frozen) | 239.760 x 119.880 um, aspect 2.000 (`goals`) | -- |
+| Utilization, start and routed | 50%, below 70% per bin | 50.6% and 58.4%; regions 58.5%, 57.4%, 57.1%; worst 10 um bin 65.8% | -- |
+| M7 held for FEC buses | one third | 0.3333 of the core width, no engine shape inside | -- |
+| Static IR drop | 3% per rail | 2.29% on VDD, 1.86% on VSS | -- |
+| Power at the workload | recorded | 155.7 mW at TT (SRAMs 2 mW each) | -- |
+| Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | 0 router markers, 0 unrouted nets; 2 clock nets rewired (stop) |
+| Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | -- |
+| `scan_en` on the 4 ns test clock | slack 0 or better, 110 ps | setup +1,603.1 ps, hold +44.1 ps at SS and +6.9 ps at FF, worst slew 60.6 ps (`make scan-enable`) | -- |
+| ECO changes | at most 3% of the base's instances moved | -- | 103 cells added, 4 resized, 6 swapped in Vt, 37 moved (0.03% of the base's 118,602 placed cells); 283 nets rerouted |
 
-r13 is the first full run of the third pass's flow (north clk pin, SLVT
-tree, calibrated estimates, fan-out limit, post-route repair): it missed
-setup by 14.8 ps on the FIR sums, which the RTL change of r14 answers.
-r10 is the second full pass. Records are in `runs/`.
+The base's sign-off summary, worst path, own checks, clock groups and
+`scan_en` report are in `runs/r17/`, its record in `runs/fifth-pass.rst`.
+Earlier runs (r10 to r16) are in `runs/table.rst` and the pass records.
 
 ## Tools
 
@@ -118,16 +109,17 @@ Each stage restarts only when the content of its inputs changes.
 | `flow/` | synthesis settings and the OpenROAD stages |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | floorplan and scan check, own checks, scan shift and reset simulations, scan-enable timing, clock groups, IR feed points |
-| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl) from run r14 and its ECO: LEF, Liberty per corner, SDC per mode, and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
+| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl), the base's from run r17 and the ECO revision's still from the ECO on r14: LEF, Liberty per corner and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
 | `runs/` | run table, run records, layout pictures |
 
 ## Checks in CI
 
 `.ci/run` installs what it needs and runs `make test`, which runs every step
 below and closes with a line counting the steps passed and failed. A run of
-`.ci/run` on a clean clone of commit 9d927c6, with an empty HOME, passed all
-ten steps in 36 minutes on 4 threads, against an aim of 20 minutes;
-synthesis, global placement and repair take most of it.
+`.ci/run` on a clean clone of commit 4213b7e (run r18), with an empty HOME
+and only the system's own directories on the path, passed all ten steps in
+41 minutes on 4 threads, against an aim of 20 minutes; synthesis, global
+placement and repair take most of it.
 
 | Step | What it holds |
 |---|---|
@@ -144,17 +136,18 @@ synthesis, global placement and repair take most of it.
 
 `make signoff` runs, after the whole sign-off run, the project's own checks
 of what the command does not measure. Each is a short script that was seen
-to fail on a bad input, and each miss stands in `signoff/pending` under its
-own key.
+to fail on a bad input, and a miss would stand in `signoff/pending` under
+its own key.
 
-| Step | What it holds | r14 |
+| Step | What it holds | r17 |
 |---|---|---|
 | `reset-x` | Icarus, four-state: every register and SRAM word starts unknown, and `out_valid`, `out_type`, `out_data` and `scan_out` are never unknown from cycle 3 | pass |
 | `scan-sim` | each chain traced in the final netlist and shifted with walking and random patterns, polarity from the traced length | 8 of 8 chains pass |
-| `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 8 of 11 pass; clock skew, clock insertion and SRAM hold miss |
-| `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints); r13 failed on one clock-gate SE pin at 110.1 ps |
-| `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | r13 in `runs/r13/clock_groups.rpt` |
-| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, one fault per own-check key) | scan, reset and `scan_en` faults fail as they should; 9 own-check faults fail their own check alone, `clock_insertion`'s among them (on placement estimates, where the check passes); those of `clock_skew` and `sram_hold_ff` show nothing while their checks miss on the clean database (`sram_hold_ff`'s failed alone in r13) |
+| `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r17/own_checks.tsv`) |
+| `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints) |
+| `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r17/clock_groups.rpt` |
+| `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | not run on r17 (no ECO database); passed on r14's ECO |
+| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, closed M7 band in the abstract, moved strap, one fault per own-check key) | every fault fails its check: 11 own-check faults each fail their own check alone (`runs/r17/own_checks_fault.txt`), scan, reset and `scan_en` faults and the closed band fail as they should; the power-shape fault passed on r14's ECO |
 
 Flat timing across levels does not apply: the engine is a single flat
 level, and sign-off times it whole.
@@ -166,44 +159,38 @@ extraction holds.
 
 ## Open items
 
-The block is not signed off. Each miss stands in `signoff/pending` with its
-figure and cause, or below:
+The base revision has no open item: every sign-off check and every own
+check passes on r17. `signoff/pending` holds one project row, that of the
+ECO revision. What stays open:
 
-- The die of r14 followed the cell area and missed the frozen outline
-  (`goals`), and the synthesized-cell count moved 2.7% from the recorded
-  figure (`record`). The floorplan now takes the frozen outline, and the
-  next sign-off run is to renew the record; neither has been through a
-  whole sign-off run yet.
-- r16 (frozen outline) stopped in the post-route repair's detailed
-  routing on DRT-1231, at the scan input of a flop on a net that the
-  repair had not touched, twice. The tool notes report the same stop on
-  untouched nets after an ECO and a cure by destroying those nets' wires;
-  a retry that read the pin from the stage's log did not take effect and
-  was taken out. Until this is solved the closure stage cannot finish on
-  r16's layout.
-- One clock-net pin over 110 ps in r14: the input of the clock buffer of an
-  SRAM, which the tree stage drives from a tree net up to 120 um away. The
-  clock tree is held after that stage, so the post-route repair cannot
-  reach it. The ECO revision keeps the tree and carries the miss.
-- Clock skew (50.3 ps) and insertion (304.7 ps) miss in r14. The ungated
-  tree spans 33.5 ps, and the tap bank's gated groups arrive up to 17 ps
-  before it (`runs/r14/clock_groups.rpt`); in r13 they lay inside it and
-  the ungated tree spanned 52.7 ps. The leaf balance step does not
-  converge in four rounds.
-- SRAM hold at FF under 10 ps of uncertainty: +2.5 ps in r14 (+15.4 ps in
-  r13). The ECO revision closes it with delay cells.
-- The post-route repair's estimates of edited nets did not hold in r13
-  (+2.6 ps estimated, -14.8 ps after the reroute), and on r13 and r14 its
-  rebuffering stopped on RSZ-0074, so it now falls back to sizing and pin
-  swaps (`runs/fourth-pass.rst`, section 4).
-- The integration notes' generated tables are still r10's; the outline of
-  r14 is not the frozen one, so its tables were not written.
+- The ECO revision on r17. Its stage stopped because the router, while it
+  cleared its markers around the ECO's new cells, rerouted parts of two
+  clock leaf nets (`clknet_leaf_204_clk_regs` and a tap-bank gated leaf).
+  The stage holds every clock wire as the base routed it, and neither
+  FIXED wires nor do-not-touch keep the router off them. A trial that made
+  each clock net special during routing, with its shapes copied as special
+  wires, routed to the end and then crashed in the router's write-back of
+  access points (signal 11 in `updateDbAccessPoints`, on r17's routed
+  database); it is not in the flow. r14's ECO, with 289 nets rerouted,
+  kept every clock wire. Until this is solved there is no ECO revision of
+  r17, no ECO sign-off run on it, and no release 1.0.
+- The ECO views in `views/eq_engine_eco/` are r14's, and do not belong to
+  the signed-off base. `signoff/eq_engine_eco.toml` holds them to the next
+  ECO build.
 - There are no shift-mode Liberty views.
 - Two mutants survive in the sign-off count (28 of 30 caught). Both are
   proved equivalent by `make formal-mutants`.
-- CI took 36 minutes on a clean clone, against an aim of 20.
+- CI took 41 minutes on a clean clone, against an aim of 20.
+- The leaf balance of the tree stage does not converge in four rounds
+  (23 leaves still resized in the fourth); eight rounds did no better.
+  Skew and insertion meet their goals by 1.9 and 5.5 ps only.
 - `repair_timing` on a routed database crashes on its first edit unless an
   incremental global route is open (global router's dirty-net callback).
   The flow opens one first.
+- The sign-off steps of r17 ran as two lanes from one build folder. Their
+  first start raced on the stage stamps (two makes rewrote the same
+  stamp), which reran the floorplan stage; its database came out
+  bit-identical, so no later stage ran again, and the ECO lane was
+  restarted with the base's database held as done (`make -o`).
 - Two source pairs repeat each other by design (the two SRAM wrappers and
   the two SRAM models, one per macro).
