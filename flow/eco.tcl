@@ -11,9 +11,12 @@ source flow/post_route.tcl
 # Settings
 #------------------------------------------------------------------------------
 
+# The hold margin is the base's closure margin: there 2 ps in the flow gave
+# +2.2 ps at sign-off, and the ECO's new nets are judged from placement
+# estimates until they are routed
 set base_db          $::env(ECO_BASE)
 set setup_margin     3
-set hold_margin      1
+set hold_margin      2
 set eco_slew_margin  3
 set hold_setup_guard 40
 set slvt_cap_pct     32.0
@@ -217,9 +220,17 @@ if {$moved_pct > $moved_cap_pct} {
 }
 set touched [touched_data_nets $snapshot $changes ECO]
 
-set rerouted [reroute_touched $touched eco]
+# Clock nets are held as special wiring while the router runs, so that it
+# cannot rewire them. Wires that change beyond the nets given to the router
+# are counted from their length, shape count and extent
+set signatures [wire_signatures]
+set rerouted [reroute_touched $touched eco 1]
 set markers  [drt::detailed_route_num_drvs]
 set left     [llength [unrouted_nets]]
+set beyond   [lmap name [changed_wires $signatures] {
+  expr {$name in $rerouted ? [continue] : $name}
+}]
+puts "Nets rerouted: [llength $rerouted] given to the router, [llength $beyond] more changed by it: [lrange $beyond 0 19]"
 
 #------------------------------------------------------------------------------
 # Fill and views
@@ -257,6 +268,7 @@ lappend summary {*}[change_figures $changes]
 lappend summary moved_pct       [format %.2f $moved_pct]
 lappend summary nets_touched    [dict size $touched]
 lappend summary nets_rerouted   [llength $rerouted]
+lappend summary nets_changed_beyond [llength $beyond]
 lappend summary router_markers  $markers
 lappend summary frozen_checked  [expr {$clock_nets + $special_nets}]
 lappend summary slvt_pct        [slvt_pct]

@@ -385,13 +385,142 @@ proc compare_frozen_wiring {before_file after_file} {
 }
 
 #------------------------------------------------------------------------------
+# Clock wiring held during routing
+#------------------------------------------------------------------------------
+
+# The detailed router rips up every net in the region of a marker, clock
+# nets too: the ECO of r17 rewired two clock leaf nets although no edit
+# reached them, and neither a do-not-touch mark nor a FIXED wire type keeps
+# them. While the router runs, each clock net is held as special wiring: its
+# own wire is detached and kept, and its shapes stand in as special wires,
+# which the router never rips up. Segments keep their exact rectangles
+# (a shape type other than NONE gives them no end extension) and vias their
+# origins
+proc hold_clock_wiring {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || ![is_clock_net $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    set parts [wire_parts $wire]
+    odb::dbWire_detach $wire
+    $net clearGuides
+    $net setSpecial
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach part $parts {
+      lassign $part kind object x1 y1 x2 y2
+      if {$kind eq "via"} {
+        odb::dbSBox_create $swire $object $x1 $y1 STRIPE
+      } else {
+        set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
+        odb::dbSBox_create $swire $object $x1 $y1 $x2 $y2 STRIPE $direction
+      }
+    }
+    lappend held $net $wire
+  }
+  puts "Clock nets held as special wiring while routing: [expr {[llength $held] / 2}]"
+  return $held
+}
+
+# The special wires go and each kept wire is attached to its net again
+proc release_clock_wiring {held} {
+  foreach {net wire} $held {
+    $net destroySWires
+    $net clearSpecial
+    odb::dbWire_attach $wire $net
+  }
+}
+
+# The segments of a wire as layer and rectangle, and its vias as via and
+# origin
+proc wire_parts {wire} {
+  set parts {}
+  set iterator   [odb::new_dbWirePathItr]
+  set path       [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $iterator $wire
+  while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
+    while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        lappend parts [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      if {[$shape getTechVia] eq "NULL"} {
+        error "a clock wire holds a generated via, which the held wiring does not carry"
+      }
+      set point [odb::dbWirePathShape_point_get $path_shape]
+      lappend parts [list via [$shape getTechVia] [$point getX] [$point getY]]
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $parts
+}
+
+# The router keeps the access points that it found on the routed base, and
+# cells that the ECO added or swapped have none. With clock nets held as
+# special wiring, that mixed catalogue crashed the router as it wrote the
+# access points back (signal 11 in dbITerm::setAccessPoint, in a trial on
+# r17's ECO). The catalogue is cleared, so that the router finds the access
+# of every pin again; no shape changes
+proc clear_pin_access {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set slot 0} {$slot < [llength [$mpin getPinAccess]]} {incr slot} {
+          $mpin clearPinAccess $slot
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+}
+
+# Length, shape count and extent of every routed signal wire, to count the
+# nets that the router changed beyond those it was given
+proc wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      set box [$wire getBBox]
+      dict set signatures [$net getName] [list [$wire getLength] [$wire count] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $signatures
+}
+
+proc changed_wires {before} {
+  set changed {}
+  dict for {name signature} [wire_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] ne $signature} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+#------------------------------------------------------------------------------
 # Local reroute
 #------------------------------------------------------------------------------
 
 # Global route of the dirty nets, then the detailed router on every signal
 # net left without a wire. The router keeps the wires that it finds and
-# routes only the nets without one, and the regions of its markers
-proc reroute_touched {touched report_prefix} {
+# routes only the nets without one, and the regions of its markers. With
+# hold_clocks, the clock nets are held as special wiring while it runs
+proc reroute_touched {touched report_prefix {hold_clocks 0}} {
   global build
   global_route -end_incremental -congestion_report_file $build/$report_prefix.congestion.rpt
 
@@ -405,6 +534,10 @@ proc reroute_touched {touched report_prefix} {
   }
   set unrouted [unrouted_nets]
   puts [format "Nets to route: %d, of which %d touched by the repair" [llength $unrouted] [dict size $touched]]
+  if {$hold_clocks} {
+    set held [hold_clock_wiring]
+    clear_pin_access
+  }
 
   # A pin without access point (DRT-1231) on a net that the repair did not
   # touch stops the router: that net loses its wire as well and the routing
@@ -438,6 +571,9 @@ proc reroute_touched {touched report_prefix} {
       lappend unrouted [$net getName]
       puts "DRT-1231 on $pin: net [$net getName] is routed again"
     }
+  }
+  if {$hold_clocks} {
+    release_clock_wiring $held
   }
   return $unrouted
 }
