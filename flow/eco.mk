@@ -17,8 +17,12 @@ eco-gds: $(ECO_BUILD)/final.gds
 $(ECO_BUILD)/eco.stamp: FORCE | $(ECO_BASE)
 	$(call stamp,$(ECO_BASE) $(ECO_TCL) $(FLOW_TCL) $(FLOW_SDC) $(ECO_SDC))
 
+# The ECO ends in the detailed router, whose result depends on the thread
+# count, so it runs at the routing stages' fixed count
+ECO_OPENROAD = taskset -c $(ROUTE_CPUS) openroad -exit -no_init -threads $(ROUTE_THREADS)
+
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.stamp
-	BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) $(OPENROAD) -log $(ECO_BUILD)/eco.log flow/eco.tcl
+	BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD) -log $(ECO_BUILD)/eco.log flow/eco.tcl
 
 # Streamed as the base is, from the ECO's own results folder. The later
 # WORK_HOME on the command line takes the place of the base's, and the
