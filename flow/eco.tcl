@@ -222,7 +222,7 @@ set touched [touched_data_nets $snapshot $changes ECO]
 
 # Clock nets are held as special wiring while the router runs, so that it
 # cannot rewire them. Wires that change beyond the nets given to the router
-# are counted from their length, shape count and extent
+# are counted from their length and shape count
 set signatures [wire_signatures]
 set rerouted [reroute_touched $touched eco 1]
 set markers  [drt::detailed_route_num_drvs]

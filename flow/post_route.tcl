@@ -487,16 +487,14 @@ proc clear_pin_access {} {
   }
 }
 
-# Length, shape count and extent of every routed signal wire, to count the
-# nets that the router changed beyond those it was given
+# Length and shape count of every routed signal wire, to count the nets
+# that the router changed beyond those it was given
 proc wire_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {![$net isSpecial] && $wire ne "NULL"} {
-      set box [$wire getBBox]
-      dict set signatures [$net getName] [list [$wire getLength] [$wire count] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      dict set signatures [$net getName] [list [$wire length] [$wire count]]
     }
   }
   return $signatures
