@@ -8,13 +8,13 @@ END UNITS
 MACRO eq_engine
   FOREIGN eq_engine 0 0 ;
   CLASS BLOCK ;
-  SIZE 241.92 BY 120.96 ;
+  SIZE 239.76 BY 119.88 ;
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.176 120.72 136.2 120.96 ;
+        RECT  134.928 119.64 134.952 119.88 ;
     END
   END clk
   PIN in_data[0]
@@ -22,7 +22,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 3.696 0.24 3.72 ;
+        RECT  0 3.12 0.24 3.144 ;
     END
   END in_data[0]
   PIN in_data[10]
@@ -30,7 +30,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 17.424 0.24 17.448 ;
+        RECT  0 16.848 0.24 16.872 ;
     END
   END in_data[10]
   PIN in_data[11]
@@ -38,7 +38,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 18.672 0.24 18.696 ;
+        RECT  0 18.096 0.24 18.12 ;
     END
   END in_data[11]
   PIN in_data[12]
@@ -46,7 +46,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 19.92 0.24 19.944 ;
+        RECT  0 19.344 0.24 19.368 ;
     END
   END in_data[12]
   PIN in_data[13]
@@ -54,7 +54,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 21.168 0.24 21.192 ;
+        RECT  0 20.592 0.24 20.616 ;
     END
   END in_data[13]
   PIN in_data[14]
@@ -62,7 +62,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 22.416 0.24 22.44 ;
+        RECT  0 21.84 0.24 21.864 ;
     END
   END in_data[14]
   PIN in_data[15]
@@ -70,7 +70,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 23.664 0.24 23.688 ;
+        RECT  0 23.088 0.24 23.112 ;
     END
   END in_data[15]
   PIN in_data[16]
@@ -78,7 +78,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 26.16 0.24 26.184 ;
+        RECT  0 25.584 0.24 25.608 ;
     END
   END in_data[16]
   PIN in_data[17]
@@ -86,7 +86,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 27.408 0.24 27.432 ;
+        RECT  0 26.832 0.24 26.856 ;
     END
   END in_data[17]
   PIN in_data[18]
@@ -94,7 +94,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 28.656 0.24 28.68 ;
+        RECT  0 28.08 0.24 28.104 ;
     END
   END in_data[18]
   PIN in_data[19]
@@ -102,7 +102,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 29.904 0.24 29.928 ;
+        RECT  0 29.328 0.24 29.352 ;
     END
   END in_data[19]
   PIN in_data[1]
@@ -110,7 +110,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 4.944 0.24 4.968 ;
+        RECT  0 4.368 0.24 4.392 ;
     END
   END in_data[1]
   PIN in_data[20]
@@ -118,7 +118,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 31.152 0.24 31.176 ;
+        RECT  0 30.576 0.24 30.6 ;
     END
   END in_data[20]
   PIN in_data[21]
@@ -126,7 +126,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 32.4 0.24 32.424 ;
+        RECT  0 31.824 0.24 31.848 ;
     END
   END in_data[21]
   PIN in_data[22]
@@ -134,7 +134,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 33.648 0.24 33.672 ;
+        RECT  0 33.072 0.24 33.096 ;
     END
   END in_data[22]
   PIN in_data[23]
@@ -142,7 +142,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 34.896 0.24 34.92 ;
+        RECT  0 34.32 0.24 34.344 ;
     END
   END in_data[23]
   PIN in_data[24]
@@ -150,7 +150,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 36.144 0.24 36.168 ;
+        RECT  0 35.568 0.24 35.592 ;
     END
   END in_data[24]
   PIN in_data[25]
@@ -158,7 +158,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 37.392 0.24 37.416 ;
+        RECT  0 36.816 0.24 36.84 ;
     END
   END in_data[25]
   PIN in_data[26]
@@ -166,7 +166,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 39.888 0.24 39.912 ;
+        RECT  0 39.312 0.24 39.336 ;
     END
   END in_data[26]
   PIN in_data[27]
@@ -174,7 +174,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.136 0.24 41.16 ;
+        RECT  0 40.56 0.24 40.584 ;
     END
   END in_data[27]
   PIN in_data[28]
@@ -182,7 +182,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.384 0.24 42.408 ;
+        RECT  0 41.808 0.24 41.832 ;
     END
   END in_data[28]
   PIN in_data[29]
@@ -190,7 +190,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.632 0.24 43.656 ;
+        RECT  0 43.056 0.24 43.08 ;
     END
   END in_data[29]
   PIN in_data[2]
@@ -198,7 +198,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 6.192 0.24 6.216 ;
+        RECT  0 5.616 0.24 5.64 ;
     END
   END in_data[2]
   PIN in_data[30]
@@ -206,7 +206,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.88 0.24 44.904 ;
+        RECT  0 44.304 0.24 44.328 ;
     END
   END in_data[30]
   PIN in_data[31]
@@ -214,7 +214,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.128 0.24 46.152 ;
+        RECT  0 45.552 0.24 45.576 ;
     END
   END in_data[31]
   PIN in_data[32]
@@ -222,7 +222,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.376 0.24 47.4 ;
+        RECT  0 46.8 0.24 46.824 ;
     END
   END in_data[32]
   PIN in_data[33]
@@ -230,7 +230,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.624 0.24 48.648 ;
+        RECT  0 48.048 0.24 48.072 ;
     END
   END in_data[33]
   PIN in_data[34]
@@ -238,7 +238,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.872 0.24 49.896 ;
+        RECT  0 49.296 0.24 49.32 ;
     END
   END in_data[34]
   PIN in_data[35]
@@ -246,7 +246,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.12 0.24 51.144 ;
+        RECT  0 50.544 0.24 50.568 ;
     END
   END in_data[35]
   PIN in_data[36]
@@ -254,7 +254,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.368 0.24 52.392 ;
+        RECT  0 51.792 0.24 51.816 ;
     END
   END in_data[36]
   PIN in_data[37]
@@ -262,7 +262,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.864 0.24 54.888 ;
+        RECT  0 54.288 0.24 54.312 ;
     END
   END in_data[37]
   PIN in_data[38]
@@ -270,7 +270,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.112 0.24 56.136 ;
+        RECT  0 55.536 0.24 55.56 ;
     END
   END in_data[38]
   PIN in_data[39]
@@ -278,7 +278,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.36 0.24 57.384 ;
+        RECT  0 56.784 0.24 56.808 ;
     END
   END in_data[39]
   PIN in_data[3]
@@ -286,7 +286,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 7.44 0.24 7.464 ;
+        RECT  0 6.864 0.24 6.888 ;
     END
   END in_data[3]
   PIN in_data[40]
@@ -294,7 +294,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 63.6 0.24 63.624 ;
+        RECT  0 63.024 0.24 63.048 ;
     END
   END in_data[40]
   PIN in_data[41]
@@ -302,7 +302,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 64.848 0.24 64.872 ;
+        RECT  0 64.272 0.24 64.296 ;
     END
   END in_data[41]
   PIN in_data[42]
@@ -310,7 +310,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 66.096 0.24 66.12 ;
+        RECT  0 65.52 0.24 65.544 ;
     END
   END in_data[42]
   PIN in_data[43]
@@ -318,7 +318,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.592 0.24 68.616 ;
+        RECT  0 68.016 0.24 68.04 ;
     END
   END in_data[43]
   PIN in_data[44]
@@ -326,7 +326,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.84 0.24 69.864 ;
+        RECT  0 69.264 0.24 69.288 ;
     END
   END in_data[44]
   PIN in_data[45]
@@ -334,7 +334,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.088 0.24 71.112 ;
+        RECT  0 70.512 0.24 70.536 ;
     END
   END in_data[45]
   PIN in_data[46]
@@ -342,7 +342,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.336 0.24 72.36 ;
+        RECT  0 71.76 0.24 71.784 ;
     END
   END in_data[46]
   PIN in_data[47]
@@ -350,7 +350,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 73.584 0.24 73.608 ;
+        RECT  0 73.008 0.24 73.032 ;
     END
   END in_data[47]
   PIN in_data[48]
@@ -358,7 +358,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 74.832 0.24 74.856 ;
+        RECT  0 74.256 0.24 74.28 ;
     END
   END in_data[48]
   PIN in_data[49]
@@ -366,7 +366,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 76.08 0.24 76.104 ;
+        RECT  0 75.504 0.24 75.528 ;
     END
   END in_data[49]
   PIN in_data[4]
@@ -374,7 +374,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 8.688 0.24 8.712 ;
+        RECT  0 8.112 0.24 8.136 ;
     END
   END in_data[4]
   PIN in_data[50]
@@ -382,7 +382,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 77.328 0.24 77.352 ;
+        RECT  0 76.752 0.24 76.776 ;
     END
   END in_data[50]
   PIN in_data[51]
@@ -390,7 +390,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 78.576 0.24 78.6 ;
+        RECT  0 78 0.24 78.024 ;
     END
   END in_data[51]
   PIN in_data[52]
@@ -398,7 +398,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 79.824 0.24 79.848 ;
+        RECT  0 79.248 0.24 79.272 ;
     END
   END in_data[52]
   PIN in_data[53]
@@ -406,7 +406,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.072 0.24 81.096 ;
+        RECT  0 80.496 0.24 80.52 ;
     END
   END in_data[53]
   PIN in_data[54]
@@ -414,7 +414,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 83.568 0.24 83.592 ;
+        RECT  0 82.992 0.24 83.016 ;
     END
   END in_data[54]
   PIN in_data[55]
@@ -422,7 +422,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 84.816 0.24 84.84 ;
+        RECT  0 84.24 0.24 84.264 ;
     END
   END in_data[55]
   PIN in_data[56]
@@ -430,7 +430,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 86.064 0.24 86.088 ;
+        RECT  0 85.488 0.24 85.512 ;
     END
   END in_data[56]
   PIN in_data[57]
@@ -438,7 +438,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 87.312 0.24 87.336 ;
+        RECT  0 86.736 0.24 86.76 ;
     END
   END in_data[57]
   PIN in_data[58]
@@ -446,7 +446,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 88.56 0.24 88.584 ;
+        RECT  0 87.984 0.24 88.008 ;
     END
   END in_data[58]
   PIN in_data[59]
@@ -454,7 +454,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 89.808 0.24 89.832 ;
+        RECT  0 89.232 0.24 89.256 ;
     END
   END in_data[59]
   PIN in_data[5]
@@ -462,7 +462,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 11.184 0.24 11.208 ;
+        RECT  0 10.608 0.24 10.632 ;
     END
   END in_data[5]
   PIN in_data[60]
@@ -470,7 +470,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 91.056 0.24 91.08 ;
+        RECT  0 90.48 0.24 90.504 ;
     END
   END in_data[60]
   PIN in_data[61]
@@ -478,7 +478,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 92.304 0.24 92.328 ;
+        RECT  0 91.728 0.24 91.752 ;
     END
   END in_data[61]
   PIN in_data[62]
@@ -486,7 +486,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 93.552 0.24 93.576 ;
+        RECT  0 92.976 0.24 93 ;
     END
   END in_data[62]
   PIN in_data[63]
@@ -494,7 +494,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 94.8 0.24 94.824 ;
+        RECT  0 94.224 0.24 94.248 ;
     END
   END in_data[63]
   PIN in_data[64]
@@ -502,7 +502,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 97.296 0.24 97.32 ;
+        RECT  0 96.72 0.24 96.744 ;
     END
   END in_data[64]
   PIN in_data[65]
@@ -510,7 +510,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 98.544 0.24 98.568 ;
+        RECT  0 97.968 0.24 97.992 ;
     END
   END in_data[65]
   PIN in_data[66]
@@ -518,7 +518,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 99.792 0.24 99.816 ;
+        RECT  0 99.216 0.24 99.24 ;
     END
   END in_data[66]
   PIN in_data[67]
@@ -526,7 +526,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 101.04 0.24 101.064 ;
+        RECT  0 100.464 0.24 100.488 ;
     END
   END in_data[67]
   PIN in_data[68]
@@ -534,7 +534,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 102.288 0.24 102.312 ;
+        RECT  0 101.712 0.24 101.736 ;
     END
   END in_data[68]
   PIN in_data[69]
@@ -542,7 +542,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 103.536 0.24 103.56 ;
+        RECT  0 102.96 0.24 102.984 ;
     END
   END in_data[69]
   PIN in_data[6]
@@ -550,7 +550,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 12.432 0.24 12.456 ;
+        RECT  0 11.856 0.24 11.88 ;
     END
   END in_data[6]
   PIN in_data[70]
@@ -558,7 +558,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 104.784 0.24 104.808 ;
+        RECT  0 104.208 0.24 104.232 ;
     END
   END in_data[70]
   PIN in_data[71]
@@ -566,7 +566,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 106.032 0.24 106.056 ;
+        RECT  0 105.456 0.24 105.48 ;
     END
   END in_data[71]
   PIN in_data[72]
@@ -574,7 +574,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 107.28 0.24 107.304 ;
+        RECT  0 106.704 0.24 106.728 ;
     END
   END in_data[72]
   PIN in_data[73]
@@ -582,7 +582,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 108.528 0.24 108.552 ;
+        RECT  0 107.952 0.24 107.976 ;
     END
   END in_data[73]
   PIN in_data[74]
@@ -590,7 +590,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 109.776 0.24 109.8 ;
+        RECT  0 109.2 0.24 109.224 ;
     END
   END in_data[74]
   PIN in_data[75]
@@ -598,7 +598,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 112.272 0.24 112.296 ;
+        RECT  0 111.696 0.24 111.72 ;
     END
   END in_data[75]
   PIN in_data[76]
@@ -606,7 +606,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 113.52 0.24 113.544 ;
+        RECT  0 112.944 0.24 112.968 ;
     END
   END in_data[76]
   PIN in_data[77]
@@ -614,7 +614,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 114.768 0.24 114.792 ;
+        RECT  0 114.192 0.24 114.216 ;
     END
   END in_data[77]
   PIN in_data[78]
@@ -622,7 +622,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 116.016 0.24 116.04 ;
+        RECT  0 115.44 0.24 115.464 ;
     END
   END in_data[78]
   PIN in_data[79]
@@ -630,7 +630,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 117.264 0.24 117.288 ;
+        RECT  0 116.688 0.24 116.712 ;
     END
   END in_data[79]
   PIN in_data[7]
@@ -638,7 +638,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 13.68 0.24 13.704 ;
+        RECT  0 13.104 0.24 13.128 ;
     END
   END in_data[7]
   PIN in_data[8]
@@ -646,7 +646,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 14.928 0.24 14.952 ;
+        RECT  0 14.352 0.24 14.376 ;
     END
   END in_data[8]
   PIN in_data[9]
@@ -654,7 +654,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 16.176 0.24 16.2 ;
+        RECT  0 15.6 0.24 15.624 ;
     END
   END in_data[9]
   PIN in_type
@@ -662,7 +662,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.856 0.24 59.88 ;
+        RECT  0 59.28 0.24 59.304 ;
     END
   END in_type
   PIN in_valid
@@ -670,7 +670,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.608 0.24 58.632 ;
+        RECT  0 58.032 0.24 58.056 ;
     END
   END in_valid
   PIN out_data[0]
@@ -678,7 +678,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 3.024 241.92 3.048 ;
+        RECT  239.52 2.448 239.76 2.472 ;
     END
   END out_data[0]
   PIN out_data[10]
@@ -686,7 +686,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 27.216 241.92 27.24 ;
+        RECT  239.52 26.64 239.76 26.664 ;
     END
   END out_data[10]
   PIN out_data[11]
@@ -694,7 +694,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 29.232 241.92 29.256 ;
+        RECT  239.52 28.656 239.76 28.68 ;
     END
   END out_data[11]
   PIN out_data[12]
@@ -702,7 +702,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 31.248 241.92 31.272 ;
+        RECT  239.52 30.672 239.76 30.696 ;
     END
   END out_data[12]
   PIN out_data[13]
@@ -710,7 +710,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 33.264 241.92 33.288 ;
+        RECT  239.52 32.688 239.76 32.712 ;
     END
   END out_data[13]
   PIN out_data[14]
@@ -718,7 +718,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 35.28 241.92 35.304 ;
+        RECT  239.52 34.704 239.76 34.728 ;
     END
   END out_data[14]
   PIN out_data[15]
@@ -726,7 +726,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 37.296 241.92 37.32 ;
+        RECT  239.52 36.72 239.76 36.744 ;
     END
   END out_data[15]
   PIN out_data[16]
@@ -734,7 +734,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 41.328 241.92 41.352 ;
+        RECT  239.52 40.752 239.76 40.776 ;
     END
   END out_data[16]
   PIN out_data[17]
@@ -742,7 +742,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 43.344 241.92 43.368 ;
+        RECT  239.52 42.768 239.76 42.792 ;
     END
   END out_data[17]
   PIN out_data[18]
@@ -750,7 +750,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 45.36 241.92 45.384 ;
+        RECT  239.52 44.784 239.76 44.808 ;
     END
   END out_data[18]
   PIN out_data[19]
@@ -758,7 +758,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 47.376 241.92 47.4 ;
+        RECT  239.52 46.8 239.76 46.824 ;
     END
   END out_data[19]
   PIN out_data[1]
@@ -766,7 +766,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 5.04 241.92 5.064 ;
+        RECT  239.52 4.464 239.76 4.488 ;
     END
   END out_data[1]
   PIN out_data[20]
@@ -774,7 +774,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 49.392 241.92 49.416 ;
+        RECT  239.52 48.816 239.76 48.84 ;
     END
   END out_data[20]
   PIN out_data[21]
@@ -782,7 +782,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 51.408 241.92 51.432 ;
+        RECT  239.52 50.832 239.76 50.856 ;
     END
   END out_data[21]
   PIN out_data[22]
@@ -790,7 +790,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 55.44 241.92 55.464 ;
+        RECT  239.52 54.864 239.76 54.888 ;
     END
   END out_data[22]
   PIN out_data[23]
@@ -798,7 +798,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 57.456 241.92 57.48 ;
+        RECT  239.52 56.88 239.76 56.904 ;
     END
   END out_data[23]
   PIN out_data[24]
@@ -806,7 +806,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 63.504 241.92 63.528 ;
+        RECT  239.52 62.928 239.76 62.952 ;
     END
   END out_data[24]
   PIN out_data[25]
@@ -814,7 +814,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 65.52 241.92 65.544 ;
+        RECT  239.52 64.944 239.76 64.968 ;
     END
   END out_data[25]
   PIN out_data[26]
@@ -822,7 +822,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 69.552 241.92 69.576 ;
+        RECT  239.52 68.976 239.76 69 ;
     END
   END out_data[26]
   PIN out_data[27]
@@ -830,7 +830,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 71.568 241.92 71.592 ;
+        RECT  239.52 70.992 239.76 71.016 ;
     END
   END out_data[27]
   PIN out_data[28]
@@ -838,7 +838,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 73.584 241.92 73.608 ;
+        RECT  239.52 73.008 239.76 73.032 ;
     END
   END out_data[28]
   PIN out_data[29]
@@ -846,7 +846,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 75.6 241.92 75.624 ;
+        RECT  239.52 75.024 239.76 75.048 ;
     END
   END out_data[29]
   PIN out_data[2]
@@ -854,7 +854,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 7.056 241.92 7.08 ;
+        RECT  239.52 6.48 239.76 6.504 ;
     END
   END out_data[2]
   PIN out_data[30]
@@ -862,7 +862,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 77.616 241.92 77.64 ;
+        RECT  239.52 77.04 239.76 77.064 ;
     END
   END out_data[30]
   PIN out_data[31]
@@ -870,7 +870,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 79.632 241.92 79.656 ;
+        RECT  239.52 79.056 239.76 79.08 ;
     END
   END out_data[31]
   PIN out_data[32]
@@ -878,7 +878,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 83.664 241.92 83.688 ;
+        RECT  239.52 83.088 239.76 83.112 ;
     END
   END out_data[32]
   PIN out_data[33]
@@ -886,7 +886,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 85.68 241.92 85.704 ;
+        RECT  239.52 85.104 239.76 85.128 ;
     END
   END out_data[33]
   PIN out_data[34]
@@ -894,7 +894,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 87.696 241.92 87.72 ;
+        RECT  239.52 87.12 239.76 87.144 ;
     END
   END out_data[34]
   PIN out_data[35]
@@ -902,7 +902,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 89.712 241.92 89.736 ;
+        RECT  239.52 89.136 239.76 89.16 ;
     END
   END out_data[35]
   PIN out_data[36]
@@ -910,7 +910,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 91.728 241.92 91.752 ;
+        RECT  239.52 91.152 239.76 91.176 ;
     END
   END out_data[36]
   PIN out_data[37]
@@ -918,7 +918,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 93.744 241.92 93.768 ;
+        RECT  239.52 93.168 239.76 93.192 ;
     END
   END out_data[37]
   PIN out_data[38]
@@ -926,7 +926,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 95.76 241.92 95.784 ;
+        RECT  239.52 95.184 239.76 95.208 ;
     END
   END out_data[38]
   PIN out_data[39]
@@ -934,7 +934,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 99.792 241.92 99.816 ;
+        RECT  239.52 99.216 239.76 99.24 ;
     END
   END out_data[39]
   PIN out_data[3]
@@ -942,7 +942,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 11.088 241.92 11.112 ;
+        RECT  239.52 10.512 239.76 10.536 ;
     END
   END out_data[3]
   PIN out_data[40]
@@ -950,7 +950,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 101.808 241.92 101.832 ;
+        RECT  239.52 101.232 239.76 101.256 ;
     END
   END out_data[40]
   PIN out_data[41]
@@ -958,7 +958,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 103.824 241.92 103.848 ;
+        RECT  239.52 103.248 239.76 103.272 ;
     END
   END out_data[41]
   PIN out_data[42]
@@ -966,7 +966,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 105.84 241.92 105.864 ;
+        RECT  239.52 105.264 239.76 105.288 ;
     END
   END out_data[42]
   PIN out_data[43]
@@ -974,7 +974,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 107.856 241.92 107.88 ;
+        RECT  239.52 107.28 239.76 107.304 ;
     END
   END out_data[43]
   PIN out_data[44]
@@ -982,7 +982,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 109.872 241.92 109.896 ;
+        RECT  239.52 109.296 239.76 109.32 ;
     END
   END out_data[44]
   PIN out_data[45]
@@ -990,7 +990,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 113.904 241.92 113.928 ;
+        RECT  239.52 113.328 239.76 113.352 ;
     END
   END out_data[45]
   PIN out_data[46]
@@ -998,7 +998,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 115.92 241.92 115.944 ;
+        RECT  239.52 115.344 239.76 115.368 ;
     END
   END out_data[46]
   PIN out_data[47]
@@ -1006,7 +1006,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 117.936 241.92 117.96 ;
+        RECT  239.52 117.36 239.76 117.384 ;
     END
   END out_data[47]
   PIN out_data[4]
@@ -1014,7 +1014,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 13.104 241.92 13.128 ;
+        RECT  239.52 12.528 239.76 12.552 ;
     END
   END out_data[4]
   PIN out_data[5]
@@ -1022,7 +1022,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 15.12 241.92 15.144 ;
+        RECT  239.52 14.544 239.76 14.568 ;
     END
   END out_data[5]
   PIN out_data[6]
@@ -1030,7 +1030,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 17.136 241.92 17.16 ;
+        RECT  239.52 16.56 239.76 16.584 ;
     END
   END out_data[6]
   PIN out_data[7]
@@ -1038,7 +1038,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 19.152 241.92 19.176 ;
+        RECT  239.52 18.576 239.76 18.6 ;
     END
   END out_data[7]
   PIN out_data[8]
@@ -1046,7 +1046,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 21.168 241.92 21.192 ;
+        RECT  239.52 20.592 239.76 20.616 ;
     END
   END out_data[8]
   PIN out_data[9]
@@ -1054,7 +1054,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 25.2 241.92 25.224 ;
+        RECT  239.52 24.624 239.76 24.648 ;
     END
   END out_data[9]
   PIN out_type
@@ -1062,7 +1062,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 61.488 241.92 61.512 ;
+        RECT  239.52 60.912 239.76 60.936 ;
     END
   END out_type
   PIN out_valid
@@ -1070,7 +1070,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 59.472 241.92 59.496 ;
+        RECT  239.52 58.896 239.76 58.92 ;
     END
   END out_valid
   PIN rst_n
@@ -1078,7 +1078,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.104 0.24 61.128 ;
+        RECT  0 60.528 0.24 60.552 ;
     END
   END rst_n
   PIN scan_en
@@ -1086,7 +1086,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.352 0.24 62.376 ;
+        RECT  0 61.776 0.24 61.8 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1094,7 +1094,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 9.936 0.24 9.96 ;
+        RECT  0 9.36 0.24 9.384 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1102,7 +1102,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 24.912 0.24 24.936 ;
+        RECT  0 24.336 0.24 24.36 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1110,7 +1110,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 38.64 0.24 38.664 ;
+        RECT  0 38.064 0.24 38.088 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1118,7 +1118,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.616 0.24 53.64 ;
+        RECT  0 53.04 0.24 53.064 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1126,7 +1126,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.344 0.24 67.368 ;
+        RECT  0 66.768 0.24 66.792 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1134,7 +1134,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 82.32 0.24 82.344 ;
+        RECT  0 81.744 0.24 81.768 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1142,7 +1142,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 96.048 0.24 96.072 ;
+        RECT  0 95.472 0.24 95.496 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1150,7 +1150,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 111.024 0.24 111.048 ;
+        RECT  0 110.448 0.24 110.472 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -1158,7 +1158,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 9.072 241.92 9.096 ;
+        RECT  239.52 8.496 239.76 8.52 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1166,7 +1166,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 23.184 241.92 23.208 ;
+        RECT  239.52 22.608 239.76 22.632 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1174,7 +1174,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 39.312 241.92 39.336 ;
+        RECT  239.52 38.736 239.76 38.76 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1182,7 +1182,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 53.424 241.92 53.448 ;
+        RECT  239.52 52.848 239.76 52.872 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1190,7 +1190,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 67.536 241.92 67.56 ;
+        RECT  239.52 66.96 239.76 66.984 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1198,7 +1198,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 81.648 241.92 81.672 ;
+        RECT  239.52 81.072 239.76 81.096 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1206,7 +1206,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 97.776 241.92 97.8 ;
+        RECT  239.52 97.2 239.76 97.224 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1214,7 +1214,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.68 111.888 241.92 111.912 ;
+        RECT  239.52 111.312 239.76 111.336 ;
     END
   END scan_out[7]
   PIN VSS
@@ -1222,126 +1222,123 @@ MACRO eq_engine
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  237.16 120.92 239.16 120.96 ;
-        RECT  237.16 0 239.16 0.04 ;
-        RECT  237.16 0 239.16 120.96 ;
-        RECT  231.16 120.92 233.16 120.96 ;
+        RECT  231.16 119.84 233.16 119.88 ;
         RECT  231.16 0 233.16 0.04 ;
-        RECT  231.16 0 233.16 120.96 ;
-        RECT  225.16 120.92 227.16 120.96 ;
+        RECT  231.16 0 233.16 119.88 ;
+        RECT  225.16 119.84 227.16 119.88 ;
         RECT  225.16 0 227.16 0.04 ;
-        RECT  225.16 0 227.16 120.96 ;
-        RECT  219.16 120.92 221.16 120.96 ;
+        RECT  225.16 0 227.16 119.88 ;
+        RECT  219.16 119.84 221.16 119.88 ;
         RECT  219.16 0 221.16 0.04 ;
-        RECT  219.16 0 221.16 120.96 ;
-        RECT  213.16 120.92 215.16 120.96 ;
+        RECT  219.16 0 221.16 119.88 ;
+        RECT  213.16 119.84 215.16 119.88 ;
         RECT  213.16 0 215.16 0.04 ;
-        RECT  213.16 0 215.16 120.96 ;
-        RECT  207.16 120.92 209.16 120.96 ;
+        RECT  213.16 0 215.16 119.88 ;
+        RECT  207.16 119.84 209.16 119.88 ;
         RECT  207.16 0 209.16 0.04 ;
-        RECT  207.16 0 209.16 120.96 ;
-        RECT  201.16 120.92 203.16 120.96 ;
+        RECT  207.16 0 209.16 119.88 ;
+        RECT  201.16 119.84 203.16 119.88 ;
         RECT  201.16 0 203.16 0.04 ;
-        RECT  201.16 0 203.16 120.96 ;
-        RECT  195.16 120.92 197.16 120.96 ;
+        RECT  201.16 0 203.16 119.88 ;
+        RECT  195.16 119.84 197.16 119.88 ;
         RECT  195.16 0 197.16 0.04 ;
-        RECT  195.16 0 197.16 120.96 ;
-        RECT  189.16 120.92 191.16 120.96 ;
+        RECT  195.16 0 197.16 119.88 ;
+        RECT  189.16 119.84 191.16 119.88 ;
         RECT  189.16 0 191.16 0.04 ;
-        RECT  189.16 0 191.16 120.96 ;
-        RECT  183.16 120.92 185.16 120.96 ;
+        RECT  189.16 0 191.16 119.88 ;
+        RECT  183.16 119.84 185.16 119.88 ;
         RECT  183.16 0 185.16 0.04 ;
-        RECT  183.16 0 185.16 120.96 ;
-        RECT  177.16 120.92 179.16 120.96 ;
+        RECT  183.16 0 185.16 119.88 ;
+        RECT  177.16 119.84 179.16 119.88 ;
         RECT  177.16 0 179.16 0.04 ;
-        RECT  177.16 0 179.16 120.96 ;
-        RECT  171.16 120.92 173.16 120.96 ;
+        RECT  177.16 0 179.16 119.88 ;
+        RECT  171.16 119.84 173.16 119.88 ;
         RECT  171.16 0 173.16 0.04 ;
-        RECT  171.16 0 173.16 120.96 ;
-        RECT  165.16 120.92 167.16 120.96 ;
+        RECT  171.16 0 173.16 119.88 ;
+        RECT  165.16 119.84 167.16 119.88 ;
         RECT  165.16 0 167.16 0.04 ;
-        RECT  165.16 0 167.16 120.96 ;
-        RECT  159.16 120.92 161.16 120.96 ;
+        RECT  165.16 0 167.16 119.88 ;
+        RECT  159.16 119.84 161.16 119.88 ;
         RECT  159.16 0 161.16 0.04 ;
-        RECT  159.16 0 161.16 120.96 ;
-        RECT  153.16 120.92 155.16 120.96 ;
+        RECT  159.16 0 161.16 119.88 ;
+        RECT  153.16 119.84 155.16 119.88 ;
         RECT  153.16 0 155.16 0.04 ;
-        RECT  153.16 0 155.16 120.96 ;
-        RECT  147.16 120.92 149.16 120.96 ;
+        RECT  153.16 0 155.16 119.88 ;
+        RECT  147.16 119.84 149.16 119.88 ;
         RECT  147.16 0 149.16 0.04 ;
-        RECT  147.16 0 149.16 120.96 ;
-        RECT  141.16 120.92 143.16 120.96 ;
+        RECT  147.16 0 149.16 119.88 ;
+        RECT  141.16 119.84 143.16 119.88 ;
         RECT  141.16 0 143.16 0.04 ;
-        RECT  141.16 0 143.16 120.96 ;
-        RECT  135.16 120.92 137.16 120.96 ;
+        RECT  141.16 0 143.16 119.88 ;
+        RECT  135.16 119.84 137.16 119.88 ;
         RECT  135.16 0 137.16 0.04 ;
-        RECT  135.16 0 137.16 120.96 ;
-        RECT  129.16 120.92 131.16 120.96 ;
+        RECT  135.16 0 137.16 119.88 ;
+        RECT  129.16 119.84 131.16 119.88 ;
         RECT  129.16 0 131.16 0.04 ;
-        RECT  129.16 0 131.16 120.96 ;
-        RECT  123.16 120.92 125.16 120.96 ;
+        RECT  129.16 0 131.16 119.88 ;
+        RECT  123.16 119.84 125.16 119.88 ;
         RECT  123.16 0 125.16 0.04 ;
-        RECT  123.16 0 125.16 120.96 ;
-        RECT  117.16 120.92 119.16 120.96 ;
+        RECT  123.16 0 125.16 119.88 ;
+        RECT  117.16 119.84 119.16 119.88 ;
         RECT  117.16 0 119.16 0.04 ;
-        RECT  117.16 0 119.16 120.96 ;
-        RECT  111.16 120.92 113.16 120.96 ;
+        RECT  117.16 0 119.16 119.88 ;
+        RECT  111.16 119.84 113.16 119.88 ;
         RECT  111.16 0 113.16 0.04 ;
-        RECT  111.16 0 113.16 120.96 ;
-        RECT  105.16 120.92 107.16 120.96 ;
+        RECT  111.16 0 113.16 119.88 ;
+        RECT  105.16 119.84 107.16 119.88 ;
         RECT  105.16 0 107.16 0.04 ;
-        RECT  105.16 0 107.16 120.96 ;
-        RECT  99.16 120.92 101.16 120.96 ;
+        RECT  105.16 0 107.16 119.88 ;
+        RECT  99.16 119.84 101.16 119.88 ;
         RECT  99.16 0 101.16 0.04 ;
-        RECT  99.16 0 101.16 120.96 ;
-        RECT  93.16 120.92 95.16 120.96 ;
+        RECT  99.16 0 101.16 119.88 ;
+        RECT  93.16 119.84 95.16 119.88 ;
         RECT  93.16 0 95.16 0.04 ;
-        RECT  93.16 0 95.16 120.96 ;
-        RECT  87.16 120.92 89.16 120.96 ;
+        RECT  93.16 0 95.16 119.88 ;
+        RECT  87.16 119.84 89.16 119.88 ;
         RECT  87.16 0 89.16 0.04 ;
-        RECT  87.16 0 89.16 120.96 ;
-        RECT  81.16 120.92 83.16 120.96 ;
+        RECT  87.16 0 89.16 119.88 ;
+        RECT  81.16 119.84 83.16 119.88 ;
         RECT  81.16 0 83.16 0.04 ;
-        RECT  81.16 0 83.16 120.96 ;
-        RECT  75.16 120.92 77.16 120.96 ;
+        RECT  81.16 0 83.16 119.88 ;
+        RECT  75.16 119.84 77.16 119.88 ;
         RECT  75.16 0 77.16 0.04 ;
-        RECT  75.16 0 77.16 120.96 ;
-        RECT  69.16 120.92 71.16 120.96 ;
+        RECT  75.16 0 77.16 119.88 ;
+        RECT  69.16 119.84 71.16 119.88 ;
         RECT  69.16 0 71.16 0.04 ;
-        RECT  69.16 0 71.16 120.96 ;
-        RECT  63.16 120.92 65.16 120.96 ;
+        RECT  69.16 0 71.16 119.88 ;
+        RECT  63.16 119.84 65.16 119.88 ;
         RECT  63.16 0 65.16 0.04 ;
-        RECT  63.16 0 65.16 120.96 ;
-        RECT  57.16 120.92 59.16 120.96 ;
+        RECT  63.16 0 65.16 119.88 ;
+        RECT  57.16 119.84 59.16 119.88 ;
         RECT  57.16 0 59.16 0.04 ;
-        RECT  57.16 0 59.16 120.96 ;
-        RECT  51.16 120.92 53.16 120.96 ;
+        RECT  57.16 0 59.16 119.88 ;
+        RECT  51.16 119.84 53.16 119.88 ;
         RECT  51.16 0 53.16 0.04 ;
-        RECT  51.16 0 53.16 120.96 ;
-        RECT  45.16 120.92 47.16 120.96 ;
+        RECT  51.16 0 53.16 119.88 ;
+        RECT  45.16 119.84 47.16 119.88 ;
         RECT  45.16 0 47.16 0.04 ;
-        RECT  45.16 0 47.16 120.96 ;
-        RECT  39.16 120.92 41.16 120.96 ;
+        RECT  45.16 0 47.16 119.88 ;
+        RECT  39.16 119.84 41.16 119.88 ;
         RECT  39.16 0 41.16 0.04 ;
-        RECT  39.16 0 41.16 120.96 ;
-        RECT  33.16 120.92 35.16 120.96 ;
+        RECT  39.16 0 41.16 119.88 ;
+        RECT  33.16 119.84 35.16 119.88 ;
         RECT  33.16 0 35.16 0.04 ;
-        RECT  33.16 0 35.16 120.96 ;
-        RECT  27.16 120.92 29.16 120.96 ;
+        RECT  33.16 0 35.16 119.88 ;
+        RECT  27.16 119.84 29.16 119.88 ;
         RECT  27.16 0 29.16 0.04 ;
-        RECT  27.16 0 29.16 120.96 ;
-        RECT  21.16 120.92 23.16 120.96 ;
+        RECT  27.16 0 29.16 119.88 ;
+        RECT  21.16 119.84 23.16 119.88 ;
         RECT  21.16 0 23.16 0.04 ;
-        RECT  21.16 0 23.16 120.96 ;
-        RECT  15.16 120.92 17.16 120.96 ;
+        RECT  21.16 0 23.16 119.88 ;
+        RECT  15.16 119.84 17.16 119.88 ;
         RECT  15.16 0 17.16 0.04 ;
-        RECT  15.16 0 17.16 120.96 ;
-        RECT  9.16 120.92 11.16 120.96 ;
+        RECT  15.16 0 17.16 119.88 ;
+        RECT  9.16 119.84 11.16 119.88 ;
         RECT  9.16 0 11.16 0.04 ;
-        RECT  9.16 0 11.16 120.96 ;
-        RECT  3.16 120.92 5.16 120.96 ;
+        RECT  9.16 0 11.16 119.88 ;
+        RECT  3.16 119.84 5.16 119.88 ;
         RECT  3.16 0 5.16 0.04 ;
-        RECT  3.16 0 5.16 120.96 ;
+        RECT  3.16 0 5.16 119.88 ;
     END
   END VSS
   PIN VDD
@@ -1349,156 +1346,156 @@ MACRO eq_engine
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  234.16 120.92 236.16 120.96 ;
+        RECT  234.16 119.84 236.16 119.88 ;
         RECT  234.16 0 236.16 0.04 ;
-        RECT  234.16 0 236.16 120.96 ;
-        RECT  228.16 120.92 230.16 120.96 ;
+        RECT  234.16 0 236.16 119.88 ;
+        RECT  228.16 119.84 230.16 119.88 ;
         RECT  228.16 0 230.16 0.04 ;
-        RECT  228.16 0 230.16 120.96 ;
-        RECT  222.16 120.92 224.16 120.96 ;
+        RECT  228.16 0 230.16 119.88 ;
+        RECT  222.16 119.84 224.16 119.88 ;
         RECT  222.16 0 224.16 0.04 ;
-        RECT  222.16 0 224.16 120.96 ;
-        RECT  216.16 120.92 218.16 120.96 ;
+        RECT  222.16 0 224.16 119.88 ;
+        RECT  216.16 119.84 218.16 119.88 ;
         RECT  216.16 0 218.16 0.04 ;
-        RECT  216.16 0 218.16 120.96 ;
-        RECT  210.16 120.92 212.16 120.96 ;
+        RECT  216.16 0 218.16 119.88 ;
+        RECT  210.16 119.84 212.16 119.88 ;
         RECT  210.16 0 212.16 0.04 ;
-        RECT  210.16 0 212.16 120.96 ;
-        RECT  204.16 120.92 206.16 120.96 ;
+        RECT  210.16 0 212.16 119.88 ;
+        RECT  204.16 119.84 206.16 119.88 ;
         RECT  204.16 0 206.16 0.04 ;
-        RECT  204.16 0 206.16 120.96 ;
-        RECT  198.16 120.92 200.16 120.96 ;
+        RECT  204.16 0 206.16 119.88 ;
+        RECT  198.16 119.84 200.16 119.88 ;
         RECT  198.16 0 200.16 0.04 ;
-        RECT  198.16 0 200.16 120.96 ;
-        RECT  192.16 120.92 194.16 120.96 ;
+        RECT  198.16 0 200.16 119.88 ;
+        RECT  192.16 119.84 194.16 119.88 ;
         RECT  192.16 0 194.16 0.04 ;
-        RECT  192.16 0 194.16 120.96 ;
-        RECT  186.16 120.92 188.16 120.96 ;
+        RECT  192.16 0 194.16 119.88 ;
+        RECT  186.16 119.84 188.16 119.88 ;
         RECT  186.16 0 188.16 0.04 ;
-        RECT  186.16 0 188.16 120.96 ;
-        RECT  180.16 120.92 182.16 120.96 ;
+        RECT  186.16 0 188.16 119.88 ;
+        RECT  180.16 119.84 182.16 119.88 ;
         RECT  180.16 0 182.16 0.04 ;
-        RECT  180.16 0 182.16 120.96 ;
-        RECT  174.16 120.92 176.16 120.96 ;
+        RECT  180.16 0 182.16 119.88 ;
+        RECT  174.16 119.84 176.16 119.88 ;
         RECT  174.16 0 176.16 0.04 ;
-        RECT  174.16 0 176.16 120.96 ;
-        RECT  168.16 120.92 170.16 120.96 ;
+        RECT  174.16 0 176.16 119.88 ;
+        RECT  168.16 119.84 170.16 119.88 ;
         RECT  168.16 0 170.16 0.04 ;
-        RECT  168.16 0 170.16 120.96 ;
-        RECT  162.16 120.92 164.16 120.96 ;
+        RECT  168.16 0 170.16 119.88 ;
+        RECT  162.16 119.84 164.16 119.88 ;
         RECT  162.16 0 164.16 0.04 ;
-        RECT  162.16 0 164.16 120.96 ;
-        RECT  156.16 120.92 158.16 120.96 ;
+        RECT  162.16 0 164.16 119.88 ;
+        RECT  156.16 119.84 158.16 119.88 ;
         RECT  156.16 0 158.16 0.04 ;
-        RECT  156.16 0 158.16 120.96 ;
-        RECT  150.16 120.92 152.16 120.96 ;
+        RECT  156.16 0 158.16 119.88 ;
+        RECT  150.16 119.84 152.16 119.88 ;
         RECT  150.16 0 152.16 0.04 ;
-        RECT  150.16 0 152.16 120.96 ;
-        RECT  144.16 120.92 146.16 120.96 ;
+        RECT  150.16 0 152.16 119.88 ;
+        RECT  144.16 119.84 146.16 119.88 ;
         RECT  144.16 0 146.16 0.04 ;
-        RECT  144.16 0 146.16 120.96 ;
-        RECT  138.16 120.92 140.16 120.96 ;
+        RECT  144.16 0 146.16 119.88 ;
+        RECT  138.16 119.84 140.16 119.88 ;
         RECT  138.16 0 140.16 0.04 ;
-        RECT  138.16 0 140.16 120.96 ;
-        RECT  132.16 120.92 134.16 120.96 ;
+        RECT  138.16 0 140.16 119.88 ;
+        RECT  132.16 119.84 134.16 119.88 ;
         RECT  132.16 0 134.16 0.04 ;
-        RECT  132.16 0 134.16 120.96 ;
-        RECT  126.16 120.92 128.16 120.96 ;
+        RECT  132.16 0 134.16 119.88 ;
+        RECT  126.16 119.84 128.16 119.88 ;
         RECT  126.16 0 128.16 0.04 ;
-        RECT  126.16 0 128.16 120.96 ;
-        RECT  120.16 120.92 122.16 120.96 ;
+        RECT  126.16 0 128.16 119.88 ;
+        RECT  120.16 119.84 122.16 119.88 ;
         RECT  120.16 0 122.16 0.04 ;
-        RECT  120.16 0 122.16 120.96 ;
-        RECT  114.16 120.92 116.16 120.96 ;
+        RECT  120.16 0 122.16 119.88 ;
+        RECT  114.16 119.84 116.16 119.88 ;
         RECT  114.16 0 116.16 0.04 ;
-        RECT  114.16 0 116.16 120.96 ;
-        RECT  108.16 120.92 110.16 120.96 ;
+        RECT  114.16 0 116.16 119.88 ;
+        RECT  108.16 119.84 110.16 119.88 ;
         RECT  108.16 0 110.16 0.04 ;
-        RECT  108.16 0 110.16 120.96 ;
-        RECT  102.16 120.92 104.16 120.96 ;
+        RECT  108.16 0 110.16 119.88 ;
+        RECT  102.16 119.84 104.16 119.88 ;
         RECT  102.16 0 104.16 0.04 ;
-        RECT  102.16 0 104.16 120.96 ;
-        RECT  96.16 120.92 98.16 120.96 ;
+        RECT  102.16 0 104.16 119.88 ;
+        RECT  96.16 119.84 98.16 119.88 ;
         RECT  96.16 0 98.16 0.04 ;
-        RECT  96.16 0 98.16 120.96 ;
-        RECT  90.16 120.92 92.16 120.96 ;
+        RECT  96.16 0 98.16 119.88 ;
+        RECT  90.16 119.84 92.16 119.88 ;
         RECT  90.16 0 92.16 0.04 ;
-        RECT  90.16 0 92.16 120.96 ;
-        RECT  84.16 120.92 86.16 120.96 ;
+        RECT  90.16 0 92.16 119.88 ;
+        RECT  84.16 119.84 86.16 119.88 ;
         RECT  84.16 0 86.16 0.04 ;
-        RECT  84.16 0 86.16 120.96 ;
-        RECT  78.16 120.92 80.16 120.96 ;
+        RECT  84.16 0 86.16 119.88 ;
+        RECT  78.16 119.84 80.16 119.88 ;
         RECT  78.16 0 80.16 0.04 ;
-        RECT  78.16 0 80.16 120.96 ;
-        RECT  72.16 120.92 74.16 120.96 ;
+        RECT  78.16 0 80.16 119.88 ;
+        RECT  72.16 119.84 74.16 119.88 ;
         RECT  72.16 0 74.16 0.04 ;
-        RECT  72.16 0 74.16 120.96 ;
-        RECT  66.16 120.92 68.16 120.96 ;
+        RECT  72.16 0 74.16 119.88 ;
+        RECT  66.16 119.84 68.16 119.88 ;
         RECT  66.16 0 68.16 0.04 ;
-        RECT  66.16 0 68.16 120.96 ;
-        RECT  60.16 120.92 62.16 120.96 ;
+        RECT  66.16 0 68.16 119.88 ;
+        RECT  60.16 119.84 62.16 119.88 ;
         RECT  60.16 0 62.16 0.04 ;
-        RECT  60.16 0 62.16 120.96 ;
-        RECT  54.16 120.92 56.16 120.96 ;
+        RECT  60.16 0 62.16 119.88 ;
+        RECT  54.16 119.84 56.16 119.88 ;
         RECT  54.16 0 56.16 0.04 ;
-        RECT  54.16 0 56.16 120.96 ;
-        RECT  48.16 120.92 50.16 120.96 ;
+        RECT  54.16 0 56.16 119.88 ;
+        RECT  48.16 119.84 50.16 119.88 ;
         RECT  48.16 0 50.16 0.04 ;
-        RECT  48.16 0 50.16 120.96 ;
-        RECT  42.16 120.92 44.16 120.96 ;
+        RECT  48.16 0 50.16 119.88 ;
+        RECT  42.16 119.84 44.16 119.88 ;
         RECT  42.16 0 44.16 0.04 ;
-        RECT  42.16 0 44.16 120.96 ;
-        RECT  36.16 120.92 38.16 120.96 ;
+        RECT  42.16 0 44.16 119.88 ;
+        RECT  36.16 119.84 38.16 119.88 ;
         RECT  36.16 0 38.16 0.04 ;
-        RECT  36.16 0 38.16 120.96 ;
-        RECT  30.16 120.92 32.16 120.96 ;
+        RECT  36.16 0 38.16 119.88 ;
+        RECT  30.16 119.84 32.16 119.88 ;
         RECT  30.16 0 32.16 0.04 ;
-        RECT  30.16 0 32.16 120.96 ;
-        RECT  24.16 120.92 26.16 120.96 ;
+        RECT  30.16 0 32.16 119.88 ;
+        RECT  24.16 119.84 26.16 119.88 ;
         RECT  24.16 0 26.16 0.04 ;
-        RECT  24.16 0 26.16 120.96 ;
-        RECT  18.16 120.92 20.16 120.96 ;
+        RECT  24.16 0 26.16 119.88 ;
+        RECT  18.16 119.84 20.16 119.88 ;
         RECT  18.16 0 20.16 0.04 ;
-        RECT  18.16 0 20.16 120.96 ;
-        RECT  12.16 120.92 14.16 120.96 ;
+        RECT  18.16 0 20.16 119.88 ;
+        RECT  12.16 119.84 14.16 119.88 ;
         RECT  12.16 0 14.16 0.04 ;
-        RECT  12.16 0 14.16 120.96 ;
-        RECT  6.16 120.92 8.16 120.96 ;
+        RECT  12.16 0 14.16 119.88 ;
+        RECT  6.16 119.84 8.16 119.88 ;
         RECT  6.16 0 8.16 0.04 ;
-        RECT  6.16 0 8.16 120.96 ;
+        RECT  6.16 0 8.16 119.88 ;
     END
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 241.92 120.96 ;
+     RECT  0 0 239.76 119.88 ;
     LAYER LVTP ;
-     RECT  0 0 241.92 120.96 ;
+     RECT  0 0 239.76 119.88 ;
     LAYER SLVTN ;
-     RECT  0 0 241.92 120.96 ;
+     RECT  0 0 239.76 119.88 ;
     LAYER SLVTP ;
-     RECT  0 0 241.92 120.96 ;
+     RECT  0 0 239.76 119.88 ;
     LAYER M1 ;
-     RECT  0 0 241.92 120.96 ;
+     RECT  0 0 239.76 119.88 ;
     LAYER M2 ;
-     RECT  0 0 241.92 120.96 ;
+     RECT  0 0 239.76 119.88 ;
     LAYER M3 ;
-     RECT  0 0 241.92 120.96 ;
+     RECT  0 0 239.76 119.88 ;
     LAYER M4 ;
-     RECT  0 0 241.92 120.96 ;
+     RECT  0 0 239.76 119.88 ;
     LAYER M5 ;
-     RECT  0 0 241.92 120.96 ;
+     RECT  0 0 239.76 119.88 ;
     LAYER M6 ;
-     RECT  0 0 241.92 120.96 ;
+     RECT  0 0 239.76 119.88 ;
     LAYER M7 ;
-     RECT  0 0 21.96 120.96 ;
-     RECT  41.76 0 81.36 120.96 ;
-     RECT  101.16 0 140.76 120.96 ;
-     RECT  160.56 0 200.16 120.96 ;
-     RECT  219.96 0 241.92 120.96 ;
+     RECT  0 0 21.78 119.88 ;
+     RECT  41.4 0 80.64 119.88 ;
+     RECT  100.26 0 139.5 119.88 ;
+     RECT  159.12 0 198.36 119.88 ;
+     RECT  217.98 0 239.76 119.88 ;
     LAYER M8 ;
-     RECT  0 0 241.92 120.96 ;
+     RECT  0 0 239.76 119.88 ;
     LAYER M9 ;
-     RECT  0 0 241.92 120.96 ;
+     RECT  0 0 239.76 119.88 ;
   END
 END eq_engine
 END LIBRARY
