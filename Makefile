@@ -339,7 +339,7 @@ own-checks-fault: $(BUILD)/final.odb
 # first, since each sign-off run compares the committed views with them
 SIGNOFF_STEPS = views signoff-run reset-x reset-x-fault scan-sim scan-sim-fault own-checks own-checks-fault \
                 scan-enable scan-enable-fault clock-groups \
-                views-fault eco-gds views-eco signoff-eco-run power-frozen power-frozen-fault
+                views-fault eco-gds views-eco signoff-eco-run own-checks-eco power-frozen power-frozen-fault
 
 .PHONY: signoff signoff-run
 signoff-run: $(BUILD)/final.gds
@@ -348,6 +348,15 @@ signoff-run: $(BUILD)/final.gds
 # The ECO revision on the routed base, signed off on its own
 signoff-eco-run: build/eq_engine_eco/final.gds
 	signoff run signoff/eq_engine_eco.toml -j $(THREADS) --out build/signoff/eq_engine_eco
+
+# The own checks on the ECO revision's database, with the parasitics and
+# report of its own sign-off run. Its hold buffers are those of both
+# revisions, so hold_buffer_share holds their sum
+.PHONY: own-checks-eco
+own-checks-eco: build/eq_engine_eco/final.odb
+	ODB=build/eq_engine_eco/final.odb RESULTS=build/eq_engine_eco/own_checks.tsv \
+	SPEF=build/signoff/eq_engine_eco/parasitics/SS.spef SIGNOFF_REPORT=build/signoff/eq_engine_eco/report.json \
+	  $(OPENROAD) -log build/eq_engine_eco/own_checks.log scripts/own_checks.tcl
 
 # Every power shape on M1 to M7 of the ECO revision matches the base's, and
 # the comparison fails on a copy with one strap moved
