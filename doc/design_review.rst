@@ -129,7 +129,8 @@ The findings are listed in the table below.
      - The SRAM clock offset is set for at least 10 ps of hold slack at FF
        under 10 ps of uncertainty.
      - Hold at FF in the first full pass and in the ECO revision; the own
-       check ``sram_hold_ff`` measures it (-3.8 ps in r10, open).
+       check ``sram_hold_ff`` measures it (-3.8 ps in r10; +15.7 ps on both
+       revisions of r19, the release run).
    * - R14
      - The 3% IR limit would be shared with the chip and cut to 1% for the
        engine.
@@ -173,7 +174,8 @@ were raised against it. Each is answered in the table below by its number.
 Figures named "r10" come from that run's sign-off, those named "tree
 trials" from placement estimates on r10's placed database, recorded in the
 third-pass record in runs/. Run r17, the first to end in SIGNOFF PASS, is
-recorded in the fifth-pass record.
+recorded in the fifth-pass record, and run r19, which rebuilt the same base
+and signed off both revisions for release 1.0, in the sixth-pass record.
 
 .. list-table:: Findings on run r10
    :header-rows: 1
@@ -233,6 +235,10 @@ recorded in the fifth-pass record.
        net; the stage now reroutes that net too and runs the router again
        (r16 then ended with 0 markers). r17: 1 cell added, 1 resized, 3
        swapped, 14 nets rerouted, 0 markers, setup from -4.6 to +5.7 ps.
+       The ECO revision reroutes with every clock net held as special
+       wiring, after the router had rewired two clock nets in the ECO of
+       r17; in r19 it rerouted 354 nets to 0 markers with all 376 clock
+       wires unchanged.
    * - 5
      - Five FIR data pins over 110 ps.
      - Repair uses a fan-out limit of 16 and a slew margin; the post-route

@@ -15,7 +15,10 @@ Every figure below names the run that produced it. The tables marked as
 generated are written by ``scripts/integration_tables.tcl`` from the routed
 database (``make integration-tables``), so they follow the layout when a new
 run moves a pin. They were written from run r17, the first run whose
-sign-off of the base revision ended in SIGNOFF PASS.
+sign-off of the base revision ended in SIGNOFF PASS. Run r19, the release
+run, rebuilt the same base layout from an empty build folder: its
+extracted parasitics equal r17's byte for byte, the date line aside, so the
+tables hold for the released base as written.
 
 2. Revisions and views
 ======================
@@ -45,9 +48,11 @@ supply pins and scan chains of sections 3 to 7 therefore hold for both
 revisions. Its timing views differ from the base's and must not be mixed
 with them.
 
-The ECO revision of run r17 is not delivered yet. Its stage stopped on r17's
-routed base because the router rewired two clock leaf nets, which the
-revision must keep as the base routed them (section 9).
+The ECO revision of release 1.0 is that of run r19. It added 119 cells
+(81 buffers on data nets over 80 ps and 38 hold buffers), resized 4 cells,
+swapped 13 from SLVT to LVT and moved 37, 0.03% of the base's cells, and
+rerouted 354 nets with every clock wire kept. Its sign-off ended in
+SIGNOFF PASS with the same IR feed points as the base (section 6).
 
 2.2 View files
 --------------
@@ -77,10 +82,10 @@ File                     Contents                                     Size, r17 
 
 The committed views are kept under ``views/eq_engine/`` and
 ``views/eq_engine_eco/``. Those of the base were written from run r17, and
-its sign-off found each of them equal to the view rebuilt from the routed
-database of that run. Those of the ECO revision in the repository were
-written from the ECO on run r14, whose base is not the signed-off one, and
-must not be used with the views of run r17. The large views are rebuilt from the routed
+the sign-off of run r19 found each of them equal to the view rebuilt from
+r19's routed database. Those of the ECO revision were written from the ECO
+stage run on r17's routed base (the stage of commit d63f35c), and the
+sign-off of r19's ECO revision found each equal to its rebuild. The large views are rebuilt from the routed
 databases, and the checksum file identifies the files that were handed
 over. The GDS and SPEF carry the date they were written, so a rebuild gives
 new checksums for them.
@@ -179,7 +184,7 @@ data nets in the ECO revision. ``rst_n`` is asynchronous and enters a
 two-flop synchronizer. Its delay is bounded to one period and it has no
 hold check. Its low pulse must last at least 3 clock cycles.
 
-In the sign-off of run r17 the port registers lay within 13.9 ps of the
+In the sign-off of run r19 (both revisions) the port registers lay within 13.9 ps of the
 mean arrival at SS, 13.0 ps at TT and 13.1 ps at FF, against an allowance
 of 47.15 ps.
 
@@ -204,7 +209,7 @@ the ends of its M9 straps, one point at each strap end, 1.000 um inside the
 south and north die edges (78 points on each rail). Each SRAM counts at
 2 mW. The limit is 3% of the supply on each rail.
 
-In the sign-off of run r17 the drop was 2.29% (16.0 mV) on VDD and 1.86%
+In the sign-off of run r19 (both revisions) the drop was 2.29% (16.0 mV) on VDD and 1.86%
 (13.0 mV) on VSS, at 155.7 mW on the functional workload at TT. Power and
 drop are estimates, because the SRAM power is only what their Liberty views
 and the 2 mW per macro state. The drops of the engine and of the chip's
@@ -235,33 +240,37 @@ flop has only an inverting output.
 9. Open items
 =============
 
-The sign-off of the base revision in run r17 ended in SIGNOFF PASS, with
-29 checks passed, setup slack of +5.7 ps at SS and hold slack of +2.2 ps at
-FF, both in the functional mode. The project's own checks of run r17 passed
-as well, 11 of 11. Those of the clock tree, which earlier runs missed, are
-listed below.
+In run r19, the release run, the sign-off of both revisions ended in
+SIGNOFF PASS, and ``signoff run --release`` passed on both. The project's
+own checks passed 11 of 11 on each revision's database. Those of the clock
+tree, which earlier runs missed, are listed below; the ECO revision keeps
+the base's tree, so its figures are the base's.
 
-=====================  ===========  =================
-Item                   Goal         Figure in run r17
-=====================  ===========  =================
-Clock skew at SS       40 ps max    38.1 ps
-Clock insertion at SS  300 ps max   294.5 ps
-SRAM hold slack at FF  10 ps min    15.7 ps
-=====================  ===========  =================
+=====================  ===========  ==============  ===============
+Item                   Goal         Base, run r19   ECO, run r19
+=====================  ===========  ==============  ===============
+Clock skew at SS       40 ps max    38.1 ps         38.1 ps
+Clock insertion at SS  300 ps max   294.5 ps        294.5 ps
+SRAM hold slack at FF  10 ps min    15.7 ps         15.7 ps
+Setup slack at SS      0 min        +5.7 ps         +5.9 ps
+Hold slack at FF       0 min        +2.2 ps         +1.9 ps
+=====================  ===========  ==============  ===============
 
 The skew and insertion of the list are taken from the late clock arrivals at
 the flops at SS. The insertion counts from the ``clk`` pin, so it
 lies above the midway figures of section 4. The SRAM hold slack is that of
-the SRAM inputs with the ECO revision's 10 ps hold uncertainty.
+the SRAM inputs with the ECO revision's 10 ps hold uncertainty. Hold slack
+is each revision's own: 5 ps of hold uncertainty in the base, 10 ps in
+the ECO revision. The ECO revision's worst hold path at FF starts at the
+input ``in_data[60]`` (+1.9 ps), so the minimum input delay of section 5
+must hold at the chip.
 
 The hand-off itself has these gaps:
 
-- The ECO revision of run r17 has no database, views or sign-off yet
-  (section 2.1).
 - There are no Liberty views of scan shift. Scan shift at the chip is timed
   from the netlist, SPEF and shift SDC.
 - The SRAM timing views are typical only, so the sign-off figures of paths
   that touch an SRAM are estimates.
-- The kit has no antenna rules, so the sign-off of run r17 checked no
+- The kit has no antenna rules, so the sign-off of run r19 checked no
   antennas. Its DRC deck ran on 58 of the die's 288 windows, and its LVS
   traced the metal to the cell pins without extracting devices.

@@ -104,9 +104,85 @@ clock nets; the worst clock pin is at 67.4 ps.
 4. Release run r19
 ==================
 
-RELEASE_RUN_TEXT
+Run r19 is the release run. A clean clone of commit a6e5621 with an empty
+build folder started ``make gds`` at 04:02 UTC (7 threads on cores 8 to 14,
+the routing stages at their fixed 8 threads) and reached the GDS at 05:43,
+1 h 42 min later. Its checkout moved forward three times while it ran, each
+time by a fast-forward pull, and each time before any stage read a file
+that changed:
+
+===========  ======  ==============================================  ====================================
+Commit       Pulled  Files changed                                   Read first by
+===========  ======  ==============================================  ====================================
+a6e5621      04:02   (the clone)                                     --
+d63f35c      04:34   ``flow/post_route.tcl``, ``flow/eco.tcl``       closure (started 05:17), ECO (05:45)
+2bd298e      05:37   committed ECO views, records in ``runs/r17/``   the ECO's sign-off (``rebuilt``)
+7dd557b      05:48   ``Makefile`` (target ``own-checks-eco``),       the lanes' later make calls
+                     this record
+===========  ======  ==============================================  ====================================
+
+The tree stage was running at the first pull, and the closure stage, the
+first to read ``flow/post_route.tcl``, started 43 minutes later. No stage
+stamp names the Makefile or the committed views.
+
+Every stage of the base came out as r17's: the extracted parasitics before
+and after the post-route repair equal r17's byte for byte, the date line
+aside, and so do the stage reports (the repair's run time aside). The base
+views that r17 wrote and that are committed passed ``rebuilt`` (6 of 6).
+
+The make signoff steps then ran in two lanes on the same build folder, as
+in r17: the base's on cores 0 to 6, the ECO's on cores 7 to 14 with the
+base's database held as done (``make -o``). The ECO lane's first step,
+``eco-gds``, failed at once: both lanes' makes computed the base's stage
+stamps at the same moment, and the ECO lane's ``mv`` of
+``scan.stamp.new`` found the file already moved by the other. No stage
+ran again (every base stamp and database kept its time). The lane's next
+step, ``views-eco``, built the ECO database, its GDS and its views.
+
+The base lane wrote the views (the abstract check passed) and ran the
+base's sign-off with ``--record`` from 05:44 to 06:05: SIGNOFF PASS, 28
+checks passed (``runs/r19/signoff_summary.txt``); ``lock`` was not
+applicable there, since the clone has no locked copy beside it, and
+``record`` wrote the figures, which equal r17's rows in
+``runs/signoff.csv``. Setup +5.7 ps at SS (``runs/r19/worst_path.rpt``,
+the FIR history register to a FIR product register, as in r17), hold
++2.2 ps at FF. The rest of the base's steps passed, 10 of 10: reset-x and
+its fault, scan-sim (8 of 8 chains) and its fault, the own checks
+(11 of 11, ``runs/r19/own_checks.tsv``, the same figures as r17's) and
+their faults (each of the 11 fails its own check alone,
+``runs/r19/own_checks_fault.txt``), scan-enable and its fault, the clock
+groups (``runs/r19/clock_groups.rpt``) and the abstract's fault. The lane
+ended at 06:40.
+
+The ECO lane's ECO stage ran from 05:45 to 06:19 and repeated the stage
+of section 3 exactly: the same 119 cells added, 4 resized, 13 swapped and
+37 moved, the same 337 nets given to the router and 17 more changed by it,
+0 markers, all 376 clock wires equal to the base's, and the same figures
+(``runs/r19/eco_stage.txt``). Its database equals the trial's byte for
+byte (the checksum in ``views/eq_engine_eco/eq_engine_eco.sha256``), and
+its views equal the committed ones. Its sign-off with ``--record`` ran
+from 06:27 to 06:45: SIGNOFF PASS, 29 checks passed
+(``runs/r19/eco_signoff_summary.txt``), ``rebuilt`` among them; setup
++5.9 ps at SS (``runs/r19/eco_worst_path.rpt``, from a tap-bank position
+register to a coefficient register), hold +1.9 ps at FF
+(``runs/r19/eco_hold_path.rpt``, from input ``in_data[60]``), no pin over
+80 ps, the moved share 0.00031 and 0 changes in each frozen item.
+``make power-frozen`` and its fault passed. ``make own-checks-eco`` on
+the ECO's database, run after the lane from the same build folder, passed
+11 of 11 (``runs/r19/own_checks_eco.tsv``): 802 hold buffers of both
+revisions, 0.39% of the cell area. The lane's lines are in
+``runs/r19/lanes.txt``.
 
 5. Open items
 =============
 
-OPEN_ITEMS_TEXT
+- The ECO revision's hold slack at FF is +1.9 ps (10 ps of uncertainty),
+  at an input port; the base's +2.2 ps.
+- The base's post-route repair does not hold the clock wiring; its own
+  frozen-wiring check passed without it in r17 and r19.
+- The two lanes' makes still compute the base's stage stamps at the same
+  moment when they start together (section 4); in r19 that cost one
+  failed step and no rework.
+- No shift-mode Liberty views; CI takes 41 minutes against an aim of 20;
+  the leaf balance does not converge (skew and insertion pass by 1.9 and
+  5.5 ps).

@@ -32,6 +32,8 @@ r15    CI on a clean clone     12        --           --          --        not 
 r16    post-route repair       12        +1.5         0           +2.0      not read    0       --
 r17    GDS, whole sign-off     12        +5.7         0           +2.2      not read    0       14,820
 r18    CI on a clean clone     12        --           --          --        not run     --      --
+r19    GDS, whole sign-off     12        +5.7         0           +2.2      not read    0       14,820
+r19    ECO revision sign-off   12        +5.9         0           +1.9      --          0       14,830
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -65,5 +67,12 @@ build folder, and the first to end in SIGNOFF PASS for the base revision;
 its ECO revision stopped on the ECO stage's frozen-wiring check (fifth pass
 record). r18 is ``.ci/run`` on a clean clone of commit 4213b7e, with only
 the system's directories on the path, whose ten steps passed in 41
-minutes. The overflow of global routing was not read in r13, r14 and r17,
-whose detailed routing ended with 0 markers.
+minutes. The ECO stage of commit d63f35c, which holds the clock wiring
+while the router runs, was then run on r17's routed base: its sign-off
+passed every check but ``rebuilt`` and ``record`` (sixth pass record,
+section 3). r19 is the release run: a clean checkout and an empty build
+folder through the flow, the ECO revision and the steps of ``make
+signoff``, with both revisions in SIGNOFF PASS (sixth pass record); its
+base equals r17's, and its ECO row gives the ECO revision's hold with
+10 ps of uncertainty. The overflow of global routing was not read in
+r13, r14, r17 and r19, whose detailed routing ended with 0 markers.

@@ -9,21 +9,16 @@ rotated back, adapts one tap position of all four filters each clock. It
 runs one 64-QAM symbol per polarization per clock at 1.06 GHz (943 ps) in
 ASAP7, as one flat hard block with 18 single-port SRAMs.
 
-![Placed and routed engine, run r17](runs/r17/routed.png)
+![Placed and routed engine, run r19](runs/r19/routed.png)
 
-The base revision `eq_engine` is **signed off**: run r17, built by
-`make gds` from commit cbc43c5 in an empty build folder and then taken
-through the steps of `make signoff` in two lanes, ended in SIGNOFF PASS
-with its 29 checks, and every own check of the project passes on it. The same
-layout passes `signoff run --release` for the base (30 checks, the record
-among them; `runs/r17/signoff_release.txt`). The ECO revision
-`eq_engine_eco` is **not** signed off on r17: its stage on r17's routed
-base repaired every data net over 80 ps and the hold at FF under 10 ps,
-and rerouted its 283 nets with 0 router markers, but the router moved the
-wiring of two clock leaf nets, so the stage stopped on its own frozen-wiring
-check and wrote no database (`runs/r17/eco_stop.txt`). Release 1.0, which
-needs both revisions signed off, is therefore not made. The ECO views in
-`views/eq_engine_eco/` are still those of the ECO on r14.
+Both revisions are **signed off** in run r19: a clean checkout and an
+empty build folder went through `make gds` and the steps of `make
+signoff`, and the base `eq_engine` and the ECO revision `eq_engine_eco`,
+made by a script on the base's routed database, each ended in SIGNOFF PASS
+with their figures recorded. Every own check of the project passes on both
+revisions. Release 1.0 is made from this commit once `signoff run
+--release` passes on both; its result and the release commit are named
+here.
 
 The RTL was frozen at commit fe3fdbf (12 phases) and changed twice since:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
@@ -35,44 +30,50 @@ the die at 239.760 x 119.880 um and the core at 235.440 x 117.720 um
 
 ## Targets and results
 
-Each figure names the run that produced it (records in `runs/`). r17 ran
-the flow of commit cbc43c5 from an empty build folder; its sign-off steps
-ran on the same stage inputs at commits cbc43c5 and 4213b7e, which differ
-only in `.ci/run`. The base's figures come from its sign-off run (recorded
-in `runs/signoff.csv`) and the own checks, those of the ECO revision from
-its own sign-off run and the ECO stage's report.
+Each figure names the run that produced it (records in `runs/`). r19 ran
+the flow from a clean checkout of commit a6e5621 and an empty build folder;
+its checkout moved forward to commits d63f35c, 2bd298e and 7dd557b while
+it ran, each time before any stage read a file that changed (the sixth-pass
+record, section 4). Its base came out as r17's, byte for byte in its
+extracted parasitics.
+The base's figures come from its sign-off run (recorded in
+`runs/signoff.csv`) and the own checks on its database, those of the ECO
+revision from its own sign-off run (recorded too), the own checks on its
+database and the ECO stage's report (`build/eq_engine_eco/eco.rpt`).
 
-| Target | Specification | Base `eq_engine` (r17) | ECO `eq_engine_eco` on r17 (stage stopped) |
+| Target | Specification | Base `eq_engine` (r19) | ECO `eq_engine_eco` (r19) |
 |---|---|---|---|
-| Function, bench on RTL | every run passes | 11 of 11 bench items pass | -- |
-| Bench on the synthesized and final netlists | 8 runs from 4 starts each | 16 of 16 pass (`gatesim`) | -- |
-| Throughput | 1.06 GBd per polarization | 1.000 symbols per beat, 1.0604 GBd at 943 ps | -- |
-| Adaptation loop | 44 clocks or fewer | 39 (own check `loop_latency`) | -- |
-| Coverage, lines and branches | 90% | 99.7% of lines, 98.1% of branches | -- |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | -- |
-| Logic cells | about 52,000 (ceiling 104,000) | 101,959 logic cells; 107,608 synthesized cells in all | -- |
-| Setup at SS, routed, WNS and TNS | slack 0 or better | +5.7 ps, TNS 0, both modes | -5.0 ps after the hold repair, placement estimate; the stage stopped before its setup figures were extracted |
-| Hold, routed, both modes | slack 0 or better (5 ps uncertainty; 10 ps in the ECO) | +2.2 ps at FF, +18.2 ps at SS | +1.0 ps at FF, +16.7 ps at SS after the hold repair (estimate) |
-| Max transition | 110 ps (80 ps on data nets in the ECO) | 0 pins over at any corner; worst 90.8 ps at SS on a data pin, 67.4 ps at FF on a clock-leaf input | 0 data nets over 80 ps after the slew repair, worst 77.6 ps (estimate) |
-| Clock-pin slew at TT | 60 ps | 50.0 ps | -- |
-| Clock skew at SS | 40 ps | 38.1 ps (own check `clock_skew`); sign-off's port-register skew 13.9 ps | -- |
-| Clock insertion at SS, from the clk pin | 300 ps | 294.5 ps (own check `clock_insertion`) | -- |
-| SRAM hold at FF under 10 ps of uncertainty (R13) | 10 ps | +15.7 ps (own check `sram_hold_ff`) | -- |
-| SLVT share of cells | 32% at most | 15.6% | -- |
-| Hold buffers, both revisions | under 10% of cell area | 0.38% (764 buffers, 55.7 um2) | +1.0 ps at FF, +16.7 ps at SS after the hold repair (estimate)BUF |
-| Die outline | 239.760 x 119.880 um (frozen) | 239.760 x 119.880 um, aspect 2.000 (`goals`) | -- |
-| Utilization, start and routed | 50%, below 70% per bin | 50.6% and 58.4%; regions 58.5%, 57.4%, 57.1%; worst 10 um bin 65.8% | -- |
-| M7 held for FEC buses | one third | 0.3333 of the core width, no engine shape inside | -- |
-| Static IR drop | 3% per rail | 2.29% on VDD, 1.86% on VSS | -- |
-| Power at the workload | recorded | 155.7 mW at TT (SRAMs 2 mW each) | -- |
-| Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | 0 router markers, 0 unrouted nets; 2 clock nets rewired (stop) |
-| Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | -- |
+| Function, bench on RTL | every run passes | 11 of 11 bench items pass | 11 of 11 |
+| Bench on the synthesized and final netlists | 8 runs from 4 starts each | 16 of 16 pass (`gatesim`) | 16 of 16 |
+| Throughput | 1.06 GBd per polarization | 1.000 symbols per beat, 1.0604 GBd at 943 ps | the same |
+| Adaptation loop | 44 clocks or fewer | 39 (own check `loop_latency`) | 39 |
+| Coverage, lines and branches | 90% | 99.7% of lines, 98.1% of branches | the same |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | the same |
+| Logic cells | about 52,000 (ceiling 104,000) | 101,959 logic cells; 107,608 synthesized cells in all | 101,990 logic cells |
+| Setup at SS, routed, WNS and TNS | slack 0 or better | +5.7 ps, TNS 0, both modes | +5.9 ps, TNS 0, both modes |
+| Hold, routed, both modes | slack 0 or better (5 ps uncertainty; 10 ps in the ECO) | +2.2 ps at FF, +18.2 ps at SS | +1.9 ps at FF (func; +1.9 ps in shift), +16.6 ps at SS, +7.7 ps at TT |
+| Max transition | 110 ps (80 ps on data nets in the ECO) | 0 pins over at any corner; worst 90.8 ps at SS on a data pin, 67.4 ps at FF on a clock-leaf input | 0 pins over 80 ps at any corner, clock pins held to 80 ps as well; worst data pin 78.0 ps at SS, worst clock pin 67.4 ps at FF |
+| Clock-pin slew at TT | 60 ps | 50.0 ps | 50.0 ps |
+| Clock skew at SS | 40 ps | 38.1 ps (own check `clock_skew`); sign-off's port-register skew 13.9 ps | 38.1 ps; port-register skew 13.9 ps |
+| Clock insertion at SS, from the clk pin | 300 ps | 294.5 ps (own check `clock_insertion`) | 294.5 ps (clock tree frozen) |
+| SRAM hold at FF under 10 ps of uncertainty (R13) | 10 ps | +15.7 ps (own check `sram_hold_ff`) | +15.7 ps |
+| SLVT share of cells | 32% at most | 15.6% | 15.6% |
+| Hold buffers, both revisions | under 10% of cell area | 0.38% (764 buffers, 55.7 um2) | 0.39% for both revisions together (802 buffers, 58.5 of 14,830.1 um2) |
+| Die outline | 239.760 x 119.880 um (frozen) | 239.760 x 119.880 um, aspect 2.000 (`goals`) | the same (`frozen`) |
+| Utilization, start and routed | 50%, below 70% per bin | 50.6% and 58.4%; regions 58.5%, 57.4%, 57.1%; worst 10 um bin 65.8% | 58.4% routed; regions 58.5%, 57.5%, 57.1%; worst bin 66.2% |
+| M7 held for FEC buses | one third | 0.3333 of the core width, no engine shape inside | the same |
+| Static IR drop | 3% per rail | 2.29% on VDD, 1.86% on VSS | 2.29% on VDD, 1.86% on VSS, same feed points |
+| Power at the workload | recorded | 155.7 mW at TT (SRAMs 2 mW each) | 155.7 mW at TT |
+| Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | 0 router markers; DRC and LVS pass |
+| Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | ECO netlist = base's final netlist (`equiv`); RTL against it passes (`rtl`) |
+| Frozen base | clock tree, pins, pin order, outline, logic, power grid | -- | 0 changes in each (`frozen`, M8 to M9); every power shape on M1 to M7 equal (`make power-frozen`); all 376 clock wires equal (ECO stage) |
 | `scan_en` on the 4 ns test clock | slack 0 or better, 110 ps | setup +1,603.1 ps, hold +44.1 ps at SS and +6.9 ps at FF, worst slew 60.6 ps (`make scan-enable`) | -- |
-| ECO changes | at most 3% of the base's instances moved | -- | 103 cells added, 4 resized, 6 swapped in Vt, 37 moved (0.03% of the base's 118,602 placed cells); 283 nets rerouted |
+| ECO changes | at most 3% of the base's instances moved | -- | 119 cells added (81 slew buffers, 38 hold buffers), 4 resized, 13 swapped in Vt, 0 removed, 37 moved: 0.03% of the base's cells (goal `moved_share` 0.00031); 337 nets given to the router and 17 more changed by it (sign-off counts 347 nets rerouted) |
 
-The base's sign-off summary, worst path, own checks, clock groups and
-`scan_en` report are in `runs/r17/`, its record in `runs/fifth-pass.rst`.
-Earlier runs (r10 to r16) are in `runs/table.rst` and the pass records.
+The sign-off summaries, worst paths, own checks, clock groups and
+`scan_en` report of r19 are in `runs/r19/`, its record in
+`runs/sixth-pass.rst`. Earlier runs (r10 to r18) are in `runs/table.rst`
+and the pass records.
 
 ## Tools
 
@@ -109,7 +110,7 @@ Each stage restarts only when the content of its inputs changes.
 | `flow/` | synthesis settings and the OpenROAD stages |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | floorplan and scan check, own checks, scan shift and reset simulations, scan-enable timing, clock groups, IR feed points |
-| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl), the base's from run r17 and the ECO revision's still from the ECO on r14: LEF, Liberty per corner and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
+| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl), the base's from run r17 and the ECO revision's from the ECO stage on r17's base, both found equal to their rebuild in r19: LEF, Liberty per corner and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
 | `runs/` | run table, run records, layout pictures |
 
 ## Checks in CI
@@ -137,17 +138,20 @@ placement and repair take most of it.
 `make signoff` runs, after the whole sign-off run, the project's own checks
 of what the command does not measure. Each is a short script that was seen
 to fail on a bad input, and a miss would stand in `signoff/pending` under
-its own key.
+its own key. The ECO stage's own frozen-wiring check (every clock wire,
+pin, macro and clock cell and both power nets against the base) failed on
+the ECO of r17 that rewired two clock nets (`runs/r17/eco_stop.txt`).
 
-| Step | What it holds | r17 |
+| Step | What it holds | r19 |
 |---|---|---|
 | `reset-x` | Icarus, four-state: every register and SRAM word starts unknown, and `out_valid`, `out_type`, `out_data` and `scan_out` are never unknown from cycle 3 | pass |
 | `scan-sim` | each chain traced in the final netlist and shifted with walking and random patterns, polarity from the traced length | 8 of 8 chains pass |
-| `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r17/own_checks.tsv`) |
+| `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r19/own_checks.tsv`) |
+| `own-checks-eco` | the same checks on the ECO revision's database, with its own sign-off parasitics; hold buffers of both revisions | 11 of 11 pass (`runs/r19/own_checks_eco.tsv`) |
 | `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints) |
-| `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r17/clock_groups.rpt` |
-| `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | not run on r17 (no ECO database); passed on r14's ECO |
-| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, closed M7 band in the abstract, moved strap, one fault per own-check key) | every fault fails its check: 11 own-check faults each fail their own check alone (`runs/r17/own_checks_fault.txt`), scan, reset and `scan_en` faults and the closed band fail as they should; the power-shape fault passed on r14's ECO |
+| `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r19/clock_groups.rpt` |
+| `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | pass (42,697 VDD and 42,903 VSS shapes) |
+| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, closed M7 band in the abstract, moved strap, one fault per own-check key) | every fault fails its check: 11 own-check faults each fail their own check alone (`runs/r19/own_checks_fault.txt`), scan, reset and `scan_en` faults, the closed band and the moved strap fail as they should |
 
 Flat timing across levels does not apply: the engine is a single flat
 level, and sign-off times it whole.
@@ -159,38 +163,33 @@ extraction holds.
 
 ## Open items
 
-The base revision has no open item: every sign-off check and every own
-check passes on r17. `signoff/pending` holds one project row, that of the
-ECO revision. What stays open:
+Nothing of the requirements is open: both revisions pass every sign-off
+check and every own check in r19, and `signoff/pending` is empty. What a
+reader should know:
 
-- The ECO revision on r17. Its stage stopped because the router, while it
-  cleared its markers around the ECO's new cells, rerouted parts of two
-  clock leaf nets (`clknet_leaf_204_clk_regs` and a tap-bank gated leaf).
-  The stage holds every clock wire as the base routed it, and neither
-  FIXED wires nor do-not-touch keep the router off them. A trial that made
-  each clock net special during routing, with its shapes copied as special
-  wires, routed to the end and then crashed in the router's write-back of
-  access points (signal 11 in `updateDbAccessPoints`, on r17's routed
-  database); it is not in the flow. r14's ECO, with 289 nets rerouted,
-  kept every clock wire. Until this is solved there is no ECO revision of
-  r17, no ECO sign-off run on it, and no release 1.0.
-- The ECO views in `views/eq_engine_eco/` are r14's, and do not belong to
-  the signed-off base. `signoff/eq_engine_eco.toml` holds them to the next
-  ECO build.
-- There are no shift-mode Liberty views.
+- The ECO revision's hold slack at FF is +1.9 ps, the base's +2.2 ps;
+  both are positive at sign-off, with little to spare.
+- There are no shift-mode Liberty views. Scan shift at the chip is timed
+  from the netlist, SPEF and shift SDC.
 - Two mutants survive in the sign-off count (28 of 30 caught). Both are
   proved equivalent by `make formal-mutants`.
-- CI took 41 minutes on a clean clone, against an aim of 20.
+- CI took 41 minutes on a clean clone (r18), against an aim of 20.
 - The leaf balance of the tree stage does not converge in four rounds
   (23 leaves still resized in the fourth); eight rounds did no better.
   Skew and insertion meet their goals by 1.9 and 5.5 ps only.
 - `repair_timing` on a routed database crashes on its first edit unless an
   incremental global route is open (global router's dirty-net callback).
   The flow opens one first.
-- The sign-off steps of r17 ran as two lanes from one build folder. Their
-  first start raced on the stage stamps (two makes rewrote the same
-  stamp), which reran the floorplan stage; its database came out
-  bit-identical, so no later stage ran again, and the ECO lane was
-  restarted with the base's database held as done (`make -o`).
+- The detailed router rips up clock nets near its markers, and neither
+  FIXED wires nor do-not-touch keep it off them. The ECO stage holds every
+  clock net as special wiring while the router runs and clears the
+  router's access-point catalogue first, since a mixed catalogue crashed
+  its write-back (`runs/sixth-pass.rst`, section 2). The base's post-route
+  repair does not hold them, and its frozen-wiring check passed without.
+- The sign-off steps of r19 ran as two lanes on one build folder, as
+  r17's did; the ECO lane held the base's database as done (`make -o`).
+  The checkout of r19 moved forward three times while it ran, each time
+  before any stage read the files that changed (`runs/sixth-pass.rst`,
+  section 4).
 - Two source pairs repeat each other by design (the two SRAM wrappers and
   the two SRAM models, one per macro).
