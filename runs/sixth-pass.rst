@@ -173,6 +173,16 @@ the ECO's database, run after the lane from the same build folder, passed
 revisions, 0.39% of the cell area. The lane's lines are in
 ``runs/r19/lanes.txt``.
 
+Release 1.0 is commit e82598b, which holds r19's records, and the tag
+``release-1.0`` names it. On that commit, with the checkout beside the
+locked limits and r19's build folder, ``signoff run --release`` passed for
+the base (30 checks, ``runs/r19/signoff_release.txt``) and for the ECO
+revision (31 checks, ``runs/r19/eco_signoff_release.txt``), ``lock``,
+``record`` and ``rebuilt`` among them, from 06:52 to 07:12. Its flow,
+constraints, RTL and committed views equal those that r19 ran with (from
+commit 7dd557b); it adds r19's records, the checksums of r19's large
+views and an empty pending list.
+
 5. Open items
 =============
 

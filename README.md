@@ -11,14 +11,16 @@ ASAP7, as one flat hard block with 18 single-port SRAMs.
 
 ![Placed and routed engine, run r19](runs/r19/routed.png)
 
-Both revisions are **signed off** in run r19: a clean checkout and an
-empty build folder went through `make gds` and the steps of `make
-signoff`, and the base `eq_engine` and the ECO revision `eq_engine_eco`,
-made by a script on the base's routed database, each ended in SIGNOFF PASS
-with their figures recorded. Every own check of the project passes on both
-revisions. Release 1.0 is made from this commit once `signoff run
---release` passes on both; its result and the release commit are named
-here.
+**Release 1.0 is commit e82598b (tag `release-1.0`).** In run r19 a
+clean checkout and an empty build folder went through `make gds` and the
+steps of `make signoff`, and both revisions ended in SIGNOFF PASS with
+their figures recorded: the base `eq_engine` and the ECO revision
+`eq_engine_eco`, made by a script on the base's routed database. On
+commit e82598b, `signoff run --release` then passed on both, with 30
+checks for the base and 31 for the ECO revision, the locked limits
+compared (`runs/r19/signoff_release.txt`,
+`runs/r19/eco_signoff_release.txt`). Every own check of the project
+passes on both revisions. Later commits add only records.
 
 The RTL was frozen at commit fe3fdbf (12 phases) and changed twice since:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
@@ -192,4 +194,7 @@ reader should know:
   before any stage read the files that changed (`runs/sixth-pass.rst`,
   section 4).
 - Two source pairs repeat each other by design (the two SRAM wrappers and
-  the two SRAM models, one per macro).
+  the two SRAM models, one per macro). In `flow/post_route.tcl` the
+  wire-shape reader of the frozen-wiring check and that of the held clock
+  wiring repeat their ten lines of iterator set-up; they were left as run
+  in r19 rather than changed after the release run.
