@@ -14,11 +14,11 @@ packets are specified in the Polkadot-EQ engine interface specification.
 Every figure below names the run that produced it. The tables marked as
 generated are written by ``scripts/integration_tables.tcl`` from the routed
 database (``make integration-tables``), so they follow the layout when a new
-run moves a pin. They were written from run r17, the first run whose
-sign-off of the base revision ended in SIGNOFF PASS. Run r19, the release
-run, rebuilt the same base layout from an empty build folder: its
-extracted parasitics equal r17's byte for byte, the date line aside, so the
-tables hold for the released base as written.
+run moves a pin. They were written from run r19, the release run, whose
+base layout equals that of run r17 (the first base to end in SIGNOFF
+PASS): its extracted parasitics equal r17's byte for byte, the date line
+aside, and the tables written from either run differ only in the run's
+name.
 
 2. Revisions and views
 ======================
