@@ -95,6 +95,8 @@ The ASAP7 files are used where they are installed and none are copied here.
     make signoff       # the whole flow and ECO, both sign-off runs, the views and the project's own checks
     make clock-groups  # clock arrival by group (ungated tree, each clock gate, SRAMs) at SS and FF
     make scan-enable   # scan_en timed on the test clock at SS and FF
+    make own-checks-eco            # the own checks on the ECO revision, after its sign-off run
+    make integration-tables TABLE_RUN=r19   # the generated tables of the integration notes, from the routed base
     python3 model/gen_cases.py   # regenerate the bench cases from the model
 
 `build/` is a link to a folder outside the checkout, or a plain folder.
