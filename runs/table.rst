@@ -34,6 +34,7 @@ r17    GDS, whole sign-off     12        +5.7         0           +2.2      not 
 r18    CI on a clean clone     12        --           --          --        not run     --      --
 r19    GDS, whole sign-off     12        +5.7         0           +2.2      not read    0       14,820
 r19    ECO revision sign-off   12        +5.9         0           +1.9      --          0       14,830
+r20    CI on a clean clone     12        --           --          --        not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -76,3 +77,6 @@ signoff``, with both revisions in SIGNOFF PASS (sixth pass record); its
 base equals r17's, and its ECO row gives the ECO revision's hold with
 10 ps of uncertainty. The overflow of global routing was not read in
 r13, r14, r17 and r19, whose detailed routing ended with 0 markers.
+r20 is ``.ci/run`` on a clean clone of the release commit e82598b, with an
+empty HOME and only the system's directories on the path, whose ten steps
+passed in 35 minutes on 4 threads.

@@ -121,10 +121,11 @@ Each stage restarts only when the content of its inputs changes.
 
 `.ci/run` installs what it needs and runs `make test`, which runs every step
 below and closes with a line counting the steps passed and failed. A run of
-`.ci/run` on a clean clone of commit 4213b7e (run r18), with an empty HOME
-and only the system's own directories on the path, passed all ten steps in
-41 minutes on 4 threads, against an aim of 20 minutes; synthesis, global
-placement and repair take most of it.
+`.ci/run` on a clean clone of the release commit e82598b (run r20), with an
+empty HOME and only the system's own directories on the path, passed all
+ten steps in 35 minutes on 4 threads, against an aim of 20 minutes;
+synthesis, global placement and repair take most of it. Since commit
+5d77e6e, `.ci/run` gives `make test` up to 8 of the machine's cores.
 
 | Step | What it holds |
 |---|---|
@@ -177,7 +178,8 @@ reader should know:
   from the netlist, SPEF and shift SDC.
 - Two mutants survive in the sign-off count (28 of 30 caught). Both are
   proved equivalent by `make formal-mutants`.
-- CI took 41 minutes on a clean clone (r18), against an aim of 20.
+- CI took 35 minutes on a clean clone of the release commit (r20, 4
+  threads), against an aim of 20.
 - The leaf balance of the tree stage does not converge in four rounds
   (23 leaves still resized in the fourth); eight rounds did no better.
   Skew and insertion meet their goals by 1.9 and 5.5 ps only.
