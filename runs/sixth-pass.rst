@@ -193,6 +193,6 @@ views and an empty pending list.
 - The two lanes' makes still compute the base's stage stamps at the same
   moment when they start together (section 4); in r19 that cost one
   failed step and no rework.
-- No shift-mode Liberty views; CI took 35 minutes on 4 threads (r20) against an aim of 20;
+- No shift-mode Liberty views; CI took 35 minutes on 4 threads (r20) and 28.5 on 8 (r21) against an aim of 20;
   the leaf balance does not converge (skew and insertion pass by 1.9 and
   5.5 ps).

@@ -35,6 +35,7 @@ r18    CI on a clean clone     12        --           --          --        not 
 r19    GDS, whole sign-off     12        +5.7         0           +2.2      not read    0       14,820
 r19    ECO revision sign-off   12        +5.9         0           +1.9      --          0       14,830
 r20    CI on a clean clone     12        --           --          --        not run     --      --
+r21    CI on a clean clone     12        --           --          --        not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -79,4 +80,6 @@ base equals r17's, and its ECO row gives the ECO revision's hold with
 r13, r14, r17 and r19, whose detailed routing ended with 0 markers.
 r20 is ``.ci/run`` on a clean clone of the release commit e82598b, with an
 empty HOME and only the system's directories on the path, whose ten steps
-passed in 35 minutes on 4 threads.
+passed in 35 minutes on 4 threads. r21 is the same on a clean clone of commit 82779c2,
+whose ``.ci/run`` gives ``make test`` 8 of the machine's 15 cores: ten
+steps passed in 28.5 minutes.

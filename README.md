@@ -125,7 +125,9 @@ below and closes with a line counting the steps passed and failed. A run of
 empty HOME and only the system's own directories on the path, passed all
 ten steps in 35 minutes on 4 threads, against an aim of 20 minutes;
 synthesis, global placement and repair take most of it. Since commit
-5d77e6e, `.ci/run` gives `make test` up to 8 of the machine's cores.
+5d77e6e, `.ci/run` gives `make test` up to 8 of the machine's cores; a
+run on a clean clone of commit 82779c2 (r21) passed all ten steps in 28.5
+minutes on 8 threads, still over the aim.
 
 | Step | What it holds |
 |---|---|
@@ -179,7 +181,7 @@ reader should know:
 - Two mutants survive in the sign-off count (28 of 30 caught). Both are
   proved equivalent by `make formal-mutants`.
 - CI took 35 minutes on a clean clone of the release commit (r20, 4
-  threads), against an aim of 20.
+  threads) and 28.5 minutes with 8 threads (r21), against an aim of 20.
 - The leaf balance of the tree stage does not converge in four rounds
   (23 leaves still resized in the fourth); eight rounds did no better.
   Skew and insertion meet their goals by 1.9 and 5.5 ps only.
