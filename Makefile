@@ -41,12 +41,26 @@ FLOW_SDC = constraints/func.sdc constraints/shift.sdc
 
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Each stamp holds the hashes of the inputs and is rewritten only when
-# they differ from the last run.
+# they differ from the last run. The hashes go to a file of this shell's own,
+# since two sign-off lanes can check one stamp at once
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); { sha256sum $(1); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else chmod 644 $$new; mv $$new $@; fi
 endef
+
+# Every step runs, and the closing line counts the steps that failed. Each
+# step's line also goes to the file of the third argument, where one is given
+run_steps = passed=0; failed=0; \
+	for step in $(1); do \
+	  if $(MAKE) --no-print-directory $$step $(2); then \
+	    passed=$$((passed + 1)); echo "PASS  $$step" | tee -a $(3); \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step" | tee -a $(3); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee -a $(3); \
+	test $$failed -eq 0
 
 .PHONY: FORCE
 FORCE:
@@ -275,19 +289,9 @@ formal-mutants-fault:
 	    echo "FAIL: $$proof passed with tests/faults/formal_live_bit.sed"; exit 1; fi; done; \
 	echo "PASS: every mutant proof failed with tests/faults/formal_live_bit.sed"
 
-# Every step runs, and the closing line counts the steps that failed
 TEST_STEPS = model-test function formal-mutants formal-mutants-fault reset-x reset-x-fault repair early check-floorplan check-floorplan-fault
 test:
-	@passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "PASS  $$step"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_steps,$(TEST_STEPS))
 
 #------------------------------------------------------------------------------
 # Own checks of the routed database
@@ -334,12 +338,19 @@ own-checks-fault: $(BUILD)/final.odb
 #------------------------------------------------------------------------------
 
 # The whole sign-off run on the final layout in both modes, then the
-# project's own checks of what the command does not measure. Every step
-# runs, and the closing line counts the steps that failed. The views come
+# project's own checks of what the command does not measure. The views come
 # first, since each sign-off run compares the committed views with them
-SIGNOFF_STEPS = views signoff-run reset-x reset-x-fault scan-sim scan-sim-fault own-checks own-checks-fault \
-                scan-enable scan-enable-fault clock-groups \
-                views-fault eco-gds views-eco signoff-eco-run own-checks-eco power-frozen power-frozen-fault
+SIGNOFF_BASE_STEPS = views signoff-run reset-x reset-x-fault scan-sim scan-sim-fault own-checks own-checks-fault \
+                     scan-enable scan-enable-fault clock-groups views-fault
+SIGNOFF_ECO_STEPS  = eco-gds views-eco signoff-eco-run own-checks-eco power-frozen power-frozen-fault
+SIGNOFF_STEPS      = $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS)
+
+# With SIGNOFF_LANES = 2, the base's steps and the ECO revision's run side by
+# side once the base's GDS is built, each on cores of its own. The ECO's
+# lane routes, so it keeps the router's fixed thread count
+SIGNOFF_LANES ?= 1
+BASE_LANE     ?= CPUS=0-6 THREADS=7
+ECO_LANE      ?= CPUS=7-14 THREADS=8 ROUTE_CPUS=7-14
 
 .PHONY: signoff signoff-run
 signoff-run: $(BUILD)/final.gds
@@ -373,17 +384,19 @@ power-frozen-fault: build/eq_engine_eco/final.odb
 	  grep '^FAIL' build/eq_engine_eco/power_frozen_fault.log | head -3; \
 	fi
 
+ifeq ($(SIGNOFF_LANES),1)
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "PASS  $$step"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_steps,$(SIGNOFF_STEPS))
+else
+signoff: gds
+	@rm -f build/signoff_base.steps build/signoff_eco.steps
+	@($(call run_steps,$(SIGNOFF_BASE_STEPS),$(BASE_LANE),build/signoff_base.steps)) > build/signoff_base.log 2>&1 & base=$$!; \
+	($(call run_steps,$(SIGNOFF_ECO_STEPS),$(ECO_LANE),build/signoff_eco.steps)) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
+	echo "Base lane (build/signoff_base.log):"; cat build/signoff_base.steps; \
+	echo "ECO lane (build/signoff_eco.log):"; cat build/signoff_eco.steps; \
+	test $$base_status -eq 0 -a $$eco_status -eq 0
+endif
 
 #------------------------------------------------------------------------------
 # ECO revision and hand-off views

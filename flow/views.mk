@@ -46,6 +46,15 @@ $(4)/$(1)_%.lib: $(4)/$(1).spef $(VIEW_SCRIPTS) constraints/$(5)func.sdc | $(4)/
 	  /usr/bin/time -f '%e s %M kB' -o $(4)/logs/liberty_$$*.time \
 	  $(VIEW_OPENROAD) -log $(4)/logs/liberty_$$*.log flow/views.tcl
 
+# The shift models come from the scan-enable constraints, the shift mode
+# with scan_en timed, so that scan_en gets its arcs. Timing models carry no
+# clock uncertainty, so both revisions share them. Make matches these ahead
+# of the functional models, by their shorter stem
+$(4)/$(1)_shift_%.lib: $(4)/$(1).spef $(VIEW_SCRIPTS) constraints/scan_enable.sdc | $(4)/logs
+	VIEW=liberty VIEW_CORNER=$$* VIEW_MODE=scan_enable VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) VIEW_FOLDER=$(4) \
+	  /usr/bin/time -f '%e s %M kB' -o $(4)/logs/liberty_shift_$$*.time \
+	  $(VIEW_OPENROAD) -log $(4)/logs/liberty_shift_$$*.log flow/views.tcl
+
 $(4)/$(1)_%.sdc: $(4)/$(1).spef $(VIEW_SCRIPTS) constraints/$(5)%.sdc | $(4)/logs
 	VIEW=constraints VIEW_MODE=$(5)$$* VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) VIEW_FOLDER=$(4) \
 	  /usr/bin/time -f '%e s %M kB' -o $(4)/logs/constraints_$$*.time \
@@ -73,7 +82,7 @@ $(4)/$(1).sha256: $(4)/$(1).gds $(4)/$(1).def $(4)/$(1).spef $(4)/$(1).v $(2)
 endef
 
 # Arguments: design name, output folder
-revision_files = $(2)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib) \
+revision_files = $(2)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_shift_$(corner).lib) \
                  $(2)/$(1)_func.sdc $(2)/$(1)_shift.sdc $(2)/$(1).sha256
 
 #------------------------------------------------------------------------------

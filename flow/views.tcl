@@ -107,7 +107,21 @@ proc write_parasitics {} {
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $folder/$design.spef
+  write_spef $folder/$design.raw.spef
+
+  # The header's date is left empty, so that a rebuild matches the recorded
+  # checksum
+  set input  [open $folder/$design.raw.spef]
+  set output [open $folder/$design.spef w]
+  while {[gets $input line] >= 0} {
+    if {[string match {\*DATE *} $line]} {
+      set line {*DATE ""}
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  file delete $folder/$design.raw.spef
 }
 
 #------------------------------------------------------------------------------
@@ -138,9 +152,9 @@ proc write_liberty {} {
   rename ::views_set_driving_cell ::set_driving_cell
   set_propagated_clock [all_clocks]
 
+  set name ${design}_[expr {$::env(VIEW_MODE) eq "scan_enable" ? "shift_" : ""}]$corner
   read_spef $folder/$design.spef
-  write_timing_model -library_name ${design}_$corner -cell_name [[ord::get_db_block] getName] \
-    $folder/${design}_$corner.lib
+  write_timing_model -library_name $name -cell_name [[ord::get_db_block] getName] $folder/$name.lib
 }
 
 #------------------------------------------------------------------------------
