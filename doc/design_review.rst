@@ -130,7 +130,7 @@ The findings are listed in the table below.
        under 10 ps of uncertainty.
      - Hold at FF in the first full pass and in the ECO revision; the own
        check ``sram_hold_ff`` measures it (-3.8 ps in r10; +15.7 ps on both
-       revisions of r19, the release run).
+       revisions of r19 and of r22, the release run).
    * - R14
      - The 3% IR limit would be shared with the chip and cut to 1% for the
        engine.
@@ -174,8 +174,10 @@ were raised against it. Each is answered in the table below by its number.
 Figures named "r10" come from that run's sign-off, those named "tree
 trials" from placement estimates on r10's placed database, recorded in the
 third-pass record in runs/. Run r17, the first to end in SIGNOFF PASS, is
-recorded in the fifth-pass record, and run r19, which rebuilt the same base
-and signed off both revisions for release 1.0, in the sixth-pass record.
+recorded in the fifth-pass record, run r19, which rebuilt the same base
+and signed off both revisions, in the sixth-pass record, and run r22, one
+``make signoff`` on one commit that did the same for release 1.0, in the
+seventh-pass record.
 
 .. list-table:: Findings on run r10
    :header-rows: 1

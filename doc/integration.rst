@@ -14,10 +14,10 @@ packets are specified in the Polkadot-EQ engine interface specification.
 Every figure below names the run that produced it. The tables marked as
 generated are written by ``scripts/integration_tables.tcl`` from the routed
 database (``make integration-tables``), so they follow the layout when a new
-run moves a pin. They were written from run r19, the release run, whose
-base layout equals that of run r17 (the first base to end in SIGNOFF
-PASS): its extracted parasitics equal r17's byte for byte, the date line
-aside, and the tables written from either run differ only in the run's
+run moves a pin. They were written from run r22, the release run, whose
+base layout equals those of runs r19 and r17 (the first base to end in
+SIGNOFF PASS): its routed DEF and extracted parasitics equal theirs byte
+for byte, and the tables written from these runs differ only in the run's
 name.
 
 2. Revisions and views
@@ -48,7 +48,7 @@ supply pins and scan chains of sections 3 to 7 therefore hold for both
 revisions. Its timing views differ from the base's and must not be mixed
 with them.
 
-The ECO revision of release 1.0 is that of run r19. It added 119 cells
+The ECO revision of release 1.0 is that of run r22, equal to r19's. It added 119 cells
 (81 buffers on data nets over 80 ps and 38 hold buffers), resized 4 cells,
 swapped 13 from SLVT to LVT and moved 37, 0.03% of the base's cells, and
 rerouted 354 nets with every clock wire kept. Its sign-off ended in
@@ -71,6 +71,9 @@ File                     Contents                                     Size, r17 
 ``NAME_SS.lib``          Timing model, SS, 0.63 V, 100 C              117 kB           yes
 ``NAME_TT.lib``          Timing model, TT, 0.70 V, 25 C               117 kB           yes
 ``NAME_FF.lib``          Timing model, FF, 0.77 V, 0 C                117 kB           yes
+``NAME_shift_SS.lib``    Timing model of scan shift, SS               117 kB           yes
+``NAME_shift_TT.lib``    Timing model of scan shift, TT               117 kB           yes
+``NAME_shift_FF.lib``    Timing model of scan shift, FF               117 kB           yes
 ``NAME_func.sdc``        Constraints of the functional mode           78 kB            yes
 ``NAME_shift.sdc``       Constraints of scan shift                    78 kB            yes
 ``NAME.sha256``          Checksums of the files below and the odb     0.4 kB           yes
@@ -81,14 +84,12 @@ File                     Contents                                     Size, r17 
 =======================  ===========================================  ===============  =========
 
 The committed views are kept under ``views/eq_engine/`` and
-``views/eq_engine_eco/``. Those of the base were written from run r17, and
-the sign-off of run r19 found each of them equal to the view rebuilt from
-r19's routed database. Those of the ECO revision were written from the ECO
-stage run on r17's routed base (the stage of commit d63f35c), and the
-sign-off of r19's ECO revision found each equal to its rebuild. The large views are rebuilt from the routed
-databases, and the checksum file identifies the files that were handed
-over. The GDS and SPEF carry the date they were written, so a rebuild gives
-new checksums for them.
+``views/eq_engine_eco/``. The sign-off of each revision in run r22, the
+release run, found every committed view equal to the view rebuilt from
+that revision's routed database. The large views are rebuilt from the
+routed databases, and the checksum file identifies those of r22. The SPEF is written with an empty date, so a rebuild from the same
+database matches its checksum. The GDS carries the date it was streamed,
+so a new run of the flow gives it a new checksum.
 
 2.3 How the views are made
 --------------------------
@@ -111,8 +112,14 @@ via resistance before extraction, as in sign-off.
 The timing models are written by ``write_timing_model`` from the routed
 layout with its extracted parasitics and propagated clocks, one corner to a
 session. With several corners loaded every model would take the slow
-corner's clock-to-output. The models describe the functional mode
-(``scan_en`` held at 0). The functional SDC is read with
+corner's clock-to-output. The functional models describe the functional
+mode (``scan_en`` held at 0), and ``scan_en`` has no arcs in them. The shift
+models are written from the constraints of the ``scan_en`` check, which are
+those of scan shift with ``scan_en`` left free, so that ``scan_en`` gets
+setup and hold arcs to ``clk`` (at SS, 392 ps of setup and 177 ps of hold
+on its rising edge, in runs r19 and r22). Written from the shift SDC
+itself, with ``scan_en`` held at 1, a model came out equal to the
+functional one within 0.001 ps. The mode's SDC is read with
 ``set_driving_cell`` made inert for the session, because
 ``write_timing_model`` would otherwise count the driving cell of ``clk``
 into every arc. The chip's own driver at each pin is timed by the chip.
@@ -184,7 +191,7 @@ data nets in the ECO revision. ``rst_n`` is asynchronous and enters a
 two-flop synchronizer. Its delay is bounded to one period and it has no
 hold check. Its low pulse must last at least 3 clock cycles.
 
-In the sign-off of run r19 (both revisions) the port registers lay within 13.9 ps of the
+In the sign-off of run r22 (both revisions) the port registers lay within 13.9 ps of the
 mean arrival at SS, 13.0 ps at TT and 13.1 ps at FF, against an allowance
 of 47.15 ps.
 
@@ -209,7 +216,7 @@ the ends of its M9 straps, one point at each strap end, 1.000 um inside the
 south and north die edges (78 points on each rail). Each SRAM counts at
 2 mW. The limit is 3% of the supply on each rail.
 
-In the sign-off of run r19 (both revisions) the drop was 2.29% (16.0 mV) on VDD and 1.86%
+In the sign-off of run r22 (both revisions) the drop was 2.29% (16.0 mV) on VDD and 1.86%
 (13.0 mV) on VSS, at 155.7 mW on the functional workload at TT. Power and
 drop are estimates, because the SRAM power is only what their Liberty views
 and the 2 mW per macro state. The drops of the engine and of the chip's
@@ -240,14 +247,14 @@ flop has only an inverting output.
 9. Open items
 =============
 
-In run r19, the release run, the sign-off of both revisions ended in
+In run r22, the release run, the sign-off of both revisions ended in
 SIGNOFF PASS, and ``signoff run --release`` passed on both. The project's
 own checks passed 11 of 11 on each revision's database. Those of the clock
 tree, which earlier runs missed, are listed below; the ECO revision keeps
 the base's tree, so its figures are the base's.
 
 =====================  ===========  ==============  ===============
-Item                   Goal         Base, run r19   ECO, run r19
+Item                   Goal         Base, run r22   ECO, run r22
 =====================  ===========  ==============  ===============
 Clock skew at SS       40 ps max    38.1 ps         38.1 ps
 Clock insertion at SS  300 ps max   294.5 ps        294.5 ps
@@ -267,10 +274,11 @@ must hold at the chip.
 
 The hand-off itself has these gaps:
 
-- There are no Liberty views of scan shift. Scan shift at the chip is timed
-  from the netlist, SPEF and shift SDC.
+- The shift models time ``scan_en`` with the other ports, but a timing
+  model cannot hold the chains' own paths. Scan shift across the engine's
+  boundary is timed at the chip from the netlist, SPEF and shift SDC.
 - The SRAM timing views are typical only, so the sign-off figures of paths
   that touch an SRAM are estimates.
-- The kit has no antenna rules, so the sign-off of run r19 checked no
+- The kit has no antenna rules, so the sign-off of run r22 checked no
   antennas. Its DRC deck ran on 58 of the die's 288 windows, and its LVS
   traced the metal to the cell pins without extracting devices.

@@ -36,6 +36,9 @@ r19    GDS, whole sign-off     12        +5.7         0           +2.2      not 
 r19    ECO revision sign-off   12        +5.9         0           +1.9      --          0       14,830
 r20    CI on a clean clone     12        --           --          --        not run     --      --
 r21    CI on a clean clone     12        --           --          --        not run     --      --
+r22    GDS, whole sign-off     12        +5.7         0           +2.2      not read    0       14,820
+r22    ECO revision sign-off   12        +5.9         0           +1.9      --          0       14,830
+r23    CI on a clean clone     12        --           --          --        not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -82,4 +85,9 @@ r20 is ``.ci/run`` on a clean clone of the release commit e82598b, with an
 empty HOME and only the system's directories on the path, whose ten steps
 passed in 35 minutes on 4 threads. r21 is the same on a clean clone of commit 82779c2,
 whose ``.ci/run`` gives ``make test`` 8 of the machine's 15 cores: ten
-steps passed in 28.5 minutes.
+steps passed in 28.5 minutes. r22 is the release run of commit 8224c9c:
+one ``make signoff`` with its two lanes on a clean clone and an empty
+build folder, which built both revisions as r19 did and ended with every
+step passed and both in SIGNOFF PASS (seventh pass record). r23 is
+``.ci/run`` on a clean clone of the same commit, run beside r22's flow:
+ten steps passed in 35 minutes.

@@ -9,18 +9,19 @@ rotated back, adapts one tap position of all four filters each clock. It
 runs one 64-QAM symbol per polarization per clock at 1.06 GHz (943 ps) in
 ASAP7, as one flat hard block with 18 single-port SRAMs.
 
-![Placed and routed engine, run r19](runs/r19/routed.png)
+![Placed and routed engine, run r22](runs/r22/routed.png)
 
-**Release 1.0 is commit e82598b (tag `release-1.0`).** In run r19 a
-clean checkout and an empty build folder went through `make gds` and the
-steps of `make signoff`, and both revisions ended in SIGNOFF PASS with
-their figures recorded: the base `eq_engine` and the ECO revision
-`eq_engine_eco`, made by a script on the base's routed database. On
-commit e82598b, `signoff run --release` then passed on both, with 30
-checks for the base and 31 for the ECO revision, the locked limits
-compared (`runs/r19/signoff_release.txt`,
-`runs/r19/eco_signoff_release.txt`). Every own check of the project
-passes on both revisions. Later commits add only records.
+**Release 1.0 is commit 8224c9c (tag `release-1.0`).** In run r22 one
+`make signoff` on a clean checkout of that commit and an empty build
+folder built the base `eq_engine` and the ECO revision `eq_engine_eco`,
+made by a script on the base's routed database. Both ended in SIGNOFF
+PASS, and every own check and fault step passed. On the same commit,
+`signoff run --release` then passed on both, with 30 checks for the
+base and 31 for the ECO revision, the locked limits compared
+(`runs/r22/signoff_release.txt`, `runs/r22/eco_signoff_release.txt`).
+Later commits add only records. An earlier candidate, commit e82598b
+(run r19), gave the same layouts and figures, but its checkout moved
+forward while it ran.
 
 The RTL was frozen at commit fe3fdbf (12 phases) and changed twice since:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
@@ -32,18 +33,17 @@ the die at 239.760 x 119.880 um and the core at 235.440 x 117.720 um
 
 ## Targets and results
 
-Each figure names the run that produced it (records in `runs/`). r19 ran
-the flow from a clean checkout of commit a6e5621 and an empty build folder;
-its checkout moved forward to commits d63f35c, 2bd298e and 7dd557b while
-it ran, each time before any stage read a file that changed (the sixth-pass
-record, section 4). Its base came out as r17's, byte for byte in its
-extracted parasitics.
+Each figure names the run and commit that produced it (records in
+`runs/`). Run r22 is `make signoff SIGNOFF_LANES=2` on a clean clone of
+commit 8224c9c with an empty build folder (the seventh-pass record). Its
+netlists, routed DEF and extracted parasitics equal those of r19 byte for
+byte, in both revisions.
 The base's figures come from its sign-off run (recorded in
 `runs/signoff.csv`) and the own checks on its database, those of the ECO
 revision from its own sign-off run (recorded too), the own checks on its
 database and the ECO stage's report (`build/eq_engine_eco/eco.rpt`).
 
-| Target | Specification | Base `eq_engine` (r19) | ECO `eq_engine_eco` (r19) |
+| Target | Specification | Base `eq_engine` (r22, 8224c9c) | ECO `eq_engine_eco` (r22, 8224c9c) |
 |---|---|---|---|
 | Function, bench on RTL | every run passes | 11 of 11 bench items pass | 11 of 11 |
 | Bench on the synthesized and final netlists | 8 runs from 4 starts each | 16 of 16 pass (`gatesim`) | 16 of 16 |
@@ -73,8 +73,8 @@ database and the ECO stage's report (`build/eq_engine_eco/eco.rpt`).
 | ECO changes | at most 3% of the base's instances moved | -- | 119 cells added (81 slew buffers, 38 hold buffers), 4 resized, 13 swapped in Vt, 0 removed, 37 moved: 0.03% of the base's cells (goal `moved_share` 0.00031); 337 nets given to the router and 17 more changed by it (sign-off counts 347 nets rerouted) |
 
 The sign-off summaries, worst paths, own checks, clock groups and
-`scan_en` report of r19 are in `runs/r19/`, its record in
-`runs/sixth-pass.rst`. Earlier runs (r10 to r18) are in `runs/table.rst`
+`scan_en` report of r22 are in `runs/r22/`, its record in
+`runs/seventh-pass.rst`. Earlier runs (r10 to r21) are in `runs/table.rst`
 and the pass records.
 
 ## Tools
@@ -93,10 +93,11 @@ The ASAP7 files are used where they are installed and none are copied here.
     make eco           # the ECO revision on the routed base, into build/eq_engine_eco
     make views         # hand-off views of the base (views-eco for the ECO revision)
     make signoff       # the whole flow and ECO, both sign-off runs, the views and the project's own checks
+    make signoff SIGNOFF_LANES=2   # the same, with the base's and the ECO revision's steps side by side after the GDS
     make clock-groups  # clock arrival by group (ungated tree, each clock gate, SRAMs) at SS and FF
     make scan-enable   # scan_en timed on the test clock at SS and FF
     make own-checks-eco            # the own checks on the ECO revision, after its sign-off run
-    make integration-tables TABLE_RUN=r19   # the generated tables of the integration notes, from the routed base
+    make integration-tables TABLE_RUN=r22   # the generated tables of the integration notes, from the routed base
     python3 model/gen_cases.py   # regenerate the bench cases from the model
 
 `build/` is a link to a folder outside the checkout, or a plain folder.
@@ -114,7 +115,7 @@ Each stage restarts only when the content of its inputs changes.
 | `flow/` | synthesis settings and the OpenROAD stages |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | floorplan and scan check, own checks, scan shift and reset simulations, scan-enable timing, clock groups, IR feed points |
-| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl), the base's from run r17 and the ECO revision's from the ECO stage on r17's base, both found equal to their rebuild in r19: LEF, Liberty per corner and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
+| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl), each found equal to its rebuild in r22: LEF, Liberty per corner for the functional mode and for scan shift, and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and r22's checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
 | `runs/` | run table, run records, layout pictures |
 
 ## Checks in CI
@@ -127,7 +128,11 @@ ten steps in 35 minutes on 4 threads, against an aim of 20 minutes;
 synthesis, global placement and repair take most of it. Since commit
 5d77e6e, `.ci/run` gives `make test` up to 8 of the machine's cores; a
 run on a clean clone of commit 82779c2 (r21) passed all ten steps in 28.5
-minutes on 8 threads, still over the aim.
+minutes on 8 threads, still over the aim. On the release commit 8224c9c
+(r23), beside the release run's flow on the other cores, it passed all
+ten in 35 minutes. The repair stage takes about half of it; the floorplan
+check needs its legal placement, since on the globally placed database
+its halo check fails (the seventh-pass record, section 3).
 
 | Step | What it holds |
 |---|---|
@@ -149,16 +154,16 @@ its own key. The ECO stage's own frozen-wiring check (every clock wire,
 pin, macro and clock cell and both power nets against the base) failed on
 the ECO of r17 that rewired two clock nets (`runs/r17/eco_stop.txt`).
 
-| Step | What it holds | r19 |
+| Step | What it holds | r22 |
 |---|---|---|
 | `reset-x` | Icarus, four-state: every register and SRAM word starts unknown, and `out_valid`, `out_type`, `out_data` and `scan_out` are never unknown from cycle 3 | pass |
 | `scan-sim` | each chain traced in the final netlist and shifted with walking and random patterns, polarity from the traced length | 8 of 8 chains pass |
-| `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r19/own_checks.tsv`) |
-| `own-checks-eco` | the same checks on the ECO revision's database, with its own sign-off parasitics; hold buffers of both revisions | 11 of 11 pass (`runs/r19/own_checks_eco.tsv`) |
+| `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r22/own_checks.tsv`) |
+| `own-checks-eco` | the same checks on the ECO revision's database, with its own sign-off parasitics; hold buffers of both revisions | 11 of 11 pass (`runs/r22/own_checks_eco.tsv`) |
 | `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints) |
-| `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r19/clock_groups.rpt` |
+| `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r22/clock_groups.rpt` |
 | `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | pass (42,697 VDD and 42,903 VSS shapes) |
-| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, closed M7 band in the abstract, moved strap, one fault per own-check key) | every fault fails its check: 11 own-check faults each fail their own check alone (`runs/r19/own_checks_fault.txt`), scan, reset and `scan_en` faults, the closed band and the moved strap fail as they should |
+| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, closed M7 band in the abstract, moved strap, one fault per own-check key) | every fault fails its check: 11 own-check faults each fail their own check alone (`runs/r22/own_checks_fault.txt`), scan, reset and `scan_en` faults, the closed band and the moved strap fail as they should |
 
 Flat timing across levels does not apply: the engine is a single flat
 level, and sign-off times it whole.
@@ -171,17 +176,18 @@ extraction holds.
 ## Open items
 
 Nothing of the requirements is open: both revisions pass every sign-off
-check and every own check in r19, and `signoff/pending` is empty. What a
+check and every own check in r22, and `signoff/pending` is empty. What a
 reader should know:
 
 - The ECO revision's hold slack at FF is +1.9 ps, the base's +2.2 ps;
   both are positive at sign-off, with little to spare.
-- There are no shift-mode Liberty views. Scan shift at the chip is timed
-  from the netlist, SPEF and shift SDC.
+- The shift models give `scan_en` its arcs, but a timing model cannot
+  hold the scan chains' own paths. Scan shift across the engine's
+  boundary is timed at the chip from the netlist, SPEF and shift SDC.
 - Two mutants survive in the sign-off count (28 of 30 caught). Both are
   proved equivalent by `make formal-mutants`.
-- CI took 35 minutes on a clean clone of the release commit (r20, 4
-  threads) and 28.5 minutes with 8 threads (r21), against an aim of 20.
+- CI takes 28.5 to 35 minutes (r21, r23) against an aim of 20. Half of it
+  is the repair stage, which belongs to the signed-off base flow.
 - The leaf balance of the tree stage does not converge in four rounds
   (23 leaves still resized in the fourth); eight rounds did no better.
   Skew and insertion meet their goals by 1.9 and 5.5 ps only.
@@ -194,13 +200,12 @@ reader should know:
   router's access-point catalogue first, since a mixed catalogue crashed
   its write-back (`runs/sixth-pass.rst`, section 2). The base's post-route
   repair does not hold them, and its frozen-wiring check passed without.
-- The sign-off steps of r19 ran as two lanes on one build folder, as
-  r17's did; the ECO lane held the base's database as done (`make -o`).
-  The checkout of r19 moved forward three times while it ran, each time
-  before any stage read the files that changed (`runs/sixth-pass.rst`,
-  section 4).
+- The databases that OpenROAD writes from global routing on differ in
+  their bytes from run to run, while the guides, DEF, netlists and
+  extracted parasitics written from them are equal. The GDS carries its
+  stream date. Their recorded checksums are therefore those of r22.
 - Two source pairs repeat each other by design (the two SRAM wrappers and
   the two SRAM models, one per macro). In `flow/post_route.tcl` the
   wire-shape reader of the frozen-wiring check and that of the held clock
-  wiring repeat their ten lines of iterator set-up; they were left as run
-  in r19 rather than changed after the release run.
+  wiring repeat their ten lines of iterator set-up. The first serves the
+  base's post-route repair, whose scripts stay as signed off.
