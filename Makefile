@@ -194,19 +194,39 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 #------------------------------------------------------------------------------
 
 .PHONY: check-floorplan check-floorplan-fault
-check-floorplan: $(BUILD)/repair.odb
+check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
-# The check must fail on each faulty copy of the placed database
-check-floorplan-fault: $(BUILD)/repair.odb
-	@for fault in $(filter-out tests/faults/own_%,$(wildcard tests/faults/*.tcl)); do \
+# The check must reach its verdict and fail on each faulty copy of the placed
+# database. The keep-out faults belong to check-halo
+check-floorplan-fault: $(BUILD)/place.odb
+	@for fault in $(filter-out tests/faults/own_% tests/faults/keepout_%,$(wildcard tests/faults/*.tcl)); do \
 	  if FAULT=$$fault $(OPENROAD) -log $(BUILD)/check_fault.log scripts/check_floorplan.tcl > /dev/null 2>&1; then \
 	    echo "FAIL: the check passed with $$fault"; exit 1; \
+	  elif ! grep -q '^CHECK FAILED: [0-9]' $(BUILD)/check_fault.log; then \
+	    echo "FAIL: the check did not run with $$fault"; tail -3 $(BUILD)/check_fault.log; exit 1; \
 	  else \
 	    echo "PASS: the check failed with $$fault"; \
 	    grep '^FAIL' $(BUILD)/check_fault.log | head -5; \
 	  fi; \
 	done
+
+# No cell inside a macro halo, on the legal placement. Global placement
+# leaves cells in the halos, so the floorplan check above cannot hold this
+.PHONY: check-halo check-halo-fault
+check-halo: $(BUILD)/repair.odb
+	CHECK=keepout $(OPENROAD) -log $(BUILD)/check_halo.log scripts/check_floorplan.tcl
+
+check-halo-fault: $(BUILD)/repair.odb
+	@fault=tests/faults/keepout_cell_in_halo.tcl; \
+	if CHECK=keepout FAULT=$$fault $(OPENROAD) -log $(BUILD)/check_halo_fault.log scripts/check_floorplan.tcl > /dev/null 2>&1; then \
+	  echo "FAIL: the check passed with $$fault"; exit 1; \
+	elif ! grep -q '^FAIL  halo_keepout' $(BUILD)/check_halo_fault.log; then \
+	  echo "FAIL: halo_keepout did not fail with $$fault"; tail -3 $(BUILD)/check_halo_fault.log; exit 1; \
+	else \
+	  echo "PASS: the check failed with $$fault"; \
+	  grep '^FAIL' $(BUILD)/check_halo_fault.log; \
+	fi
 
 #------------------------------------------------------------------------------
 # Scan shift simulation
@@ -289,7 +309,7 @@ formal-mutants-fault:
 	    echo "FAIL: $$proof passed with tests/faults/formal_live_bit.sed"; exit 1; fi; done; \
 	echo "PASS: every mutant proof failed with tests/faults/formal_live_bit.sed"
 
-TEST_STEPS = model-test function formal-mutants formal-mutants-fault reset-x reset-x-fault repair early check-floorplan check-floorplan-fault
+TEST_STEPS = model-test function formal-mutants formal-mutants-fault reset-x reset-x-fault early check-floorplan check-floorplan-fault
 test:
 	@$(call run_steps,$(TEST_STEPS))
 
@@ -341,7 +361,7 @@ own-checks-fault: $(BUILD)/final.odb
 # project's own checks of what the command does not measure. The views come
 # first, since each sign-off run compares the committed views with them
 SIGNOFF_BASE_STEPS = views signoff-run reset-x reset-x-fault scan-sim scan-sim-fault own-checks own-checks-fault \
-                     scan-enable scan-enable-fault clock-groups views-fault
+                     check-halo check-halo-fault scan-enable scan-enable-fault clock-groups views-fault
 SIGNOFF_ECO_STEPS  = eco-gds views-eco signoff-eco-run own-checks-eco power-frozen power-frozen-fault
 SIGNOFF_STEPS      = $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS)
 

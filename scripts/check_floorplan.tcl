@@ -5,7 +5,16 @@
 
 source flow/common.tcl
 
-read_db $build/repair.odb
+# The globally placed database by default. CHECK=keepout reads the legal
+# placement instead and stops after the outline, macro and halo items,
+# because global placement leaves cells inside the halos until detailed
+# placement moves them out
+set mode [expr {[info exists ::env(CHECK)] && $::env(CHECK) ne "" ? $::env(CHECK) : "floorplan"}]
+if {$mode ni {floorplan keepout}} {
+  puts "CHECK FAILED: unknown mode $mode"
+  exit 1
+}
+read_db $build/[expr {$mode eq "keepout" ? "repair" : "place"}].odb
 load_units
 
 # A fault script changes the loaded database, to show the check failing
@@ -25,6 +34,16 @@ proc result {ok name detail} {
     puts [format "FAIL  %-32s %s" $name $detail]
     incr failures
   }
+}
+
+proc verdict {} {
+  global failures
+  if {$failures} {
+    puts "CHECK FAILED: $failures targets missed"
+    exit 1
+  }
+  puts "CHECK PASSED"
+  exit 0
 }
 
 proc near {a b {tolerance 0.002}} {
@@ -131,24 +150,28 @@ foreach unit [list $sample_unit $symbol_unit $distance_unit] {
 }
 result [expr {![llength $bad]}] macros_split "half of each group on each edge; uneven: $bad"
 
-# No cell inside a macro's halo
-set intruders 0
-set halos {}
-foreach inst $macros {
-  lappend halos [halo_box $inst]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-    continue
+# No cell inside a macro's halo, on the legal placement only
+if {$mode eq "keepout"} {
+  set intruders 0
+  set halos {}
+  foreach inst $macros {
+    lappend halos [halo_box $inst]
   }
-  set box [box_of $inst]
-  foreach halo $halos {
-    if {[overlaps $box $halo]} {
-      incr intruders
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [box_of $inst]
+    foreach halo $halos {
+      if {[overlaps $box $halo]} {
+        incr intruders
+      }
     }
   }
+  result [expr {$intruders == 0}] halo_keepout "$intruders cells inside a macro halo"
+  verdict
 }
-result [expr {$intruders == 0}] halo_keepout "$intruders cells inside a macro halo"
+puts "INFO  halo_keepout not held before detailed placement; CHECK=keepout holds it on repair.odb"
 
 #------------------------------------------------------------------------------
 # Orientation and pin edges
@@ -647,8 +670,4 @@ puts "INFO  chain polarity: [join $polarities ,]"
 # Verdict
 #------------------------------------------------------------------------------
 
-if {$failures} {
-  puts "CHECK FAILED: $failures targets missed"
-  exit 1
-}
-puts "CHECK PASSED"
+verdict

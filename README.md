@@ -87,7 +87,7 @@ The ASAP7 files are used where they are installed and none are copied here.
 
 ## Use
 
-    make test          # the test command: model, bench, coverage, mutants, reset simulation, flow to detailed placement, early sign-off, floorplan check
+    make test          # the test command: model, bench, coverage, mutants, reset simulation, flow to global placement, early sign-off, floorplan check
     make repair        # synthesis through repair and detailed placement (database per stage in build/eq_engine)
     make gds           # on through clock tree, global and detailed routing, post-route repair, fill and the GDS
     make eco           # the ECO revision on the routed base, into build/eq_engine_eco
@@ -130,9 +130,17 @@ synthesis, global placement and repair take most of it. Since commit
 run on a clean clone of commit 82779c2 (r21) passed all ten steps in 28.5
 minutes on 8 threads, still over the aim. On the release commit 8224c9c
 (r23), beside the release run's flow on the other cores, it passed all
-ten in 35 minutes. The repair stage takes about half of it; the floorplan
-check needs its legal placement, since on the globally placed database
-its halo check fails (the seventh-pass record, section 3).
+ten in 35 minutes. The repair stage took about half of r21 and of r23.
+
+`make test` now stops after global placement, and the floorplan check
+reads the globally placed database, so the repair stage runs only in
+`make signoff`. The time of the nine remaining steps is not yet measured.
+On the placed database every macro must still carry its halo of 2 um on
+each side. Global placement leaves cells inside the halos (40 in the
+seventh-pass record, section 3) until detailed placement moves them out,
+so the rule that no cell lies inside a halo is held on the legal placement
+by `check-halo` in `make signoff`, which fails on a cell moved into a halo
+(`check-halo-fault`).
 
 | Step | What it holds |
 |---|---|
@@ -140,10 +148,9 @@ its halo check fails (the seventh-pass record, section 3).
 | `function` | `signoff` lock, design, bench, coverage and mutants |
 | `formal-mutants`, `formal-mutants-fault` | SymbiYosys proofs that the two surviving mutants are equivalent to the RTL; each proof fails when moved onto a bit that matters |
 | `reset-x`, `reset-x-fault` | four-state Icarus run in which no output is unknown from cycle 3 after a minimum reset; fails on a copy without the quadrant reset |
-| `repair` | synthesis, floorplan, scan, power grid (`check_power_grid` on both rails), placement, repair and detailed placement (`check_placement`) |
-| `early` | `signoff --early` on the placed database: constraints, unconstrained endpoints, names that match nothing, exceptions, taps |
-| `check-floorplan` | die aspect, margins, utilization and density per region, macro legality, orientation, halos and pin-edge facing, pin sides and order, the M7 bands, routing layers, scan chains |
-| `check-floorplan-fault` | the same check fails on each faulty database in `tests/faults/` |
+| `early` | synthesis, floorplan, scan, power grid (`check_power_grid` on both rails) and global placement with scan stitching, then `signoff --early` on the placed database: constraints, unconstrained endpoints, names that match nothing, exceptions, taps |
+| `check-floorplan` | on the placed database: die aspect, margins, utilization and density per region, macro legality, orientation, a halo of the planned width on every side of every macro, pin-edge facing, pin sides and order, the M7 bands, routing layers, scan chains |
+| `check-floorplan-fault` | the same check fails on each faulty database in `tests/faults/` (broken chain and lost M7 band, swapped pins, turned macro, moved strap, macro without its halo) |
 
 ## Own checks
 
