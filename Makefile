@@ -354,6 +354,48 @@ own-checks-fault: $(BUILD)/final.odb
 	test $$missed -eq 0
 
 #------------------------------------------------------------------------------
+# Stage power on the workload
+#------------------------------------------------------------------------------
+
+# A report on a stage database that is already built (cts, grt or final),
+# which it never builds itself: make stage-power STAGE=cts. The workload
+# bench runs on the stage's netlist, and its trace gives the activity
+STAGE        ?= cts
+POWER_CPUS   ?= 0-2
+POWER_JOBS   ?= 3
+POWER_FOLDER  = $(BUILD)/power/$(STAGE)
+POWER_TCL     = taskset -c $(POWER_CPUS) openroad -exit -no_init -threads $(POWER_JOBS)
+POWER_ENV     = STAGE=$(STAGE) POWER_FOLDER=$(POWER_FOLDER)
+
+.PHONY: stage-power stage-power-fault
+stage-power:
+	@test -f $(BUILD)/$(STAGE).odb || { echo "FAIL  stage_power  no $(BUILD)/$(STAGE).odb"; exit 1; }
+	mkdir -p $(POWER_FOLDER)
+	POWER_STEP=netlist $(POWER_ENV) /usr/bin/time -f '%e s %M kB' -o $(POWER_FOLDER)/netlist.time \
+	  $(POWER_TCL) -log $(POWER_FOLDER)/netlist.log flow/stage_power.tcl
+	CPUS=$(POWER_CPUS) JOBS=$(POWER_JOBS) scripts/power_trace_sim.sh $(POWER_FOLDER)/$(STAGE).v $(POWER_FOLDER)
+	POWER_STEP=power POWER_TRACE=$(POWER_FOLDER)/trace.vcd POWER_REPORT=$(BUILD)/power_$(STAGE).rpt $(POWER_ENV) \
+	  /usr/bin/time -f '%e s %M kB' -o $(POWER_FOLDER)/power.time \
+	  $(POWER_TCL) -log $(POWER_FOLDER)/power.log flow/stage_power.tcl
+	@echo "netlist  $$(cat $(POWER_FOLDER)/netlist.time), power $$(cat $(POWER_FOLDER)/power.time)"
+
+# The report must fail on the stage's trace with one unit's cells left out
+stage-power-fault:
+	@test -f $(POWER_FOLDER)/trace.vcd || { echo "FAIL  no $(POWER_FOLDER)/trace.vcd, run make stage-power first"; exit 1; }
+	sed -f tests/faults/power_dropped_unit.sed $(POWER_FOLDER)/trace.vcd > $(POWER_FOLDER)/fault.vcd
+	@if POWER_STEP=power POWER_TRACE=$(POWER_FOLDER)/fault.vcd POWER_REPORT=$(POWER_FOLDER)/fault.rpt $(POWER_ENV) \
+	    $(POWER_TCL) -log $(POWER_FOLDER)/fault.log flow/stage_power.tcl > /dev/null 2>&1; then \
+	  echo "FAIL: the report passed with tests/faults/power_dropped_unit.sed"; exit 1; \
+	elif grep -q '^Verdict *FAIL' $(POWER_FOLDER)/fault.rpt; then \
+	  echo "PASS: the report failed with tests/faults/power_dropped_unit.sed"; \
+	  grep '^Annotated' $(POWER_FOLDER)/fault.rpt; \
+	else \
+	  echo "FAIL: the report stopped before its verdict with tests/faults/power_dropped_unit.sed"; \
+	  tail -3 $(POWER_FOLDER)/fault.log; exit 1; \
+	fi
+	rm -f $(POWER_FOLDER)/fault.vcd
+
+#------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
 

@@ -96,6 +96,7 @@ The ASAP7 files are used where they are installed and none are copied here.
     make signoff SIGNOFF_LANES=2   # the same, with the base's and the ECO revision's steps side by side after the GDS
     make clock-groups  # clock arrival by group (ungated tree, each clock gate, SRAMs) at SS and FF
     make scan-enable   # scan_en timed on the test clock at SS and FF
+    make stage-power STAGE=cts     # workload power at TT of a built stage database (cts, grt or final), in build/eq_engine/power_cts.rpt
     make own-checks-eco            # the own checks on the ECO revision, after its sign-off run
     make integration-tables TABLE_RUN=r22   # the generated tables of the integration notes, from the routed base
     python3 model/gen_cases.py   # regenerate the bench cases from the model
