@@ -237,10 +237,12 @@ foreach cell [get_cells *] {
   add_power by_class total $values
 
   # Names keep the escapes of their generate indices in the database
+  # Clock buffers carry their net's name, slashes included, at the top level
   set unit "(top level)"
-  if {[string first / $name] > 0} {
+  set module [instance_unit $name]
+  if {$module ne ""} {
     set child [string map {\\ {}} [lindex [split $name /] 0]]
-    set unit "$child ([instance_unit $name])"
+    set unit "$child ($module)"
   }
   add_power by_unit $unit $values
   lappend instances [list [string map {\\ {}} $name] [get_property $cell ref_name] $class {*}$values]
