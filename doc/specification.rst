@@ -467,8 +467,11 @@ own, joined to the M6 straps above. No M7 strap may come down inside a held
 band, so M6 carries the current across each band to the cells and SRAMs
 below it. The engine's power pins are its M9 straps, which run on across the
 north and south die edges. The static IR analysis feeds each rail only at
-those strap ends and counts each SRAM at 2 mW. The drop must stay within 3%
-of the supply on each rail.
+those strap ends. The requirements assume 2 mW for each SRAM. The sign-off
+power and IR analysis count each SRAM at its Liberty power on the workload
+(3.0 mW) plus 2 mW of added macro power, about 5.0 mW, so the analysis loads
+the grid more than the requirements assume. The drop must stay within 3% of
+the supply on each rail.
 
 12. Timing budget
 =================

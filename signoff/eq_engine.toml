@@ -171,6 +171,12 @@ sources.VSS = [
 fakeram7_64x21 = 2.0
 fakeram7_64x28 = 2.0
 
+# Release 1.1 takes 10% off the logic's power of release 1.0 (65.7 of
+# 155.7 mW) on the same workload, period and counting of the SRAMs
+[[goal]]
+figure = "power_mw"
+max    = 149.0
+
 # ------------------------------------------------------------------------------
 # Committed hand-off views
 # ------------------------------------------------------------------------------

@@ -66,6 +66,11 @@ figure = "moved_share"
 value  = "cells_moved / (placed_cells - cells_added + cells_removed)"
 max    = 0.03
 
+# The base's power goal holds for the ECO revision too
+[[goal]]
+figure = "power_mw"
+max    = 149.0
+
 # ------------------------------------------------------------------------------
 # Committed hand-off views
 # ------------------------------------------------------------------------------
