@@ -62,6 +62,17 @@ run_steps = passed=0; failed=0; \
 	echo "$$passed passed, $$failed failed" | tee -a $(3); \
 	test $$failed -eq 0
 
+# Two such step lists side by side, each with its own variables (cores and
+# threads) and its log build/NAME.log, then each lane's step lines. The
+# arguments are the two names, step lists and variable sets
+run_lanes = mkdir -p build; rm -f build/$(1).steps build/$(4).steps; \
+	($(call run_steps,$(2),$(3),build/$(1).steps)) > build/$(1).log 2>&1 & first=$$!; \
+	($(call run_steps,$(5),$(6),build/$(4).steps)) > build/$(4).log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	echo "$(1) (build/$(1).log):"; cat build/$(1).steps; \
+	echo "$(4) (build/$(4).log):"; cat build/$(4).steps; \
+	test $$first_status -eq 0 -a $$second_status -eq 0
+
 .PHONY: FORCE
 FORCE:
 
@@ -309,9 +320,23 @@ formal-mutants-fault:
 	    echo "FAIL: $$proof passed with tests/faults/formal_live_bit.sed"; exit 1; fi; done; \
 	echo "PASS: every mutant proof failed with tests/faults/formal_live_bit.sed"
 
-TEST_STEPS = model-test function formal-mutants formal-mutants-fault reset-x reset-x-fault early check-floorplan check-floorplan-fault
+TEST_CHECK_STEPS = model-test function formal-mutants formal-mutants-fault reset-x reset-x-fault
+TEST_FLOW_STEPS  = early check-floorplan check-floorplan-fault
+TEST_STEPS       = $(TEST_CHECK_STEPS) $(TEST_FLOW_STEPS)
+
+# With TEST_LANES = 2, the checks of the sources run beside the flow's
+# stages, each on cores of its own
+TEST_LANES ?= 1
+CHECK_LANE ?= CPUS=8-14 THREADS=7
+FLOW_LANE  ?= CPUS=0-7 THREADS=8
+
+ifeq ($(TEST_LANES),1)
 test:
 	@$(call run_steps,$(TEST_STEPS))
+else
+test:
+	@$(call run_lanes,test_flow,$(TEST_FLOW_STEPS),$(FLOW_LANE),test_checks,$(TEST_CHECK_STEPS),$(CHECK_LANE))
+endif
 
 #------------------------------------------------------------------------------
 # Own checks of the routed database
@@ -451,13 +476,7 @@ signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS))
 else
 signoff: gds
-	@rm -f build/signoff_base.steps build/signoff_eco.steps
-	@($(call run_steps,$(SIGNOFF_BASE_STEPS),$(BASE_LANE),build/signoff_base.steps)) > build/signoff_base.log 2>&1 & base=$$!; \
-	($(call run_steps,$(SIGNOFF_ECO_STEPS),$(ECO_LANE),build/signoff_eco.steps)) > build/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
-	echo "Base lane (build/signoff_base.log):"; cat build/signoff_base.steps; \
-	echo "ECO lane (build/signoff_eco.log):"; cat build/signoff_eco.steps; \
-	test $$base_status -eq 0 -a $$eco_status -eq 0
+	@$(call run_lanes,signoff_base,$(SIGNOFF_BASE_STEPS),$(BASE_LANE),signoff_eco,$(SIGNOFF_ECO_STEPS),$(ECO_LANE))
 endif
 
 #------------------------------------------------------------------------------
