@@ -213,13 +213,16 @@ engine's grid, and the abstract covers both over the whole die.
 
 The static IR drop of the engine is signed off with each rail fed only at
 the ends of its M9 straps, one point at each strap end, 1.000 um inside the
-south and north die edges (78 points on each rail). Each SRAM counts at
-2 mW. The limit is 3% of the supply on each rail.
+south and north die edges (78 points on each rail). The limit is 3% of the
+supply on each rail. The requirements assume 2 mW for each SRAM. The
+sign-off counts each SRAM at its Liberty power on the workload, 3.0 mW,
+plus 2 mW added in its configuration, about 5.0 mW and 89.9 mW for all 18,
+so the analysis loads the grid more than the requirements assume.
 
 In the sign-off of run r22 (both revisions) the drop was 2.29% (16.0 mV) on VDD and 1.86%
-(13.0 mV) on VSS, at 155.7 mW on the functional workload at TT. Power and
-drop are estimates, because the SRAM power is only what their Liberty views
-and the 2 mW per macro state. The drops of the engine and of the chip's
+(13.0 mV) on VSS, at 155.7 mW on the functional workload at TT, of which
+89.9 mW are the SRAMs as counted. Power and drop are estimates, because the
+SRAM power is only what their Liberty views and the added 2 mW state. The drops of the engine and of the chip's
 grid add, so the chip must hold the M9 strap ends within its own share of
 the chip's IR budget.
 

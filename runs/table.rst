@@ -39,6 +39,14 @@ r21    CI on a clean clone     12        --           --          --        not 
 r22    GDS, whole sign-off     12        +5.7         0           +2.2      not read    0       14,820
 r22    ECO revision sign-off   12        +5.9         0           +1.9      --          0       14,830
 r23    CI on a clean clone     12        --           --          --        not run     --      --
+r24    global route (stopped)  12        +0.1         0           +8.0      0           --      --
+r25    clock tree (trial)      12        -0.1         -0.1        +6.6      not run     --      --
+r26    repair (trial)          12        -8.4         -99.5       -7.2      not run     --      --
+r27    clock tree (trial)      12        +3.0         0           +5.6      not run     --      --
+r28    global route (stopped)  12        --           --          --        --          --      --
+r29    global route (probe)    12        --           --          --        --          --      --
+r31    CI on a clean clone     12        --           --          --        not run     --      --
+r32    CI on a clean clone     12        --           --          --        not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -91,3 +99,17 @@ build folder, which built both revisions as r19 did and ended with every
 step passed and both in SIGNOFF PASS (seventh pass record). r23 is
 ``.ci/run`` on a clean clone of the same commit, run beside r22's flow:
 ten steps passed in 35 minutes.
+
+r24 to r32 belong to the eighth pass record. r24 is release 1.0 (commit
+8224c9c) again on a clean clone, stopped in its closure stage; its row
+gives the global-route stage's own figures, with estimated parasitics.
+Its overflow is read as 0 because the flow's global routes run without
+``-allow_congestion``, under which the router stops on any overflow that
+it cannot remove, and no congestion report was written. r25 and r27 are
+trials of the clock tree on r24's repair database, r26 a trial of Booth
+multipliers to the repair stage, each row with that stage's own figures
+(before hold repair for r26). r28 was stopped in its first repair; r29
+measured power recovery on r24's global-route database without routing.
+r30, the release run of commit 6767116, is entered when it ends. r31 and r32 are ``.ci/run`` on
+clean clones of commits 6767116 and 6af04c5, run beside r30's flow: nine
+steps passed in 28.5 and 25.4 minutes.

@@ -23,6 +23,14 @@ Later commits add only records. An earlier candidate, commit e82598b
 (run r19), gave the same layouts and figures, but its checkout moved
 forward while it ran.
 
+Commit 6767116 is the candidate for release 1.1, with the layout of
+release 1.0. It adds a power goal of at most 149.0 mW for each revision,
+which three measured attempts did not reach and which stands in
+`signoff/pending`, the halo keep-out check on the legal placement in
+`make signoff`, and a workload power report for stage databases
+(`make stage-power`). Commit 6af04c5 then runs CI's checks beside its
+flow. Its release run r30 is in the eighth-pass record.
+
 The RTL was frozen at commit fe3fdbf (12 phases) and changed twice since:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
 register bits removed), and at commit a0da470 for r13's setup miss on the
@@ -122,26 +130,28 @@ Each stage restarts only when the content of its inputs changes.
 ## Checks in CI
 
 `.ci/run` installs what it needs and runs `make test`, which runs every step
-below and closes with a line counting the steps passed and failed. A run of
-`.ci/run` on a clean clone of the release commit e82598b (run r20), with an
-empty HOME and only the system's own directories on the path, passed all
-ten steps in 35 minutes on 4 threads, against an aim of 20 minutes;
-synthesis, global placement and repair take most of it. Since commit
-5d77e6e, `.ci/run` gives `make test` up to 8 of the machine's cores; a
-run on a clean clone of commit 82779c2 (r21) passed all ten steps in 28.5
-minutes on 8 threads, still over the aim. On the release commit 8224c9c
-(r23), beside the release run's flow on the other cores, it passed all
-ten in 35 minutes. The repair stage took about half of r21 and of r23.
+below and closes with a line counting the steps passed and failed. On a
+machine of 12 cores or more it sets `TEST_LANES=2`: the flow's stages and
+the checks after them take 8 cores, and the checks of the sources run
+beside them on the rest. Elsewhere the steps run in turn on up to 8 cores.
 
-`make test` now stops after global placement, and the floorplan check
-reads the globally placed database, so the repair stage runs only in
-`make signoff`. The time of the nine remaining steps is not yet measured.
-On the placed database every macro must still carry its halo of 2 um on
-each side. Global placement leaves cells inside the halos (40 in the
-seventh-pass record, section 3) until detailed placement moves them out,
-so the rule that no cell lies inside a halo is held on the legal placement
-by `check-halo` in `make signoff`, which fails on a cell moved into a halo
-(`check-halo-fault`).
+`make test` stops after global placement, and the floorplan check reads
+the globally placed database, so the repair stage runs only in `make
+signoff`. On the placed database every macro must still carry its halo of
+2 um on each side. Global placement leaves cells inside the halos (40 on
+r24's) until detailed placement moves them out, so the rule that no cell
+lies inside a halo is held on the legal placement by `check-halo` in `make
+signoff`, which fails on a cell moved into a halo (`check-halo-fault`).
+
+CI aims at 20 minutes and takes 25.4. A run of `.ci/run` on a clean clone
+of commit 6af04c5 (r32), with an empty HOME and only the system's own
+directories on the path, passed all nine steps in 25.4 minutes in two
+lanes. The same nine steps in turn on commit 6767116 (r31) took 28.5
+minutes. Both ran beside the release run's flow on the other cores. The
+flow's lane sets the time: synthesis 10.3 minutes, of which ABC takes 8 on
+one core, global placement 9.5, and the early and floorplan checks 4.7
+(eighth-pass record, section 2). Earlier, raising the threads from 4 to 8
+took r20's 35 minutes to r21's 28.5 with the repair stage still in CI.
 
 | Step | What it holds |
 |---|---|
@@ -183,9 +193,16 @@ extraction holds.
 
 ## Open items
 
-Nothing of the requirements is open: both revisions pass every sign-off
-check and every own check in r22, and `signoff/pending` is empty. What a
-reader should know:
+One target is open. Release 1.1 sets a goal of at most 149.0 mW on the
+workload for each revision, 10% of the logic's power below release 1.0's
+155.7 mW. Clock trunk sizing, power recovery on slack and Booth
+multipliers were each measured before routing, and none recovered more
+than 0.6 mW (eighth-pass record, section 3), so the layout is release
+1.0's and the goal stands in `signoff/pending` for both revisions. The
+power is dynamic and follows the arithmetic at full activity; the record
+names the FIR's complex products in three multiplications as the next
+step. Every other sign-off check and own check passes. What a reader
+should also know:
 
 - The ECO revision's hold slack at FF is +1.9 ps, the base's +2.2 ps;
   both are positive at sign-off, with little to spare.
@@ -194,8 +211,9 @@ reader should know:
   boundary is timed at the chip from the netlist, SPEF and shift SDC.
 - Two mutants survive in the sign-off count (28 of 30 caught). Both are
   proved equivalent by `make formal-mutants`.
-- CI takes 28.5 to 35 minutes (r21, r23) against an aim of 20. Half of it
-  is the repair stage, which belongs to the signed-off base flow.
+- CI takes 25.4 minutes (r32) against an aim of 20, after the repair stage
+  left it and its checks of the sources moved beside the flow. Synthesis
+  (ABC on one core) and global placement take most of what is left.
 - The leaf balance of the tree stage does not converge in four rounds
   (23 leaves still resized in the fourth); eight rounds did no better.
   Skew and insertion meet their goals by 1.9 and 5.5 ps only.
