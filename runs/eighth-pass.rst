@@ -6,12 +6,14 @@ Eighth pass: power at the workload and CI after global placement
 ==========
 
 Release 1.1 sets a goal of at most 149.0 mW on the workload for both
-revisions, 10% of release 1.0's logic power below its 155.7 mW. Three
+revisions, 10% of release 1.0's logic power below its 155.7 mW. Four
 changes were built and measured before routing: the clock trunk sized to
-its load, power recovery on paths with slack, and Booth multipliers. None
-recovered more than 0.6 mW, and the first and third cost skew or power
-elsewhere (section 3). The layout therefore stays release 1.0's, and the
-goal stands in ``signoff/pending`` for both revisions with its cause.
+its load, power recovery on paths with slack, Booth multipliers, and the
+FIR's complex products in three multiplications. None recovered more than
+1.0 mW, and each of the first, third and fourth cost skew, power or
+timing elsewhere (section 3). The layout therefore stays release 1.0's,
+and the goal stands in ``signoff/pending`` for both revisions with its
+cause.
 
 CI now stops after global placement and runs the checks of the sources
 beside the flow (section 2). The release run r30 and the CI runs r31 and
@@ -38,6 +40,8 @@ r30    release run: ``make signoff SIGNOFF_LANES=2`` on a clean clone of
        commit 6767116
 r31    ``.ci/run`` on a clean clone of commit 6767116
 r32    ``.ci/run`` on a clean clone of commit 6af04c5, with two lanes
+r33    the FIR's complex products in three multiplications, an RTL trial,
+       synthesis to global placement
 =====  ====================================================================
 
 2. CI after global placement
@@ -225,20 +229,45 @@ products do, which outweighs the smaller cell count, and it keeps 48 more
 flops (bit 1 of each rotator square, which is always 0 and which the array
 form removed). It was not adopted (``runs/r26/booth.patch``).
 
-3.6 Outcome
+3.6 Three multiplications in the FIR
+------------------------------------
+
+Each of the FIR's complex products takes four multiplications. r33 took
+three instead, c(a + b) shared by both parts, b(c + d) and a(d - c), with
+the sum and difference of each sample formed once for both polarizations
+(``runs/r33/three_multiplications.patch``). Every product is exact, so the
+outputs are bit for bit the same, and all eight bench runs passed on the
+RTL. The flops of the products fall from 6,767 to 6,539 in all. The
+figures at global placement, before any repair, are listed below.
+
+=======================================  =============  =============
+Figure (global placement)                r24            r33
+=======================================  =============  =============
+WNS and TNS at SS (ps)                   -80.8, -2,973  -403.4, -82,791
+Flops                                    6,767          6,539
+FIR cells                                50,305         55,443
+FIR power                                21.02 mW       19.93 mW
+Power with the SRAM addition             147.24 mW      146.27 mW
+=======================================  =============  =============
+
+The pre-adders sit in front of the multipliers on the product paths, which
+were already the longest, and ABC's larger mapping of them takes back much
+of the saving in partial products. The run stopped before repair, which
+would have added more. Registering the pre-adds needs one more pipeline
+stage in the sample and coefficient paths and a new alignment of the
+adaptation loop; that was not attempted in this pass.
+
+3.7 Outcome
 -----------
 
 The power is dynamic and follows the arithmetic at full activity: no
 register idles on the workload, the cells are near their smallest, and the
-clock tree is 6.6 mW. A 10% cut of the logic needs fewer operations per
-symbol. The largest candidate is the FIR's complex products in three
-multiplications instead of four, which removes a quarter of the FIR's
-partial products but puts a pre-adder on its critical path (the product
-path holds +5.7 ps at SS), so it needs the pre-adds registered in the
-sample path and the tap bank. It was not attempted in this pass. The goal
-stands in ``signoff/pending`` for both revisions.
+clock tree is 6.6 mW. The measured changes recover between -1.5 and
++1.0 mW, against the 6.7 mW that the goal needs. The goal stands in
+``signoff/pending`` for both revisions, with release 1.0's 155.7 mW as the
+best figure.
 
-3.7 SRAM power as counted
+3.8 SRAM power as counted
 -------------------------
 
 The sign-off counts each SRAM at its Liberty power on the workload,
@@ -247,7 +276,7 @@ SRAMs are 89.9 mW of the total. The IR analysis runs at that power, which
 loads the grid more than the 2 mW per SRAM that the requirements assume.
 The specification, the integration notes and the README now say so.
 
-3.8 Margins
+3.9 Margins
 -----------
 
 The layout is release 1.0's, so its margins are too: setup +5.7 ps, hold
@@ -270,8 +299,11 @@ sign-off results are added to this section when the run ends.
 - The power goal of 149.0 mW is missed in both revisions by the layout of
   release 1.0 (155.7 mW in r22); it stands in ``signoff/pending``.
 - CI takes 25.4 minutes against its aim of 20.
-- The three-multiplication FIR was not built, so its gain is an estimate
-  from the count of partial products only.
+- The three-multiplication FIR (r33) was judged at global placement only,
+  before repair and with its timing 403 ps short; its pipelined form was
+  not built.
+- The split of the switching power between wire and pin capacitance was
+  not measured.
 - The clock trials were judged on placement estimates at the clock-tree
   stage and not routed; r28 was stopped before it measured anything.
 - Booth multipliers were judged at placement and repair only, and the

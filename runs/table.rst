@@ -47,6 +47,7 @@ r28    global route (stopped)  12        --           --          --        --  
 r29    global route (probe)    12        --           --          --        --          --      --
 r31    CI on a clean clone     12        --           --          --        not run     --      --
 r32    CI on a clean clone     12        --           --          --        not run     --      --
+r33    placement (trial)       12        -403.4       -82,791     -8.5      not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -112,4 +113,5 @@ multipliers to the repair stage, each row with that stage's own figures
 measured power recovery on r24's global-route database without routing.
 r30, the release run of commit 6767116, is entered when it ends. r31 and r32 are ``.ci/run`` on
 clean clones of commits 6767116 and 6af04c5, run beside r30's flow: nine
-steps passed in 28.5 and 25.4 minutes.
+steps passed in 28.5 and 25.4 minutes. r33 is an RTL trial of the FIR's
+complex products in three multiplications, to global placement.

@@ -25,7 +25,7 @@ forward while it ran.
 
 Commit 6767116 is the candidate for release 1.1, with the layout of
 release 1.0. It adds a power goal of at most 149.0 mW for each revision,
-which three measured attempts did not reach and which stands in
+which four measured attempts did not reach and which stands in
 `signoff/pending`, the halo keep-out check on the legal placement in
 `make signoff`, and a workload power report for stage databases
 (`make stage-power`). Commit 6af04c5 then runs CI's checks beside its
@@ -195,13 +195,13 @@ extraction holds.
 
 One target is open. Release 1.1 sets a goal of at most 149.0 mW on the
 workload for each revision, 10% of the logic's power below release 1.0's
-155.7 mW. Clock trunk sizing, power recovery on slack and Booth
-multipliers were each measured before routing, and none recovered more
-than 0.6 mW (eighth-pass record, section 3), so the layout is release
-1.0's and the goal stands in `signoff/pending` for both revisions. The
-power is dynamic and follows the arithmetic at full activity; the record
-names the FIR's complex products in three multiplications as the next
-step. Every other sign-off check and own check passes. What a reader
+155.7 mW. Clock trunk sizing, power recovery on slack, Booth multipliers
+and the FIR's complex products in three multiplications were each measured
+before routing, and none recovered more than 1.0 mW (eighth-pass record,
+section 3), so the layout is release 1.0's and the goal stands in
+`signoff/pending` for both revisions. The power is dynamic and follows the
+arithmetic at full activity. Every other sign-off check and own check
+passes. What a reader
 should also know:
 
 - The ECO revision's hold slack at FF is +1.9 ps, the base's +2.2 ps;
