@@ -72,8 +72,8 @@ database and the ECO stage's report (`build/eq_engine_eco/eco.rpt`).
 | Die outline | 239.760 x 119.880 um (frozen) | 239.760 x 119.880 um, aspect 2.000 (`goals`) | the same (`frozen`) |
 | Utilization, start and routed | 50%, below 70% per bin | 50.6% and 58.4%; regions 58.5%, 57.4%, 57.1%; worst 10 um bin 65.8% | 58.4% routed; regions 58.5%, 57.5%, 57.1%; worst bin 66.2% |
 | M7 held for FEC buses | one third | 0.3333 of the core width, no engine shape inside | the same |
-| Static IR drop | 3% per rail | 2.29% on VDD, 1.86% on VSS | 2.29% on VDD, 1.86% on VSS, same feed points |
-| Power at the workload | recorded | 155.7 mW at TT (SRAMs 2 mW each) | 155.7 mW at TT |
+| Static IR drop | 3% per rail, 2 mW per SRAM assumed | 2.29% on VDD, 1.86% on VSS, with each SRAM counted at about 5.0 mW | 2.29% on VDD, 1.86% on VSS, same feed points |
+| Power at the workload | at most 149.0 mW (release 1.1) | 155.7 mW at TT, 89.9 mW of it the 18 SRAMs as counted (3.0 mW Liberty plus 2 mW added each); goal missed, pending | 155.7 mW at TT; goal missed, pending |
 | Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | 0 router markers; DRC and LVS pass |
 | Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | ECO netlist = base's final netlist (`equiv`); RTL against it passes (`rtl`) |
 | Frozen base | clock tree, pins, pin order, outline, logic, power grid | -- | 0 changes in each (`frozen`, M8 to M9); every power shape on M1 to M7 equal (`make power-frozen`); all 376 clock wires equal (ECO stage) |
