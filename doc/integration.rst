@@ -191,7 +191,7 @@ data nets in the ECO revision. ``rst_n`` is asynchronous and enters a
 two-flop synchronizer. Its delay is bounded to one period and it has no
 hold check. Its low pulse must last at least 3 clock cycles.
 
-In the sign-off of run r22 (both revisions) the port registers lay within 13.9 ps of the
+In the sign-off of runs r22 and r30 (both revisions) the port registers lay within 13.9 ps of the
 mean arrival at SS, 13.0 ps at TT and 13.1 ps at FF, against an allowance
 of 47.15 ps.
 
@@ -216,12 +216,12 @@ the ends of its M9 straps, one point at each strap end, 1.000 um inside the
 south and north die edges (78 points on each rail). The limit is 3% of the
 supply on each rail. The requirements assume 2 mW for each SRAM. The
 sign-off counts each SRAM at its Liberty power on the workload, 3.0 mW,
-plus 2 mW added in its configuration, about 5.0 mW and 89.9 mW for all 18,
+plus 2 mW added in its configuration, about 5.0 mW and 90.0 mW for all 18,
 so the analysis loads the grid more than the requirements assume.
 
-In the sign-off of run r22 (both revisions) the drop was 2.29% (16.0 mV) on VDD and 1.86%
+In the sign-off of runs r22 and r30 (both revisions) the drop was 2.29% (16.0 mV) on VDD and 1.86%
 (13.0 mV) on VSS, at 155.7 mW on the functional workload at TT, of which
-89.9 mW are the SRAMs as counted. Power and drop are estimates, because the
+90.0 mW are the SRAMs as counted. Power and drop are estimates, because the
 SRAM power is only what their Liberty views and the added 2 mW state. The drops of the engine and of the chip's
 grid add, so the chip must hold the M9 strap ends within its own share of
 the chip's IR budget.

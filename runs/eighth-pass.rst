@@ -272,7 +272,7 @@ best figure.
 
 The sign-off counts each SRAM at its Liberty power on the workload,
 3.0 mW, plus the 2 mW of ``power.macro_mw``, about 5.0 mW, so the 18
-SRAMs are 89.9 mW of the total. The IR analysis runs at that power, which
+SRAMs are 90.0 mW of the total in r30 (89.9 mW at r24's tree). The IR analysis runs at that power, which
 loads the grid more than the 2 mW per SRAM that the requirements assume.
 The specification, the integration notes and the README now say so.
 
@@ -287,11 +287,29 @@ insertion 294.5 of 300 ps. r25 would have widened the insertion margin by
 4. Release run
 ==============
 
-r30 runs ``make signoff SIGNOFF_LANES=2 CPUS=8-14 THREADS=7
+r30 ran ``make signoff SIGNOFF_LANES=2 CPUS=8-14 THREADS=7
 ROUTE_CPUS=7-14`` on a clean clone of commit 6767116 with an empty build
-folder, from 20:10 UTC. Up to the repair stage it repeated r24: the same
-stage reports, and the same global placement, instance by instance. Its
-sign-off results are added to this section when the run ends.
+folder, from 20:10 UTC, beside the trials and CI runs of this pass. It
+built release 1.0's layouts again: the base's routed DEF and final netlist
+and the ECO revision's DEF and netlist equal the checksums recorded from
+r22, and detailed routing ended with 0 markers. The GDS was written at
+23:25 UTC.
+
+The base's sign-off run ended in SIGNOFF OPEN: 28 checks passed, and
+``goals`` held 5 of its 6 items, the sixth being ``power_mw`` at
+155.68 mW against 149.0, which ``signoff/pending`` lists
+(``runs/r30/signoff_summary.txt``). Its figures are r22's: setup +5.7 ps
+at SS, hold +2.2 ps at FF, skew at the port registers 13.9 ps, IR drop
+2.29% on VDD. The power by class and unit, summed from the sign-off's
+table, is in ``runs/r30/power_by_unit.txt``; it agrees with section 3.1
+within 0.4 mW, the clock tree at 6.5 mW and the SRAMs at 90.0 mW as
+counted. The steps of each lane are in ``runs/r30/lanes.txt``.
+
+Global-route overflow is 0 in r30, read as for r24: no global route of
+the flow stopped, and none wrote a congestion report.
+
+``signoff run --release`` was not run: its bars allow no open item, and
+the power goal is open in both revisions.
 
 5. Not run or not met
 =====================

@@ -45,6 +45,7 @@ r26    repair (trial)          12        -8.4         -99.5       -7.2      not 
 r27    clock tree (trial)      12        +3.0         0           +5.6      not run     --      --
 r28    global route (stopped)  12        --           --          --        --          --      --
 r29    global route (probe)    12        --           --          --        --          --      --
+r30    GDS, whole sign-off     12        +5.7         0           +2.2      0           0       14,820
 r31    CI on a clean clone     12        --           --          --        not run     --      --
 r32    CI on a clean clone     12        --           --          --        not run     --      --
 r33    placement (trial)       12        -403.4       -82,791     -8.5      not run     --      --
@@ -111,7 +112,7 @@ trials of the clock tree on r24's repair database, r26 a trial of Booth
 multipliers to the repair stage, each row with that stage's own figures
 (before hold repair for r26). r28 was stopped in its first repair; r29
 measured power recovery on r24's global-route database without routing.
-r30, the release run of commit 6767116, is entered when it ends. r31 and r32 are ``.ci/run`` on
+r30 is the release run of commit 6767116, whose base repeated r22 byte for byte in its DEF and netlist; its power goal is open. r31 and r32 are ``.ci/run`` on
 clean clones of commits 6767116 and 6af04c5, run beside r30's flow: nine
 steps passed in 28.5 and 25.4 minutes. r33 is an RTL trial of the FIR's
 complex products in three multiplications, to global placement.

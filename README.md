@@ -23,13 +23,18 @@ Later commits add only records. An earlier candidate, commit e82598b
 (run r19), gave the same layouts and figures, but its checkout moved
 forward while it ran.
 
-Commit 6767116 is the candidate for release 1.1, with the layout of
-release 1.0. It adds a power goal of at most 149.0 mW for each revision,
-which four measured attempts did not reach and which stands in
+**Release 1.1 is commit 6767116 (tag `release-1.1`).** It keeps the
+layout of release 1.0 and adds a power goal of at most 149.0 mW for each
+revision, which four measured attempts did not reach and which stands in
 `signoff/pending`, the halo keep-out check on the legal placement in
-`make signoff`, and a workload power report for stage databases
-(`make stage-power`). Commit 6af04c5 then runs CI's checks beside its
-flow. Its release run r30 is in the eighth-pass record.
+`make signoff`, and a workload power report for stage databases (`make
+stage-power`). In run r30 one `make signoff` on a clean checkout of that
+commit and an empty build folder built both revisions again, byte for
+byte in their routed DEF and netlists. The base ended in SIGNOFF OPEN with
+the power goal as its one open item (155.7 mW), every other check passing
+(eighth-pass record, section 4). `signoff run --release` cannot pass while
+that item is open, and was not run. Commit 6af04c5 then runs CI's checks
+beside its flow.
 
 The RTL was frozen at commit fe3fdbf (12 phases) and changed twice since:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
@@ -51,7 +56,7 @@ The base's figures come from its sign-off run (recorded in
 revision from its own sign-off run (recorded too), the own checks on its
 database and the ECO stage's report (`build/eq_engine_eco/eco.rpt`).
 
-| Target | Specification | Base `eq_engine` (r22, 8224c9c) | ECO `eq_engine_eco` (r22, 8224c9c) |
+| Target | Specification | Base `eq_engine` (r30, 6767116; r22 the same) | ECO `eq_engine_eco` (r22, 8224c9c; r30 the same layout) |
 |---|---|---|---|
 | Function, bench on RTL | every run passes | 11 of 11 bench items pass | 11 of 11 |
 | Bench on the synthesized and final netlists | 8 runs from 4 starts each | 16 of 16 pass (`gatesim`) | 16 of 16 |
@@ -73,7 +78,7 @@ database and the ECO stage's report (`build/eq_engine_eco/eco.rpt`).
 | Utilization, start and routed | 50%, below 70% per bin | 50.6% and 58.4%; regions 58.5%, 57.4%, 57.1%; worst 10 um bin 65.8% | 58.4% routed; regions 58.5%, 57.5%, 57.1%; worst bin 66.2% |
 | M7 held for FEC buses | one third | 0.3333 of the core width, no engine shape inside | the same |
 | Static IR drop | 3% per rail, 2 mW per SRAM assumed | 2.29% on VDD, 1.86% on VSS, with each SRAM counted at about 5.0 mW | 2.29% on VDD, 1.86% on VSS, same feed points |
-| Power at the workload | at most 149.0 mW (release 1.1) | 155.7 mW at TT, 89.9 mW of it the 18 SRAMs as counted (3.0 mW Liberty plus 2 mW added each); goal missed, pending | 155.7 mW at TT; goal missed, pending |
+| Power at the workload | at most 149.0 mW (release 1.1) | 155.7 mW at TT, 90.0 mW of it the 18 SRAMs as counted (3.0 mW Liberty plus 2 mW added each); goal missed, pending | 155.7 mW at TT; goal missed, pending |
 | Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | 0 router markers; DRC and LVS pass |
 | Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | ECO netlist = base's final netlist (`equiv`); RTL against it passes (`rtl`) |
 | Frozen base | clock tree, pins, pin order, outline, logic, power grid | -- | 0 changes in each (`frozen`, M8 to M9); every power shape on M1 to M7 equal (`make power-frozen`); all 376 clock wires equal (ECO stage) |
@@ -180,6 +185,7 @@ the ECO of r17 that rewired two clock nets (`runs/r17/eco_stop.txt`).
 | `own-checks-eco` | the same checks on the ECO revision's database, with its own sign-off parasitics; hold buffers of both revisions | 11 of 11 pass (`runs/r22/own_checks_eco.tsv`) |
 | `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints) |
 | `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r22/clock_groups.rpt` |
+| `check-halo` | no cell inside a macro halo on the legal placement (repair stage's database); fails on a cell moved into a halo (`check-halo-fault`) | see `runs/r30/lanes.txt` |
 | `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | pass (42,697 VDD and 42,903 VSS shapes) |
 | `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, closed M7 band in the abstract, moved strap, one fault per own-check key) | every fault fails its check: 11 own-check faults each fail their own check alone (`runs/r22/own_checks_fault.txt`), scan, reset and `scan_en` faults, the closed band and the moved strap fail as they should |
 
