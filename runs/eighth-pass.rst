@@ -303,7 +303,10 @@ at SS, hold +2.2 ps at FF, skew at the port registers 13.9 ps, IR drop
 2.29% on VDD. The power by class and unit, summed from the sign-off's
 table, is in ``runs/r30/power_by_unit.txt``; it agrees with section 3.1
 within 0.4 mW, the clock tree at 6.5 mW and the SRAMs at 90.0 mW as
-counted. The steps of each lane are in ``runs/r30/lanes.txt``.
+counted. The base's lane passed all 14 of its steps, ``check-halo`` and
+its fault among them, with own-check figures equal to r22's. The steps of
+each lane are in ``runs/r30/lanes.txt``; the ECO lane's sign-off run had
+not ended when this record was written, so its verdict is not recorded.
 
 Global-route overflow is 0 in r30, read as for r24: no global route of
 the flow stopped, and none wrote a congestion report.
