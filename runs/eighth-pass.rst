@@ -305,8 +305,10 @@ table, is in ``runs/r30/power_by_unit.txt``; it agrees with section 3.1
 within 0.4 mW, the clock tree at 6.5 mW and the SRAMs at 90.0 mW as
 counted. The base's lane passed all 14 of its steps, ``check-halo`` and
 its fault among them, with own-check figures equal to r22's. The steps of
-each lane are in ``runs/r30/lanes.txt``; the ECO lane's sign-off run had
-not ended when this record was written, so its verdict is not recorded.
+each lane are in ``runs/r30/lanes.txt``. The ECO lane passed its 6
+steps, and its sign-off run ended in SIGNOFF OPEN with 29 checks passed
+and ``power_mw`` (155.72 mW) its one open item, also listed in
+``signoff/pending`` (``runs/r30/eco_signoff_summary.txt``).
 
 Global-route overflow is 0 in r30, read as for r24: no global route of
 the flow stopped, and none wrote a congestion report.

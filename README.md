@@ -30,8 +30,9 @@ revision, which four measured attempts did not reach and which stands in
 `make signoff`, and a workload power report for stage databases (`make
 stage-power`). In run r30 one `make signoff` on a clean checkout of that
 commit and an empty build folder built both revisions again, byte for
-byte in their routed DEF and netlists. The base ended in SIGNOFF OPEN with
-the power goal as its one open item (155.7 mW), every other check passing
+byte in their routed DEF and netlists. Both ended in SIGNOFF OPEN with
+the power goal as their one open item (155.7 mW), every other check and
+every own check passing
 (eighth-pass record, section 4). `signoff run --release` cannot pass while
 that item is open, and was not run. Commit 6af04c5 then runs CI's checks
 beside its flow.
