@@ -183,6 +183,13 @@ rounded to nearest with ties away from zero. Rotation by -theta_b is
 
     r_Q = round_8(y_Q x C_b - y_I x S_b)
 
+Phases b and B - 1 - b have opposite angles, so C is the same for both and
+S differs only in sign. Each such pair is built as one rotator, which forms
+the four products y_I x C, y_Q x C, y_I x |S| and y_Q x |S| once and adds or
+subtracts them for each phase. The sums are exact before the rounding, so
+each phase's r_I and r_Q are those above. The middle phase of an odd B has
+an angle of 0 and a rotator of its own.
+
 6.2 Slicing
 -----------
 
@@ -390,8 +397,8 @@ marker is the request flag.
 ==========
 
 ``BPS_PHASES`` (B) is the sizing parameter, 12 to 24. It sets the number of
-rotators, the distance width W = floor(84 / B), the window-sum width W + 5
-and the argmin tree. The throughput is one symbol per polarization per clock
+rotators (B / 2, rounded up), the distance width W = floor(84 / B), the
+window-sum width W + 5 and the argmin tree. The throughput is one symbol per polarization per clock
 at every B.
 
 The first synthesis counted 106,684 logic cells at 16 phases and 99,094 at

@@ -1,6 +1,6 @@
 //------------------------------------------------------------------------------
 // eq_bps_rotator.sv
-// One test phase: rotation, slicing and quantized distance
+// Two opposite test phases: rotation, slicing and distance
 //------------------------------------------------------------------------------
 
 module eq_bps_rotator
@@ -9,13 +9,13 @@ module eq_bps_rotator
   parameter int PHASES = 16,
   parameter int INDEX  = 0
 ) (
-  input  logic                              clk,
-  input  logic                              reset,
-  input  logic                              symbol_valid,
-  input  logic [19:0]                       symbol_x,
-  input  logic [19:0]                       symbol_y,
-  output logic [distance_width(PHASES)-1:0] distance,
-  output logic                              distance_valid
+  input  logic                                                               clk,
+  input  logic                                                               reset,
+  input  logic                                                               symbol_valid,
+  input  logic [19:0]                                                        symbol_x,
+  input  logic [19:0]                                                        symbol_y,
+  output logic [(2 * INDEX + 1 == PHASES ? 1 : 2)-1:0][distance_width(PHASES)-1:0] distances,
+  output logic                                                               distance_valid
 );
 
   // Digit masks of the non-adjacent form, with a bit set for each +1 or -1
@@ -70,17 +70,23 @@ module eq_bps_rotator
     return 512 * plus + 511 * minus;
   endfunction
 
+  // Phases INDEX and PHASES - 1 - INDEX share the cosine and the sine's
+  // magnitude. Member 0 holds the negative sine, member 1 the positive one.
+  // The middle phase of an odd count has a sine of 0 and stands alone.
   localparam int W            = distance_width(PHASES);
+  localparam int MEMBERS      = 2 * INDEX + 1 == PHASES ? 1 : 2;
   localparam int COSINE       = int'(test_cosine(PHASES, INDEX));
-  localparam int SINE         = int'(test_sine(PHASES, INDEX));
+  localparam int SINE         = -int'(test_sine(PHASES, INDEX));
   localparam int COSINE_PLUS  = signed_digits(COSINE, 1'b0);
   localparam int COSINE_MINUS = signed_digits(COSINE, 1'b1);
   localparam int SINE_PLUS    = signed_digits(SINE, 1'b0);
   localparam int SINE_MINUS   = signed_digits(SINE, 1'b1);
 
-  // Rounding constant less the offsets, modulo 2^19
-  localparam logic [18:0] IN_PHASE_CONSTANT   = 19'(128 - offset(COSINE_PLUS, COSINE_MINUS) - offset(SINE_PLUS, SINE_MINUS));
-  localparam logic [18:0] QUADRATURE_CONSTANT = 19'(128 - offset(COSINE_PLUS, COSINE_MINUS) - offset(SINE_MINUS, SINE_PLUS));
+  // Rounding constants less the offsets, modulo 2^19, for a sum that adds
+  // the sine product and for one that subtracts it
+  localparam logic [18:0] ADDING_CONSTANT      = 19'(128 - offset(COSINE_PLUS, COSINE_MINUS) - offset(SINE_PLUS, SINE_MINUS));
+  localparam logic [18:0] SUBTRACTING_CONSTANT = 19'(128 - offset(COSINE_PLUS, COSINE_MINUS) + offset(SINE_PLUS, SINE_MINUS));
+  localparam logic [18:0] BOTH_CONSTANTS       = ADDING_CONSTANT | SUBTRACTING_CONSTANT;
 
   function automatic int smaller(int a, int b);
     return a < b ? a : b;
@@ -184,22 +190,19 @@ module eq_bps_rotator
   endfunction
 
   // Register bits of the products and of the copies of the inputs' low bits
-  localparam int COSINE_DIGITS           = COSINE_PLUS | COSINE_MINUS;
-  localparam int SINE_DIGITS             = SINE_PLUS | SINE_MINUS;
-  localparam int COSINE_HIGH             = highest_bit(COSINE_DIGITS);
-  localparam int SINE_HIGH               = highest_bit(SINE_DIGITS);
-  localparam int IN_PHASE_COSINE_LOW     = register_bit(COSINE_DIGITS, SINE_DIGITS, IN_PHASE_CONSTANT);
-  localparam int QUADRATURE_SINE_LOW     = register_bit(SINE_DIGITS, COSINE_DIGITS, IN_PHASE_CONSTANT);
-  localparam int QUADRATURE_COSINE_LOW   = register_bit(COSINE_DIGITS, SINE_DIGITS, QUADRATURE_CONSTANT);
-  localparam int IN_PHASE_MINUS_SINE_LOW = register_bit(SINE_DIGITS, COSINE_DIGITS, QUADRATURE_CONSTANT);
-  localparam int IN_PHASE_COPY_FIRST     = smaller(copy_first(COSINE_DIGITS, SINE_DIGITS, IN_PHASE_CONSTANT),
-                                                   copy_first(SINE_DIGITS, COSINE_DIGITS, QUADRATURE_CONSTANT));
-  localparam int IN_PHASE_COPY_END       = larger(copy_end(COSINE_DIGITS, SINE_DIGITS, IN_PHASE_CONSTANT),
-                                                  copy_end(SINE_DIGITS, COSINE_DIGITS, QUADRATURE_CONSTANT));
-  localparam int QUADRATURE_COPY_FIRST   = smaller(copy_first(SINE_DIGITS, COSINE_DIGITS, IN_PHASE_CONSTANT),
-                                                   copy_first(COSINE_DIGITS, SINE_DIGITS, QUADRATURE_CONSTANT));
-  localparam int QUADRATURE_COPY_END     = larger(copy_end(SINE_DIGITS, COSINE_DIGITS, IN_PHASE_CONSTANT),
-                                                  copy_end(COSINE_DIGITS, SINE_DIGITS, QUADRATURE_CONSTANT));
+  // A sine product is subtracted by one member, and the borrow out of its low
+  // bits reaches the rounded sum, so it keeps every bit from its lowest digit.
+  // A constant with bit 0 set gives it no dead bits.
+  localparam int COSINE_DIGITS         = COSINE_PLUS | COSINE_MINUS;
+  localparam int SINE_DIGITS           = SINE_PLUS | SINE_MINUS;
+  localparam int COSINE_HIGH           = highest_bit(COSINE_DIGITS);
+  localparam int SINE_HIGH             = highest_bit(SINE_DIGITS);
+  localparam int COSINE_LOW            = register_bit(COSINE_DIGITS, SINE_DIGITS, BOTH_CONSTANTS);
+  localparam int SINE_LOW              = register_bit(SINE_DIGITS, COSINE_DIGITS, 19'd1);
+  localparam int COPY_FIRST            = smaller(copy_first(COSINE_DIGITS, SINE_DIGITS, BOTH_CONSTANTS),
+                                                 copy_first(SINE_DIGITS, COSINE_DIGITS, 19'd1));
+  localparam int COPY_END              = larger(copy_end(COSINE_DIGITS, SINE_DIGITS, BOTH_CONSTANTS),
+                                                copy_end(SINE_DIGITS, COSINE_DIGITS, 19'd1));
 
   // Magnitude of the 64-QAM slicer error, clamped to 32
   function automatic logic [5:0] error_magnitude(logic signed [10:0] value);
@@ -212,13 +215,11 @@ module eq_bps_rotator
     end
   endfunction
 
-  logic         input_valid;
-  logic         product_valid;
-  logic         error_valid;
-  logic         square_valid;
-  logic [10:0]  squares [4];
-  logic [12:0]  total;
-  logic [W-1:0] quantized;
+
+  logic input_valid;
+  logic product_valid;
+  logic error_valid;
+  logic square_valid;
 
   // Valid bits
   always_ff @(posedge clk) begin
@@ -237,27 +238,25 @@ module eq_bps_rotator
     end
   end
 
-  // Rotation by -theta and slicer error of each polarization
-  for (genvar p = 0; p < 2; p++) begin : polarization
-    logic [9:0]                                         in_phase;
-    logic [9:0]                                         quadrature;
-    logic [IN_PHASE_COPY_END-1:IN_PHASE_COPY_FIRST]     in_phase_low;
-    logic [QUADRATURE_COPY_END-1:QUADRATURE_COPY_FIRST] quadrature_low;
-    logic [COSINE_HIGH:IN_PHASE_COSINE_LOW]             in_phase_cosine;
-    logic [SINE_HIGH:QUADRATURE_SINE_LOW]               quadrature_sine;
-    logic [COSINE_HIGH:QUADRATURE_COSINE_LOW]           quadrature_cosine;
-    logic [SINE_HIGH:IN_PHASE_MINUS_SINE_LOW]           in_phase_minus_sine;
-    logic [9:0]                                         in_phase_copy;
-    logic [9:0]                                         quadrature_copy;
-    logic [10:0]                                        rotated_in_phase;
-    logic [10:0]                                        rotated_quadrature;
-    logic [5:0]                                         error_in_phase;
-    logic [5:0]                                         error_quadrature;
+  // Shared products of each polarization
+  for (genvar p = 0; p < 2; p++) begin : shared
+    logic [9:0]                          in_phase;
+    logic [9:0]                          quadrature;
+    logic [COPY_END-1:COPY_FIRST]        in_phase_low;
+    logic [COPY_END-1:COPY_FIRST]        quadrature_low;
+    logic [COSINE_HIGH:COSINE_LOW]       in_phase_cosine;
+    logic [COSINE_HIGH:COSINE_LOW]       quadrature_cosine;
+    logic [9:0]                          in_phase_copy;
+    logic [9:0]                          quadrature_copy;
+    logic [18:0]                         in_phase_cosine_value;
+    logic [18:0]                         quadrature_cosine_value;
+    logic [18:0]                         in_phase_sine_value;
+    logic [18:0]                         quadrature_sine_value;
 
     // Broadcast register in offset binary, n+6
-    // Every rotator keeps its own copy, so that the symbol fans out to the
+    // Every pair keeps its own copy, so that the symbol fans out to the
     // rotators over one full clock. Flat synthesis would otherwise merge the
-    // equal registers of all rotators into one.
+    // equal registers of all pairs into one.
     (* keep *)
     always_ff @(posedge clk) begin
       in_phase   <= (p == 0 ? symbol_x[9:0]   : symbol_y[9:0])   ^ 10'h200;
@@ -265,52 +264,91 @@ module eq_bps_rotator
     end
 
     // Products and low input bits, n+7
-    // A product keeps only the bits that reach its rounded sum and that the
+    // A product keeps only the bits that reach a rounded sum and that the
     // copy does not hold, so that no register is constant or equal to another.
     always_ff @(posedge clk) begin
-      in_phase_low        <= in_phase[IN_PHASE_COPY_END-1:IN_PHASE_COPY_FIRST];
-      quadrature_low      <= quadrature[QUADRATURE_COPY_END-1:QUADRATURE_COPY_FIRST];
-      in_phase_cosine     <= (COSINE_HIGH - IN_PHASE_COSINE_LOW + 1)'(scaled(in_phase, COSINE_PLUS, COSINE_MINUS) >> IN_PHASE_COSINE_LOW);
-      quadrature_sine     <= (SINE_HIGH - QUADRATURE_SINE_LOW + 1)'(scaled(quadrature, SINE_PLUS, SINE_MINUS) >> QUADRATURE_SINE_LOW);
-      quadrature_cosine   <= (COSINE_HIGH - QUADRATURE_COSINE_LOW + 1)'(scaled(quadrature, COSINE_PLUS, COSINE_MINUS) >> QUADRATURE_COSINE_LOW);
-      in_phase_minus_sine <= (SINE_HIGH - IN_PHASE_MINUS_SINE_LOW + 1)'(scaled(in_phase, SINE_MINUS, SINE_PLUS) >> IN_PHASE_MINUS_SINE_LOW);
+      in_phase_low      <= in_phase[COPY_END-1:COPY_FIRST];
+      quadrature_low    <= quadrature[COPY_END-1:COPY_FIRST];
+      in_phase_cosine   <= (COSINE_HIGH - COSINE_LOW + 1)'(scaled(in_phase, COSINE_PLUS, COSINE_MINUS) >> COSINE_LOW);
+      quadrature_cosine <= (COSINE_HIGH - COSINE_LOW + 1)'(scaled(quadrature, COSINE_PLUS, COSINE_MINUS) >> COSINE_LOW);
     end
 
-    // Sums rounded by 8 bits and sliced, n+8
-    assign in_phase_copy   = 10'(in_phase_low) << IN_PHASE_COPY_FIRST;
-    assign quadrature_copy = 10'(quadrature_low) << QUADRATURE_COPY_FIRST;
+    assign in_phase_copy   = 10'(in_phase_low) << COPY_FIRST;
+    assign quadrature_copy = 10'(quadrature_low) << COPY_FIRST;
 
-    assign rotated_in_phase   = 11'((rebuilt(19'(in_phase_cosine), in_phase_copy, COSINE_PLUS, COSINE_MINUS, IN_PHASE_COSINE_LOW)
-                                   + rebuilt(19'(quadrature_sine), quadrature_copy, SINE_PLUS, SINE_MINUS, QUADRATURE_SINE_LOW)
-                                   + IN_PHASE_CONSTANT) >> 8);
-    assign rotated_quadrature = 11'((rebuilt(19'(quadrature_cosine), quadrature_copy, COSINE_PLUS, COSINE_MINUS, QUADRATURE_COSINE_LOW)
-                                   + rebuilt(19'(in_phase_minus_sine), in_phase_copy, SINE_MINUS, SINE_PLUS, IN_PHASE_MINUS_SINE_LOW)
-                                   + QUADRATURE_CONSTANT) >> 8);
+    assign in_phase_cosine_value   = rebuilt(19'(in_phase_cosine), in_phase_copy, COSINE_PLUS, COSINE_MINUS, COSINE_LOW);
+    assign quadrature_cosine_value = rebuilt(19'(quadrature_cosine), quadrature_copy, COSINE_PLUS, COSINE_MINUS, COSINE_LOW);
 
-    always_ff @(posedge clk) begin
-      error_in_phase   <= error_magnitude(rotated_in_phase);
-      error_quadrature <= error_magnitude(rotated_quadrature);
-    end
+    if (SINE != 0) begin : sine
+      logic [SINE_HIGH:SINE_LOW] in_phase_sine;
+      logic [SINE_HIGH:SINE_LOW] quadrature_sine;
 
-    // Squares, n+9
-    always_ff @(posedge clk) begin
-      squares[2 * p]     <= 11'(error_in_phase) * 11'(error_in_phase);
-      squares[2 * p + 1] <= 11'(error_quadrature) * 11'(error_quadrature);
+      always_ff @(posedge clk) begin
+        in_phase_sine   <= (SINE_HIGH - SINE_LOW + 1)'(scaled(in_phase, SINE_PLUS, SINE_MINUS) >> SINE_LOW);
+        quadrature_sine <= (SINE_HIGH - SINE_LOW + 1)'(scaled(quadrature, SINE_PLUS, SINE_MINUS) >> SINE_LOW);
+      end
+
+      assign in_phase_sine_value   = rebuilt(19'(in_phase_sine), in_phase_copy, SINE_PLUS, SINE_MINUS, SINE_LOW);
+      assign quadrature_sine_value = rebuilt(19'(quadrature_sine), quadrature_copy, SINE_PLUS, SINE_MINUS, SINE_LOW);
+    end else begin : no_sine
+      assign in_phase_sine_value   = '0;
+      assign quadrature_sine_value = '0;
     end
   end
 
-  // Joint distance quantized to W bits, saturating at 512
-  assign total = 13'(squares[0]) + 13'(squares[1]) + 13'(squares[2]) + 13'(squares[3]);
+  // Rotation by -theta, slicing and distance of each phase
+  for (genvar m = 0; m < MEMBERS; m++) begin : member
+    logic [10:0]  squares [4];
+    logic [12:0]  total;
+    logic [W-1:0] quantized;
+    logic [W-1:0] distance;
 
-  assign quantized = total >= 13'd512 ? {W{1'b1}} : total[8:9-W];
+    for (genvar p = 0; p < 2; p++) begin : polarization
+      logic [10:0] rotated_in_phase;
+      logic [10:0] rotated_quadrature;
+      logic [5:0]  error_in_phase;
+      logic [5:0]  error_quadrature;
 
-  // Distance, n+10
-  always_ff @(posedge clk) begin
-    if (reset || !square_valid) begin
-      distance <= '0;
-    end else begin
-      distance <= quantized;
+      // Sums rounded by 8 bits and sliced, n+8
+      if (m == 0) begin : negative_sine
+        assign rotated_in_phase   = 11'((shared[p].in_phase_cosine_value
+                                       - shared[p].quadrature_sine_value + SUBTRACTING_CONSTANT) >> 8);
+        assign rotated_quadrature = 11'((shared[p].quadrature_cosine_value
+                                       + shared[p].in_phase_sine_value + ADDING_CONSTANT) >> 8);
+      end else begin : positive_sine
+        assign rotated_in_phase   = 11'((shared[p].in_phase_cosine_value
+                                       + shared[p].quadrature_sine_value + ADDING_CONSTANT) >> 8);
+        assign rotated_quadrature = 11'((shared[p].quadrature_cosine_value
+                                       - shared[p].in_phase_sine_value + SUBTRACTING_CONSTANT) >> 8);
+      end
+
+      always_ff @(posedge clk) begin
+        error_in_phase   <= error_magnitude(rotated_in_phase);
+        error_quadrature <= error_magnitude(rotated_quadrature);
+      end
+
+      // Squares, n+9
+      always_ff @(posedge clk) begin
+        squares[2 * p]     <= 11'(error_in_phase) * 11'(error_in_phase);
+        squares[2 * p + 1] <= 11'(error_quadrature) * 11'(error_quadrature);
+      end
     end
+
+    // Joint distance quantized to W bits, saturating at 512
+    assign total = 13'(squares[0]) + 13'(squares[1]) + 13'(squares[2]) + 13'(squares[3]);
+
+    assign quantized = total >= 13'd512 ? {W{1'b1}} : total[8:9-W];
+
+    // Distance, n+10
+    always_ff @(posedge clk) begin
+      if (reset || !square_valid) begin
+        distance <= '0;
+      end else begin
+        distance <= quantized;
+      end
+    end
+
+    assign distances[m] = distance;
   end
 
 endmodule

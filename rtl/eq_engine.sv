@@ -21,6 +21,7 @@ module eq_engine #(
 
   localparam int DISTANCE_WIDTH = eq_phase_pkg::distance_width(BPS_PHASES);
   localparam int SUM_WIDTH      = DISTANCE_WIDTH + 5;
+  localparam int PAIRS          = (BPS_PHASES + 1) / 2;
 
   logic                                  reset;
 
@@ -47,7 +48,7 @@ module eq_engine #(
 
   // Phase search
   logic [BPS_PHASES*DISTANCE_WIDTH-1:0]  distances;
-  logic [BPS_PHASES-1:0]                 distance_valid;
+  logic [PAIRS-1:0]                      distance_valid;
   logic [BPS_PHASES*SUM_WIDTH-1:0]       sums;
   logic                                  center_valid;
   logic [1:0]                            quadrant;
@@ -132,8 +133,13 @@ module eq_engine #(
     .sample_valid    (delayed_sample_valid)
   );
 
-  // Test phases, each with its own broadcast register
-  for (genvar b = 0; b < BPS_PHASES; b++) begin : phase
+  // Test phases in pairs of opposite angle, each pair with its own broadcast
+  // register. The middle phase of an odd count stands alone.
+  for (genvar b = 0; b < PAIRS; b++) begin : pair
+    localparam int PARTNER = BPS_PHASES - 1 - b;
+
+    logic [(PARTNER == b ? 1 : 2)-1:0][DISTANCE_WIDTH-1:0] pair_distances;
+
     eq_bps_rotator #(
       .PHASES (BPS_PHASES),
       .INDEX  (b)
@@ -143,9 +149,14 @@ module eq_engine #(
       .symbol_valid   (symbol_valid),
       .symbol_x       (symbol_x),
       .symbol_y       (symbol_y),
-      .distance       (distances[b * DISTANCE_WIDTH +: DISTANCE_WIDTH]),
+      .distances      (pair_distances),
       .distance_valid (distance_valid[b])
     );
+
+    assign distances[b * DISTANCE_WIDTH +: DISTANCE_WIDTH] = pair_distances[0];
+    if (PARTNER != b) begin : partner
+      assign distances[PARTNER * DISTANCE_WIDTH +: DISTANCE_WIDTH] = pair_distances[1];
+    end
   end
 
   eq_bps_window #(
