@@ -298,8 +298,8 @@ module eq_bps_rotator
 
   // Rotation by -theta, slicing and distance of each phase
   for (genvar m = 0; m < MEMBERS; m++) begin : member
-    logic [10:0]  squares [4];
-    logic [12:0]  total;
+    logic [9:0]   limited [2];
+    logic [10:0]  total;
     logic [W-1:0] quantized;
     logic [W-1:0] distance;
 
@@ -327,17 +327,23 @@ module eq_bps_rotator
         error_quadrature <= error_magnitude(rotated_quadrature);
       end
 
-      // Squares, n+9
+      // Squared distance of the polarization, n+9
+      // A polarization at 512 or more saturates the joint distance alone, so
+      // its sum is held to 512 and needs ten bits.
+      logic [11:0] square_sum;
+
+      assign square_sum = 12'(11'(error_in_phase) * 11'(error_in_phase))
+                        + 12'(11'(error_quadrature) * 11'(error_quadrature));
+
       always_ff @(posedge clk) begin
-        squares[2 * p]     <= 11'(error_in_phase) * 11'(error_in_phase);
-        squares[2 * p + 1] <= 11'(error_quadrature) * 11'(error_quadrature);
+        limited[p] <= square_sum >= 12'd512 ? 10'd512 : 10'(square_sum);
       end
     end
 
     // Joint distance quantized to W bits, saturating at 512
-    assign total = 13'(squares[0]) + 13'(squares[1]) + 13'(squares[2]) + 13'(squares[3]);
+    assign total = 11'(limited[0]) + 11'(limited[1]);
 
-    assign quantized = total >= 13'd512 ? {W{1'b1}} : total[8:9-W];
+    assign quantized = total >= 11'd512 ? {W{1'b1}} : total[8:9-W];
 
     // Distance, n+10
     always_ff @(posedge clk) begin
