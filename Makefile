@@ -421,6 +421,20 @@ stage-power-fault:
 	rm -f $(POWER_FOLDER)/fault.vcd
 
 #------------------------------------------------------------------------------
+# Placement picture by unit
+#------------------------------------------------------------------------------
+
+# Standard cells of a placed stage coloured by unit, with the SRAMs outlined:
+# make unit-picture STAGE=final. UNITS replaces the list of units, and every
+# cell must fall in one of them
+UNIT_DATABASE ?= $(BUILD)/$(STAGE).odb
+UNIT_PICTURE  ?= $(BUILD)/$(STAGE)_units.png
+
+.PHONY: unit-picture
+unit-picture:
+	taskset -c $(CPUS) openroad -python -no_init -no_splash scripts/unit_picture.py $(UNIT_DATABASE) $(UNIT_PICTURE) $(UNITS)
+
+#------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
 
