@@ -339,6 +339,20 @@ test:
 endif
 
 #------------------------------------------------------------------------------
+# Rotator pair test
+#------------------------------------------------------------------------------
+
+# The paired rotators against release 1.1's one-phase rotator for every phase
+# count, each polarization's input swept through all its values
+ROTATOR_PAIR        = build/rotator_pair
+ROTATOR_PAIR_PHASES = 12 13 14 15 16 17 18 19 20 21 22 23 24
+ROTATOR_PAIR_RUN    = CPUS=$(CPUS) JOBS=$(THREADS) tests/rotator_pair/rotator_pair.sh
+
+.PHONY: rotator-pair
+rotator-pair:
+	$(ROTATOR_PAIR_RUN) rtl $(ROTATOR_PAIR)/good $(ROTATOR_PAIR_PHASES)
+
+#------------------------------------------------------------------------------
 # Own checks of the routed database
 #------------------------------------------------------------------------------
 
