@@ -320,7 +320,8 @@ formal-mutants-fault:
 	    echo "FAIL: $$proof passed with tests/faults/formal_live_bit.sed"; exit 1; fi; done; \
 	echo "PASS: every mutant proof failed with tests/faults/formal_live_bit.sed"
 
-TEST_CHECK_STEPS = model-test function formal-mutants formal-mutants-fault reset-x reset-x-fault
+TEST_CHECK_STEPS = model-test function formal-mutants formal-mutants-fault reset-x reset-x-fault \
+                   rotator-pair rotator-pair-fault
 TEST_FLOW_STEPS  = early check-floorplan check-floorplan-fault
 TEST_STEPS       = $(TEST_CHECK_STEPS) $(TEST_FLOW_STEPS)
 
@@ -346,11 +347,34 @@ endif
 # count, each polarization's input swept through all its values
 ROTATOR_PAIR        = build/rotator_pair
 ROTATOR_PAIR_PHASES = 12 13 14 15 16 17 18 19 20 21 22 23 24
+ROTATOR_PAIR_FAULT  = tests/faults/rotator_pair_rounding.sed
 ROTATOR_PAIR_RUN    = CPUS=$(CPUS) JOBS=$(THREADS) tests/rotator_pair/rotator_pair.sh
 
-.PHONY: rotator-pair
+.PHONY: rotator-pair rotator-pair-fault
 rotator-pair:
 	$(ROTATOR_PAIR_RUN) rtl $(ROTATOR_PAIR)/good $(ROTATOR_PAIR_PHASES)
+
+# The test must reach its verdict and fail on a copy of the rotator with one
+# rounding constant changed by one
+rotator-pair-fault:
+	rm -rf $(ROTATOR_PAIR)/fault
+	mkdir -p $(ROTATOR_PAIR)/fault/rtl
+	cp rtl/eq_phase_pkg.sv $(ROTATOR_PAIR)/fault/rtl/
+	sed -f $(ROTATOR_PAIR_FAULT) rtl/eq_bps_rotator.sv > $(ROTATOR_PAIR)/fault/rtl/eq_bps_rotator.sv
+	@if cmp -s rtl/eq_bps_rotator.sv $(ROTATOR_PAIR)/fault/rtl/eq_bps_rotator.sv; then \
+	  echo "FAIL: $(ROTATOR_PAIR_FAULT) changed nothing"; exit 1; \
+	fi
+	@$(ROTATOR_PAIR_RUN) $(ROTATOR_PAIR)/fault/rtl $(ROTATOR_PAIR)/fault $(BPS_PHASES) > $(ROTATOR_PAIR)/fault/test.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "FAIL: the pair test passed with $(ROTATOR_PAIR_FAULT)"; exit 1; \
+	elif grep -q '^FAIL  rotator_pair  PHASES $(BPS_PHASES) .* mismatches [1-9]' $(ROTATOR_PAIR)/fault/test.log; then \
+	  echo "PASS: the pair test failed with $(ROTATOR_PAIR_FAULT)"; \
+	  grep '^MISMATCH\|^FAIL  rotator_pair  PHASES' $(ROTATOR_PAIR)/fault/test.log | head -4; \
+	else \
+	  echo "FAIL: the pair test did not reach its verdict with $(ROTATOR_PAIR_FAULT)"; \
+	  tail -3 $(ROTATOR_PAIR)/fault/test.log; exit 1; \
+	fi
 
 #------------------------------------------------------------------------------
 # Own checks of the routed database
