@@ -169,6 +169,18 @@ t = h >>> 4 and complex products,
 
 The taps used for slot *n* are the tap registers' values in cycle *n* + 1.
 
+Each complex product t x u, with t = c + jd and u = a + jb, is formed in
+three multiplications,
+
+    (t x u)_I = a(c + d) - d(a + b),   (t x u)_Q = a(c + d) + c(b - a)
+
+and every product is exact, so the sums above are unchanged. The pre-adds
+are registered in the cycle before the products, so that no pre-adder
+shares a stage with a multiplier. The sum and difference of each new
+sample are formed from the input port beside the input register, those of
+the older sample load with the FIR history, and the sum c + d of each
+coefficient is written with its tap at the same edge.
+
 6. Blind phase search
 =====================
 

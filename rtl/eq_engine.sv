@@ -38,6 +38,7 @@ module eq_engine #(
 
   // Equalizer
   logic [287:0]                          coefficients;
+  logic [155:0]                          coefficient_sums;
   logic [19:0]                           symbol_x;
   logic [19:0]                           symbol_y;
   logic                                  symbol_valid;
@@ -92,15 +93,17 @@ module eq_engine #(
   );
 
   eq_fir_butterfly fir (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .samples      (samples),
-    .sample_valid (sample_valid),
-    .coefficients (coefficients),
-    .symbol_x     (symbol_x),
-    .symbol_y     (symbol_y),
-    .symbol_valid (symbol_valid)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .incoming         (in_data),
+    .samples          (samples),
+    .sample_valid     (sample_valid),
+    .coefficients     (coefficients),
+    .coefficient_sums (coefficient_sums),
+    .symbol_x         (symbol_x),
+    .symbol_y         (symbol_y),
+    .symbol_valid     (symbol_valid)
   );
 
   eq_sample_delay sample_delay (
@@ -116,21 +119,22 @@ module eq_engine #(
   );
 
   eq_tap_bank tap_bank (
-    .clk             (clk),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .tap_reset       (tap_reset),
-    .next_step_size  (next_step_size),
-    .freeze          (freeze),
-    .read_address    (read_address),
-    .read_data       (read_data),
-    .coefficients    (coefficients),
-    .error_x         (error_x),
-    .error_y         (error_y),
-    .sample_x        (delayed_sample_x),
-    .sample_y        (delayed_sample_y),
-    .sample_position (delayed_position),
-    .sample_valid    (delayed_sample_valid)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .tap_reset        (tap_reset),
+    .next_step_size   (next_step_size),
+    .freeze           (freeze),
+    .read_address     (read_address),
+    .read_data        (read_data),
+    .coefficients     (coefficients),
+    .coefficient_sums (coefficient_sums),
+    .error_x          (error_x),
+    .error_y          (error_y),
+    .sample_x         (delayed_sample_x),
+    .sample_y         (delayed_sample_y),
+    .sample_position  (delayed_position),
+    .sample_valid     (delayed_sample_valid)
   );
 
   // Test phases in pairs of opposite angle, each pair with its own broadcast

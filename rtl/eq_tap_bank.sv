@@ -15,8 +15,9 @@ module eq_tap_bank (
   input  logic [3:0]   read_address,
   output logic [31:0]  read_data,
 
-  // Filter coefficients
+  // Filter coefficients and the sum of each one's parts
   output logic [287:0] coefficients,
+  output logic [155:0] coefficient_sums,
 
   // Rotated-back error and the samples of its tap position
   input  logic [19:0]  error_x,
@@ -27,7 +28,8 @@ module eq_tap_bank (
   input  logic         sample_valid
 );
 
-  localparam logic [31:0] UNITY = {16'sd0, 16'sd4096};
+  localparam logic [31:0] UNITY     = {16'sd0, 16'sd4096};
+  localparam logic [12:0] UNITY_SUM = 13'd256;
 
   logic [1:0][19:0]      errors;
   wire  [1:0][19:0]      samples;
@@ -36,6 +38,8 @@ module eq_tap_bank (
   wire  [2:0][3:0][31:0] taps;
   logic [3:0][31:0]      selected;
   wire  [3:0][31:0]      updated;
+  wire  [3:0][12:0]      updated_sums;
+  wire  [2:0][3:0][12:0] sums;
 
   // Error carried west
   always_ff @(posedge clk) begin
@@ -106,16 +110,21 @@ module eq_tap_bank (
     end
 
     assign updated[f] = {step(selected[f][31:16], shifted_imag), step(selected[f][15:0], shifted_real)};
+
+    // Coefficient sum of the updated tap, written with it
+    assign updated_sums[f] = 13'(signed'(updated[f][31:20])) + 13'(signed'(updated[f][15:4]));
   end
 
   // Tap registers, one gated bank per position
   for (genvar k = 0; k < 3; k++) begin : position
-    localparam logic [127:0] INITIAL = k == 1 ? {UNITY, 64'd0, UNITY} : 128'd0;
+    localparam logic [127:0] INITIAL     = k == 1 ? {UNITY, 64'd0, UNITY} : 128'd0;
+    localparam logic [51:0]  INITIAL_SUM = k == 1 ? {UNITY_SUM, 26'd0, UNITY_SUM} : 52'd0;
 
     logic             write;
     logic             enable;
     logic             gated_clk;
     logic [3:0][31:0] value;
+    logic [3:0][12:0] value_sums;
 
     assign write  = valid_stages[1] & ~freeze & (position_stages[1] == 2'(k));
     assign enable = write | tap_reset | reset;
@@ -129,19 +138,23 @@ module eq_tap_bank (
 
     always_ff @(posedge gated_clk) begin
       if (reset | tap_reset) begin
-        value <= INITIAL;
+        value      <= INITIAL;
+        value_sums <= INITIAL_SUM;
       end else begin
-        value <= updated;
+        value      <= updated;
+        value_sums <= updated_sums;
       end
     end
 
     assign taps[k] = value;
+    assign sums[k] = value_sums;
   end
 
   // Coefficients t = h >>> 4
   for (genvar f = 0; f < 4; f++) begin : coefficient_filter
     for (genvar k = 0; k < 3; k++) begin : coefficient_position
-      assign coefficients[(f * 3 + k) * 24 +: 24] = {taps[k][f][31:20], taps[k][f][15:4]};
+      assign coefficients[(f * 3 + k) * 24 +: 24]     = {taps[k][f][31:20], taps[k][f][15:4]};
+      assign coefficient_sums[(f * 3 + k) * 13 +: 13] = sums[k][f];
     end
   end
 
