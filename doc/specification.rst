@@ -430,7 +430,9 @@ rounded to whole rows (0.270 um) and sites. The outline was last computed
 from the 12-phase synthesis of section 10, as listed below. The RTL is
 frozen at commit fe3fdbf, and this outline is fixed with it. From the
 freeze on, every RTL change names its reason (a report, a review finding or
-a failing test), and the outline moves only with a new freeze.
+a failing test), and the outline moves only with a new freeze. The power
+changes of release 1.2 reduce the standard cells to 11,540.7 um2 in the
+same core, a starting utilization of 46.2%.
 
 ======================  ================================================
 Item                    Value
@@ -448,10 +450,12 @@ Starting utilization    49.7%
 
 The core is divided along the data flow into three regions, sized by the
 synthesized cell area of their units and not fenced. The west region holds
-the ingress, the FIR, the tap bank and the eight sample-delay SRAMs (55.7%
+the ingress, the FIR, the tap bank and the eight sample-delay SRAMs (58.5%
 of the core width), the centre the rotators, the window sums and the six
-distance SRAMs (31.0%), and the east the four symbol-delay SRAMs, the
-argmin and unwrap, the derotator and the egress (13.3%).
+distance SRAMs (27.7%), and the east the four symbol-delay SRAMs, the
+argmin and unwrap, the derotator and the egress (13.9%). The shares follow
+each synthesis; these are those of the paired rotators and the FIR with
+registered pre-adds.
 
 The SRAMs sit flush with the north and south core edges, half of each group
 on each edge. The 64x21 SRAMs stand in back-to-back pairs (R0 beside MY),

@@ -49,6 +49,14 @@ r30    GDS, whole sign-off     12        +5.7         0           +2.2      0   
 r31    CI on a clean clone     12        --           --          --        not run     --      --
 r32    CI on a clean clone     12        --           --          --        not run     --      --
 r33    placement (trial)       12        -403.4       -82,791     -8.5      not run     --      --
+r34    measurements            12        --           --          --        --          --      --
+r35    repair (trial)          12        -5.3         -64.9       -11.7     not run     --      --
+r36    synthesis of one unit   12        --           --          --        --          --      --
+r37    clock tree (trial)      12        +2.0         0           +3.6      not run     --      --
+r38    R38_STAGE
+r39    clock tree (trial)      12        +0.6         0           +3.4      not run     --      --
+r40    clock tree (trial)      12        +0.3         0           +3.7      not run     --      --
+r41    CI on a clean clone     12        --           --          --        not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -116,3 +124,14 @@ r30 is the release run of commit 6767116, whose base repeated r22 byte for byte 
 clean clones of commits 6767116 and 6af04c5, run beside r30's flow: nine
 steps passed in 28.5 and 25.4 minutes. r33 is an RTL trial of the FIR's
 complex products in three multiplications, to global placement.
+
+r34 to r41 belong to the ninth pass record. r34 measured release 1.1's
+routed base (r30) without running the flow. r35 is an RTL trial of the FIR
+with registered pre-adds, to the repair stage, its row with that stage's
+figures before hold repair. r36 synthesized the derotator alone. r37 took
+the paired rotators from synthesis to the clock tree, and r39 and r40 built
+that tree again from r37's repair database with two changes to the tree
+step; their rows give the tree stage's own figures. r38 is ``make signoff
+SIGNOFF_LANES=2`` on a clean clone of commit e26ca8c. r41 is ``make test
+TEST_LANES=2`` on a clean clone of the same commit, beside r38's flow: all
+eleven steps passed in 24 minutes.

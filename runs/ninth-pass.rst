@@ -1,0 +1,272 @@
+==============================================================================
+Ninth pass: power recovery in the phase search and the FIR
+==============================================================================
+
+1. Summary
+==========
+
+Release 1.1 left the power goal of at most 149.0 mW open at 155.7 mW. This
+pass measured where the rotators' power goes, then changed three parts of
+the RTL, each with every output bit for bit and cycle for cycle the same:
+
+* the test phases are built in pairs of opposite angle, which share the
+  broadcast register and the four products of each polarization
+  (section 3),
+* each polarization's squared distance is summed and held to 512 before its
+  register (section 4),
+* the FIR's complex products take three multiplications, with the pre-adds
+  registered one clock ahead of the products (section 5).
+
+The three together went into one full run, r38 (section 8). A fourth
+change, the derotator's constants as radix-4 digits, was measured on the
+unit alone and is kept as a patch for a later release (section 6). The
+wire share of the symbol bus is small, so the rotators were not moved
+(section 2.2).
+
+The runs of this pass are listed below.
+
+=====  ====================================================================
+Run    What it is
+=====  ====================================================================
+r34    measurements on release 1.1's routed base (r30): rotator power by
+       pipeline stage, wire and pin share of switching, a picture coloured
+       by unit
+r35    the FIR with registered pre-adds, an RTL trial, synthesis to repair,
+       stage power at global placement
+r36    the derotator's constants as radix-4 digits, the unit synthesized
+       alone
+r37    paired rotators (commit 169bead), synthesis to clock tree, stage
+       power at the tree
+r38    pairs, square sums and FIR (commit e26ca8c), ``make signoff
+       SIGNOFF_LANES=2`` on a clean clone and an empty build folder
+r39    r37's repair database, clock tree with the leaf ladder down to BUFx2
+r40    r37's repair database, clock tree with a buffer ahead of each early
+       clock gate
+r41    ``make test TEST_LANES=2`` on a clean clone of commit e26ca8c, beside
+       r38's flow
+=====  ====================================================================
+
+2. Measurements of release 1.1
+==============================
+
+2.1 Rotator power by stage
+--------------------------
+
+``runs/r34/rotator_stages.tcl`` assigns every cell of the twelve rotators to
+the pipeline stage whose registers its fan-in cone feeds, and sums r30's
+sign-off power table over them (``runs/r34/rotator_stages.txt``). The
+products take over half of the rotators' 18.5 mW.
+
+======================  ======  =========  ==========
+Stage                   Cells   Registers  Power (mW)
+======================  ======  =========  ==========
+Broadcast               529     480        1.12
+Products                13,105  1,512      9.74
+Sums and slicer         9,666   288        4.44
+Squares                 3,526   480        2.30
+Total and quantizing    1,755   84         0.78
+Valid and other         262     60         0.10
+======================  ======  =========  ==========
+
+Phases b and B - 1 - b have the same cosine and opposite sines, and the
+broadcast and product stages of the two rotators of each pair took within
+5% of each other. Sharing them was predicted to save 5.0 to 6.3 mW,
+counting half of the symbol bus's 0.40 mW of buffers and the clock leaves
+of about 1,000 fewer registers.
+
+2.2 Wire and pin share of switching power
+-----------------------------------------
+
+``runs/r34/wire_share.tcl`` splits each net's switching power by its wire
+and pin capacitance from r30's extraction, with the sign-off run's activity
+(``runs/r34/wire_share.txt``). Its sum over the design equals the sign-off
+table's 26.90 mW of switching.
+
+===============================================  =======  ==========  ==========
+Bus                                              Nets     Switching   Wire share
+===============================================  =======  ==========  ==========
+Symbol bus, FIR to the broadcast registers       402      0.30 mW     72%
+FIR samples from the ingress register            1,377    1.28 mW     36%
+FIR samples from its own input history           620      0.55 mW     34%
+Coefficients, tap bank to FIR                    2,410    0.02 mW     37%
+Whole design                                     118,974  26.90 mW    25%
+===============================================  =======  ==========  ==========
+
+The symbol bus is mostly wire, but its wire takes 0.21 mW in all, so moving
+the pairs next to the symbol delay could recover at most about 0.2 mW. The
+placement was left to the placer.
+
+2.3 Units in the layout
+-----------------------
+
+``make unit-picture STAGE=final`` draws a stage's cells in one colour per
+unit (``scripts/unit_picture.py``). Release 1.1's layout is in
+``runs/r34/units_release_1_1.png``. Data enters on the west edge. The FIR
+fills the west 45% at full height with the sample-delay SRAMs in pairs on
+the north and south edges, the tap bank sits between the FIR and the
+rotators, the rotators fill the centre and the north and south strips, the
+window surrounds its two columns of SRAMs, and the derotator, symbol delay
+and egress take the east. Four of the six pairs had their two phases on
+opposite sides of the die.
+
+3. Paired rotators
+==================
+
+One rotator now serves phases b and B - 1 - b. It forms y_I x C, y_Q x C,
+y_I x abs(S) and y_Q x abs(S) once in each polarization, and each phase adds
+or subtracts the sine products. The middle phase of an odd B has a sine of
+0 and a rotator of its own. A sine product is subtracted by one member of
+its pair, and the borrow out of its low bits reaches the rounded sum, so it
+keeps every bit from its lowest digit. The cosine products keep the
+trimming of release 1.1. The sums are exact before the rounding, so every
+distance is as before.
+
+``make rotator-pair`` compares the pairs with release 1.1's one-phase
+rotator for every B from 12 to 24, clock by clock: every phase's distance,
+its valid bit and the four slicer errors of both polarizations, with each
+polarization's input swept through all 2^20 values, then random beats and
+resets. All 13 phase counts passed with no mismatch (165.8 million
+comparisons at B = 12). ``make rotator-pair-fault`` changes one rounding
+constant by one, and the test then fails with 98,176 mismatches at B = 12.
+Both run in ``make test``.
+
+The locked testbench passed all eight runs, coverage passed, and mutants
+passed with two survivors. One is new: bit 4 of the rotated value
+inverted at the slicer's lower clamp. The clamp compares with -256, a
+multiple of 32, and moving the value by 16 never crosses one, so the
+comparison is the same. ``tests/formal/rotator_clamp.sby`` proves it, and
+fails once the inversion moves to the sign bit.
+
+r37 took the pairs alone from synthesis to the clock tree:
+
+==========================================  ==========  ==========
+Figure (clock tree, SS, TT power)           r30         r37
+==========================================  ==========  ==========
+Registers                                   6,767       5,749
+Synthesized cell area (um2)                 12,759.8    11,804.3
+Starting utilization                        50.6%       47.2%
+WNS at SS after the tree (ps)               -1.9        +2.0
+Hold at FF after the tree (ps)              +5.9        +3.6
+Hold buffers                                635         759
+Register skew (ps)                          41.0        62.0
+Clock tree power (mW)                       6.58        5.82
+Flip-flop power (mW)                        14.14       11.69
+Combinational power (mW)                    44.52       41.66
+Power with the SRAM addition (mW)           155.31      149.26
+==========================================  ==========  ==========
+
+The pairs saved 6.05 mW at the tree, inside the predicted range
+(``runs/r37/power_cts.rpt``). The skew rose because the tap bank's three
+gated branches arrived 16 to 20 ps ahead of the mean, at leaves already of
+the ladder's smallest size (section 7). The starting utilization stays
+within the floorplan check's 45 to 55% with the frozen outline.
+
+4. Square sums held to 512
+==========================
+
+Either polarization at 512 or more saturates the joint distance alone. Each
+polarization's two squares are now summed and held to 512 in one 10-bit
+register, where four 11-bit squares were registered before. That is 20
+flops in place of 44 for each phase, 288 fewer at B = 12. The joint
+distance is the same: below 512 the sums are equal, and at or above it
+both saturate. This change was not measured on its own; it is part of r38.
+
+5. FIR with registered pre-adds
+===============================
+
+r33 took each complex product of the FIR in three multiplications but put
+the pre-adders in front of the products and missed by 403 ps. In r35 the
+pre-adds are registered one clock ahead, so no adder shares a stage with a
+multiplier and the FIR keeps its four clocks:
+
+* the sum and difference of each new sample are registered from the input
+  port, beside the ingress register,
+* the older sample's sum and difference are copied from those registers
+  when the history loads,
+* each coefficient's sum is written with its tap, on the same gated clock.
+
+A coefficient sum formed from the taps one clock late changes the function,
+and the testbench failed on such a copy, so the taps' timing is kept
+exactly. 288 flops were added (0.43 mW) and 228 product flops removed.
+
+==========================================  ==============  ==============
+Figure (global placement)                   r30             r35
+==========================================  ==============  ==============
+WNS and TNS at SS (ps)                      -80.8, -2,973   -35.4, -1,254
+FIR power (mW)                              21.02           17.88
+Tap bank power (mW)                         8.38            8.97
+Power with the SRAM addition (mW)           147.24          144.47
+==========================================  ==============  ==============
+
+The FIR saved 3.1 mW and the whole design 2.8 mW at global placement
+(``runs/r35/power_place.rpt``, patch ``runs/r35/registered_pre_adds.patch``).
+The worst paths moved to the tap bank's coefficient sums, -1.9 ps after
+repair. The locked testbench, coverage and mutants passed.
+
+6. Derotator constants as radix-4 digits
+========================================
+
+The derotator's 16 products are general multiplications by a constant
+read from a 48-entry table into one register; the selection itself is 1.3%
+of the unit. Holding the magnitudes and applying the sine's sign in the
+sums made the unit larger (11,990 cells against 11,404). Holding each
+constant as radix-4 digits made it smaller:
+
+======================================  ==========  ==========
+Derotator alone, 12 phases              r30 RTL     r36
+======================================  ==========  ==========
+Cells                                   11,404      9,171
+Area (um2)                              1,385.2     1,172.1
+Longest register path at SS (ps)        682.8       633.5
+Power, pin loads only (mW)              4.77        4.18
+======================================  ==========  ==========
+
+The power figure replays the unit's captured workload inputs on its own
+netlist without wires or clock tree, so it is an estimate
+(``runs/r36/derotator_synth.txt``). The testbench, coverage and mutants
+passed, and a comparison with release 1.1's derotator for every B from 12
+to 24 found no difference. The change was ready after r38 had started, so
+it is not in this layout; the patch is ``runs/r36/derotator.patch``.
+
+7. Clock skew of the gated branches
+===================================
+
+In r37 the tap bank's gated leaves were already BUFx4, the smallest size of
+the leaf ladder. r39 extended the ladder down to BUFx2 with eight rounds:
+the rounds converged, but the skew stayed at 61.8 ps
+(``runs/r39/leaf_ladder.patch``). r40 instead put one BUFx4 ahead of each
+clock gate whose registers arrived over 12 ps ahead of the mean; the three
+tap bank gates got one each and the skew fell to 44.0 ps
+(``runs/r40/gated_branch.patch``). In r38, whose tap bank also writes the
+coefficient sums on its gated clocks, the tree read 36.5 ps with the flow
+unchanged, so neither change was adopted (``runs/r37/clock_spread.txt``).
+
+8. Full run r38
+===============
+
+r38 is ``make signoff SIGNOFF_LANES=2 CPUS=0-6 THREADS=7 ROUTE_CPUS=0-7``
+on a clean clone of commit e26ca8c with an empty build folder, started at
+03:44 UTC. It holds the paired rotators, the square sums and the FIR with
+registered pre-adds. The stages' own figures, with estimated parasitics,
+are listed below beside r30's.
+
+=====================================  ==============  ==============
+Figure                                 r30             r38
+=====================================  ==============  ==============
+Synthesized cell area (um2)            12,759.8        11,540.7
+Starting utilization                   50.6%           46.2%
+WNS and TNS at global placement (ps)   -80.8, -2,973   -7.0, -22.3
+Repair stage run time (min)            28              9
+Registers                              6,767           5,569
+Register skew at the tree (ps)         41.0            36.5
+Insertion at the tree (ps)             298.1           288.7
+WNS at global route (ps)               +0.1            -0.8
+Hold at FF at global route (ps)        +8.0            +8.0
+Utilization at global route            58.4%           52.4%
+=====================================  ==============  ==============
+
+``make stage-power STAGE=grt`` on r38's global-route database reads
+143.74 mW with the SRAM addition, 5.3 mW under the goal
+(``runs/r38/power_grt.rpt``). By class, the clock tree takes 5.08 mW, the
+flops 10.88 mW and the combinational cells 37.66 mW. The six rotators take
+12.98 mW in all, the FIR 17.72 mW and the tap bank 8.62 mW.
