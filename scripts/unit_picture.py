@@ -61,7 +61,7 @@ def unit_of(name):
     if "/" not in name:
         return "top level"
     first = name.split("/")[0]
-    if first.startswith("phase[") and first.endswith("].rotator"):
+    if first.startswith(("phase[", "pair[")) and first.endswith("].rotator"):
         return "rotators"
     return first
 
