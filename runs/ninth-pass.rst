@@ -13,7 +13,7 @@ the RTL, each with every output bit for bit and cycle for cycle the same:
   broadcast register and the four products of each polarization
   (section 3),
 * each polarization's squared distance is summed and held to 512 before its
-  register (section 4),
+  register, which saves registers but no power (section 4),
 * the FIR's complex products take three multiplications, with the pre-adds
   registered one clock ahead of the products (section 5).
 
@@ -44,6 +44,8 @@ r40    r37's repair database, clock tree with a buffer ahead of each early
        clock gate
 r41    ``make test TEST_LANES=2`` on a clean clone of commit e26ca8c, beside
        r38's flow
+r42    paired rotators and square sums (commit 5a441a0), synthesis to
+       global placement, stage power there
 =====  ====================================================================
 
 2. Measurements of release 1.1
@@ -169,7 +171,28 @@ polarization's two squares are now summed and held to 512 in one 10-bit
 register, where four 11-bit squares were registered before. That is 20
 flops in place of 44 for each phase, 288 fewer at B = 12. The joint
 distance is the same: below 512 the sums are equal, and at or above it
-both saturate. This change was not measured on its own; it is part of r38.
+both saturate.
+
+r42 took the pairs with this change from synthesis to global placement,
+where r37's placement of the pairs alone gives the comparison:
+
+==========================================  ==========  ==========
+Figure (global placement, TT power)         r37         r42
+==========================================  ==========  ==========
+Registers                                   5,749       5,509
+Flip-flop power (mW)                        11.96       11.43
+Combinational power (mW)                    40.23       40.95
+The six rotators (mW)                       13.06       13.06
+Power with the SRAM addition (mW)           142.17      142.35
+==========================================  ==========  ==========
+
+The 240 flops saved 0.53 mW, and the adders and comparison ahead of the
+new registers took it back, so the rotators gained nothing
+(``runs/r37/power_place.rpt``, ``runs/r42/power_place.rpt``). The other
+units moved by up to 0.16 mW, which is the spread between placements. The
+change was already in r38 when this was measured. It stays, since it
+changes neither function nor power and saves 240 registers, but it is not
+counted as a gain.
 
 5. FIR with registered pre-adds
 ===============================

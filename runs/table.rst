@@ -57,6 +57,7 @@ r38    R38_STAGE
 r39    clock tree (trial)      12        +0.6         0           +3.4      not run     --      --
 r40    clock tree (trial)      12        +0.3         0           +3.7      not run     --      --
 r41    CI on a clean clone     12        --           --          --        not run     --      --
+r42    placement (trial)       12        -95.8        -4,332      -6.7      not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -134,4 +135,5 @@ that tree again from r37's repair database with two changes to the tree
 step; their rows give the tree stage's own figures. r38 is ``make signoff
 SIGNOFF_LANES=2`` on a clean clone of commit e26ca8c. r41 is ``make test
 TEST_LANES=2`` on a clean clone of the same commit, beside r38's flow: all
-eleven steps passed in 24 minutes.
+eleven steps passed in 24 minutes. r42 took commit 5a441a0 (pairs and square
+sums) to global placement, its row with that stage's figures.

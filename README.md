@@ -37,13 +37,29 @@ every own check passing
 that item is open, and was not run. Commit 6af04c5 then runs CI's checks
 beside its flow.
 
-The RTL was frozen at commit fe3fdbf (12 phases) and changed twice since:
+**Release 1.2 is in progress and not released.** Commit e26ca8c builds
+the phase search's test phases in pairs of opposite angle that share their
+products, holds each polarization's squared distance to 512 before its
+register, and registers the FIR's pre-adds so that each complex product
+takes three multiplications, with every output bit for bit the same
+(ninth-pass record). In run r38, `make signoff SIGNOFF_LANES=2` on a clean
+clone of that commit, the global-route database read 143.7 mW on the
+workload against the goal of 149.0 mW (`runs/r38/power_grt.rpt`). The
+views in `views/` are still release 1.1's, so r38's own sign-off cannot
+pass its `rebuilt` check, and the release run on a commit that carries the
+new views has not been made. Section "Release 1.2 candidate" below gives
+r38's figures as far as it ran.
+
+The RTL was frozen at commit fe3fdbf (12 phases). Release 1.0 changed it twice:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
 register bits removed), and at commit a0da470 for r13's setup miss on the
 FIR sums (each filter position's products and sum in a module of its own,
-so that synthesis maps them apart; function unchanged). The freeze fixes
-the die at 239.760 x 119.880 um and the core at 235.440 x 117.720 um
-(specification, section 11.1).
+so that synthesis maps them apart; function unchanged). Release 1.2
+changes it three times for power, each named by release 1.1's sign-off
+power table (commits 169bead, 5a441a0 and 8b5b550). The freeze fixes the
+die at 239.760 x 119.880 um and the core at 235.440 x 117.720 um
+(specification, section 11.1); with release 1.2's smaller logic the
+starting utilization in that core is 46.2%.
 
 ## Targets and results
 
