@@ -20,6 +20,14 @@ SIGNOFF PASS): its routed DEF and extracted parasitics equal theirs byte
 for byte, and the tables written from these runs differ only in the run's
 name.
 
+These notes and the views in ``views/`` describe release 1.1, whose
+layout is release 1.0's. The layout of release 1.2 (run r38) keeps the
+outline, the power grid, the ports and every pin but ``clk``, which the
+floorplan places over the registers' centroid on the north edge and which
+moves 8.160 um west (x = 126.780 um against 134.940 um). Its logic, clock
+tree and timing differ as well; its views and these notes follow once a release
+run has signed it off.
+
 2. Revisions and views
 ======================
 

@@ -107,6 +107,27 @@ The sign-off summaries, worst paths, own checks, clock groups and
 `runs/seventh-pass.rst`. Earlier runs (r10 to r21) are in `runs/table.rst`
 and the pass records.
 
+## Release 1.2 candidate
+
+Run r38 is `make signoff SIGNOFF_LANES=2` on a clean clone of commit
+e26ca8c with an empty build folder (ninth-pass record, section 8). Its
+figures beside release 1.1's (r30, 6767116) are listed below; those marked
+"flow" are the flow's own reports with its extraction, the rest come from
+the stage power report or from r38's sign-off run.
+
+| Figure | Specification | Release 1.1 (r30) | Release 1.2 candidate (r38) |
+|---|---|---|---|
+| Power at the workload, TT | at most 149.0 mW | 155.7 mW (sign-off) | 143.7 mW at global route (stage power) |
+| Registers | -- | 6,767 | 5,569 |
+| Synthesized cell area | -- | 12,759.8 um2 | 11,540.7 um2 |
+| Starting utilization | 50% | 50.6% | 46.2% (frozen core) |
+| Register skew at the clock tree, SS | 40 ps | 41.0 ps | 36.5 ps |
+| Insertion at the clock tree, SS | 300 ps | 298.1 ps | 288.7 ps |
+| Setup at SS, routed (flow) | slack 0 or better | +5.7 ps | +0.1 ps |
+| Hold at FF, routed (flow) | slack 0 or better | +3.0 ps | -0.5 ps, on input ports into the ingress registers |
+| Router markers | 0 | 0 | 0 |
+R38_SIGNOFF
+
 ## Tools
 
 The project needs, on the machine's path: `signoff` (the project's sign-off
