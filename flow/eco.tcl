@@ -119,7 +119,20 @@ read_spef $build/eco_before.spef
 # case on scan_en is lifted, or the repair would leave its nets alone
 set_max_transition 80 [current_design]
 unset_case_analysis [get_ports scan_en]
+
+# Clock gates are held as drivers of clock nets, and the resizer stops on a
+# data net that reaches a held gate's enable (RSZ-3006 on scan_en's branch to
+# the sample delay's gate in r38). The gates are released for the repair
+# alone; their clock nets stay held, and an edit that reaches one stops the
+# stage below
+set held_gates [lmap object $held {
+  expr {[string match *_p_odb__dbInst $object] && [string match ICG* [[$object getMaster] getName]] ? $object : [continue]}
+}]
+release_held $held_gates
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+foreach gate $held_gates {
+  $gate setDoNotTouch 1
+}
 read_mode eco_func
 set after_slew [eco_figures]
 puts "After slew repair: $after_slew"
