@@ -2,21 +2,21 @@ name,figure,value
 eq_engine,bench_cycles,7060
 eq_engine,bench_loop_latency,39
 eq_engine,bench_symbols_per_beat,1
-eq_engine,cell_area_um2,14820.5
+eq_engine,cell_area_um2,13158.6
 eq_engine,core_area_um2,27716
 eq_engine,die_area_um2,28742.4
 eq_engine,die_aspect,2
 eq_engine,excepted_endpoints,4
 eq_engine,exceptions,6
-eq_engine,hold_slack_ns,0.002232
+eq_engine,hold_slack_ns,0.004053
 eq_engine,max_delays_ns,4.943
 eq_engine,period_ns,0.943
-eq_engine,power_mw,155.683
-eq_engine,setup_slack_ns,0.005744
-eq_engine,synth_cells,107608
+eq_engine,power_mw,146.324
+eq_engine,setup_slack_ns,6e-05
+eq_engine,synth_cells,99078
 eq_engine,throughput_gbaud,1.06045
-eq_engine,timed_endpoints,28228
-eq_engine,wire_length_um,426809
+eq_engine,timed_endpoints,23460
+eq_engine,wire_length_um,394005
 eq_engine_eco,bench_cycles,7060
 eq_engine_eco,bench_loop_latency,39
 eq_engine_eco,bench_symbols_per_beat,1

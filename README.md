@@ -43,12 +43,11 @@ products, holds each polarization's squared distance to 512 before its
 register, and registers the FIR's pre-adds so that each complex product
 takes three multiplications, with every output bit for bit the same
 (ninth-pass record). In run r38, `make signoff SIGNOFF_LANES=2` on a clean
-clone of that commit, the global-route database read 143.7 mW on the
-workload against the goal of 149.0 mW (`runs/r38/power_grt.rpt`). The
-views in `views/` are still release 1.1's, so r38's own sign-off cannot
-pass its `rebuilt` check, and the release run on a commit that carries the
-new views has not been made. Section "Release 1.2 candidate" below gives
-r38's figures as far as it ran.
+clone of that commit, the base's sign-off read 146.32 mW on the workload
+against the goal of 149.0 mW, and every check of the layout passed. The
+ECO revision was not built, and the release run on a commit that carries
+the new views has not been made. Section "Release 1.2 candidate" below gives
+r38's figures.
 
 The RTL was frozen at commit fe3fdbf (12 phases). Release 1.0 changed it twice:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
@@ -111,22 +110,41 @@ and the pass records.
 
 Run r38 is `make signoff SIGNOFF_LANES=2` on a clean clone of commit
 e26ca8c with an empty build folder (ninth-pass record, section 8). Its
-figures beside release 1.1's (r30, 6767116) are listed below; those marked
-"flow" are the flow's own reports with its extraction, the rest come from
-the stage power report or from r38's sign-off run.
+base's sign-off figures beside release 1.1's (r30, 6767116) are listed
+below.
 
 | Figure | Specification | Release 1.1 (r30) | Release 1.2 candidate (r38) |
 |---|---|---|---|
-| Power at the workload, TT | at most 149.0 mW | 155.7 mW (sign-off) | 143.7 mW at global route (stage power) |
+| Power at the workload, TT | at most 149.0 mW | 155.68 mW | 146.32 mW (`power_mw`), 90.0 mW of it the SRAMs as counted |
+| Setup at SS, WNS | slack 0 or better | +5.7 ps | +0.06 ps |
+| Hold, worst corner | slack 0 or better | +2.2 ps at FF, +18.2 ps at SS | +4.1 ps at FF, +21.7 ps at SS |
+| Clock skew at SS (sign-off `clock_skew_ns`) | 40 ps | 37.4 ps | 37.0 ps |
+| Clock latency at SS (sign-off `clock_latency_ns`) | 300 ps | 279.3 ps | 273.1 ps |
+| Port-register skew | allowance 47.15 ps | 13.9 ps | 10.8 ps |
+| Clock-pin slew at TT | 60 ps | 50.0 ps | 43.4 ps |
+| Static IR drop | 3% per rail | 2.29% | 2.21% (15.5 mV) |
+| Utilization, routed | below 70% per bin | 58.4% | 52.4% |
+| Synthesized cells | -- | 107,608 | 99,078 |
 | Registers | -- | 6,767 | 5,569 |
-| Synthesized cell area | -- | 12,759.8 um2 | 11,540.7 um2 |
 | Starting utilization | 50% | 50.6% | 46.2% (frozen core) |
-| Register skew at the clock tree, SS | 40 ps | 41.0 ps | 36.5 ps |
-| Insertion at the clock tree, SS | 300 ps | 298.1 ps | 288.7 ps |
-| Setup at SS, routed (flow) | slack 0 or better | +5.7 ps | +0.1 ps |
-| Hold at FF, routed (flow) | slack 0 or better | +3.0 ps | -0.5 ps, on input ports into the ingress registers |
-| Router markers | 0 | 0 | 0 |
-R38_SIGNOFF
+| Hold buffers | under 10% of cell area | 764 | 951 |
+| Bench, coverage, mutants, gatesim, equiv, rtl, LVS, DRC, routing | pass | pass | pass (r38's sign-off run) |
+
+r38's base sign-off run ended in SIGNOFF FAIL on three items, none of
+them in the layout: the committed views were release 1.1's (`rebuilt`),
+the pending row of the power goal had nothing left under it (`goals`), and
+`runs/signoff.csv` held release 1.1's figures (`record`). The views, the
+figures and the pending list now carry r38's, and `signoff run --only
+rebuilt` on r38's build with them passes 9 of 9; the whole run has not
+been repeated. Setup at SS is met by 0.06 ps only, against release 1.1's
+5.7 ps. The ECO revision was not built: its slew repair stopped on a clock
+gate's enable (RSZ-3006), which commit 05db958 mends; the ECO stage has
+not yet run to its end on r38's base, so the ECO revision's views are
+still release 1.1's. The release run of release 1.2 is the next step.
+
+![Placement by unit of the release 1.2 candidate, run r38](runs/r38/units_final.png)
+
+Release 1.1's placement by unit is `runs/r34/units_release_1_1.png`.
 
 ## Tools
 
