@@ -53,7 +53,7 @@ r34    measurements            12        --           --          --        --  
 r35    repair (trial)          12        -5.3         -64.9       -11.7     not run     --      --
 r36    synthesis of one unit   12        --           --          --        --          --      --
 r37    clock tree (trial)      12        +2.0         0           +3.6      not run     --      --
-r38    R38_STAGE
+r38    GDS, base sign-off      12        +0.06        0           +4.1      0           0       13,159
 r39    clock tree (trial)      12        +0.6         0           +3.4      not run     --      --
 r40    clock tree (trial)      12        +0.3         0           +3.7      not run     --      --
 r41    CI on a clean clone     12        --           --          --        not run     --      --
@@ -133,7 +133,10 @@ figures before hold repair. r36 synthesized the derotator alone. r37 took
 the paired rotators from synthesis to the clock tree, and r39 and r40 built
 that tree again from r37's repair database with two changes to the tree
 step; their rows give the tree stage's own figures. r38 is ``make signoff
-SIGNOFF_LANES=2`` on a clean clone of commit e26ca8c. r41 is ``make test
+SIGNOFF_LANES=2`` on a clean clone of commit e26ca8c; its row gives the
+base's sign-off figures, with overflow read as for r24. Its base sign-off
+failed only on the committed views, a stale pending row and the recorded
+figures, and its ECO revision was not built. r41 is ``make test
 TEST_LANES=2`` on a clean clone of the same commit, beside r38's flow: all
 eleven steps passed in 24 minutes. r42 took commit 5a441a0 (pairs and square
 sums) to global placement, its row with that stage's figures.

@@ -255,27 +255,41 @@ extraction holds.
 
 ## Open items
 
-One target is open. Release 1.1 sets a goal of at most 149.0 mW on the
-workload for each revision, 10% of the logic's power below release 1.0's
-155.7 mW. Clock trunk sizing, power recovery on slack, Booth multipliers
-and the FIR's complex products in three multiplications were each measured
-before routing, and none recovered more than 1.0 mW (eighth-pass record,
-section 3), so the layout is release 1.0's and the goal stands in
-`signoff/pending` for both revisions. The power is dynamic and follows the
-arithmetic at full activity. Every other sign-off check and own check
-passes. What a reader
+Release 1.1's one open target, the power goal of at most 149.0 mW, is met
+by the release 1.2 candidate r38 at 146.32 mW (ninth-pass record), so it is
+no longer listed in `signoff/pending`. Release 1.2 is not yet signed off:
+
+- The release run, one `make signoff` on a clean checkout of a commit that
+  carries r38's views, has not been made.
+- The ECO revision of release 1.2 has not been built. r38's ECO stage
+  stopped in its slew repair (RSZ-3006 on a held clock gate's enable);
+  commit 05db958 releases the gates for that repair, and the repair then
+  completed on r38's base, but the stage was not run to its end. The ECO
+  revision's committed views and recorded figures are release 1.1's, so
+  its sign-off fails `rebuilt` and `record` until they are renewed.
+- Setup at SS is met by 0.06 ps in r38, against 5.7 ps in release 1.1.
+  In the flow's final report the worst paths are the tap bank's
+  coefficient sums, which the FIR's registered pre-adds added to its
+  update path.
+- The derotator's constants as radix-4 digits (r36, 19.6% fewer cells in
+  the unit alone) were measured only on the unit and are kept as
+  `runs/r36/derotator.patch`, not in the RTL.
+- The squared-distance sums held to 512 save 240 registers but no power
+  (r42).
+
+What a reader
 should also know:
 
-- The ECO revision's hold slack at FF is +1.9 ps, the base's +2.2 ps;
-  both are positive at sign-off, with little to spare.
+- In release 1.1 the ECO revision's hold slack at FF is +1.9 ps, the
+  base's +2.2 ps; both are positive at sign-off, with little to spare.
 - The shift models give `scan_en` its arcs, but a timing model cannot
   hold the scan chains' own paths. Scan shift across the engine's
   boundary is timed at the chip from the netlist, SPEF and shift SDC.
 - Two mutants survive in the sign-off count (28 of 30 caught). Both are
   proved equivalent by `make formal-mutants`.
-- CI takes 25.4 minutes (r32) against an aim of 20, after the repair stage
-  left it and its checks of the sources moved beside the flow. Synthesis
-  (ABC on one core) and global placement take most of what is left.
+- CI takes 24 minutes (r41, beside r38's flow) against an aim of 20,
+  with the rotator pair test in its checks of the sources. Synthesis
+  (ABC on one core) and global placement take most of it.
 - The leaf balance of the tree stage does not converge in four rounds
   (23 leaves still resized in the fourth); eight rounds did no better.
   Skew and insertion meet their goals by 1.9 and 5.5 ps only.
