@@ -359,8 +359,12 @@ drop all widened.
 * The release run of release 1.2 was not made, and ``signoff run
   --release`` was not run.
 * The ECO revision of release 1.2 was not built (section 8).
-* r38's own checks and the steps after them in its base lane were still
-  running when this record was written, and are not counted here.
+* r38's base lane passed views, reset-x, scan-sim and own-checks with
+  their faults up to own-checks (``runs/r38/own_checks.tsv``: own clock
+  skew 39.0 ps against 38.1 ps in release 1.1, insertion 290.5 ps against
+  294.5 ps, SRAM hold at FF +15.9 ps, SLVT 14.6%, hold buffers 0.53%);
+  the steps after own-checks were still running when this record was
+  written and are not counted here.
 * The derotator change was measured on the unit alone (section 6).
 * The square sums were measured at global placement only (section 4).
 * The pairs were not placed by hand next to the window sums, since the

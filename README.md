@@ -128,6 +128,7 @@ below.
 | Registers | -- | 6,767 | 5,569 |
 | Starting utilization | 50% | 50.6% | 46.2% (frozen core) |
 | Hold buffers | under 10% of cell area | 764 | 951 |
+| Own checks: clock skew, insertion, SRAM hold at FF | 40 ps, 300 ps, 10 ps | 38.1 ps, 294.5 ps, +15.7 ps | 39.0 ps, 290.5 ps, +15.9 ps (`runs/r38/own_checks.tsv`) |
 | Bench, coverage, mutants, gatesim, equiv, rtl, LVS, DRC, routing | pass | pass | pass (r38's sign-off run) |
 
 r38's base sign-off run ended in SIGNOFF FAIL on three items, none of
@@ -267,7 +268,8 @@ no longer listed in `signoff/pending`. Release 1.2 is not yet signed off:
   completed on r38's base, but the stage was not run to its end. The ECO
   revision's committed views and recorded figures are release 1.1's, so
   its sign-off fails `rebuilt` and `record` until they are renewed.
-- Setup at SS is met by 0.06 ps in r38, against 5.7 ps in release 1.1.
+- Setup at SS is met by 0.06 ps in r38, against 5.7 ps in release 1.1,
+  and the own clock-skew check by 1.0 ps, against 1.9 ps.
   In the flow's final report the worst paths are the tap bank's
   coefficient sums, which the FIR's registered pre-adds added to its
   update path.
