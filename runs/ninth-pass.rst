@@ -349,7 +349,9 @@ outside the layout: ``rebuilt`` (the committed views were release 1.1's),
 and ``record`` (``runs/signoff.csv`` held release 1.1's figures). Commit
 095ed7c carries r38's base views, its figures and an empty pending list,
 and ``signoff run --only rebuilt`` on r38's build then passed 9 of 9; the
-whole sign-off run was not repeated. Setup is met by 0.06 ps, far less
+whole sign-off run was not repeated. For that check r38's clone was moved
+to commit 05db958 with those files while its base lane ran reset-x,
+scan-sim and own-checks, whose scripts that move did not change. Setup is met by 0.06 ps, far less
 than release 1.1's 5.7 ps, while hold, skew, latency, port skew and IR
 drop all widened.
 
