@@ -100,6 +100,14 @@ puts "Before the ECO: $before"
 # Clock nets and their drivers are held, so that the tree stays as built
 set held [hold_clock_tree]
 
+# Registers, latches and clock gates sit on clock nets, and one of another
+# size has its clock pin elsewhere, which would move the tree's wires. The
+# ECO sizes data cells only: every other size of them is barred, and only
+# their Vt twins, on the same footprint, stay open. In r43's first attempt
+# the setup repair resized one cell up, and the stage stopped on a tap bank
+# leaf whose only unheld cells are its registers
+set_dont_use [get_lib_cells {*/SDFHx[2-9]* */SDFL* */DFF* */DHL* */DLL* */ICGx[2-9]*}]
+
 set snapshot [netlist_snapshot]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
@@ -230,6 +238,17 @@ set changes [instance_changes $snapshot]
 set moved_pct [expr {100.0 * [llength [dict get $changes moved]] / $base_instances}]
 if {$moved_pct > $moved_cap_pct} {
   error [format "%.2f%% of the base's instances moved, over the cap of %.1f%%" $moved_pct $moved_cap_pct]
+}
+# Changed cells on a clock net are named before the check below stops on them
+foreach kind {added resized moved} {
+  foreach inst [dict get $changes $kind] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [is_clock_net $net]} {
+        puts "Clock net [$net getName] reached by the $kind cell [$inst getName] ([[$inst getMaster] getName])"
+      }
+    }
+  }
 }
 set touched [touched_data_nets $snapshot $changes ECO]
 
