@@ -100,12 +100,29 @@ puts "Before the ECO: $before"
 # Clock nets and their drivers are held, so that the tree stays as built
 set held [hold_clock_tree]
 
-# Registers, latches and clock gates sit on clock nets, and one of another
-# size has its clock pin elsewhere, which would move the tree's wires. The
-# ECO sizes data cells only: every other size of them is barred, and only
-# their Vt twins, on the same footprint, stay open. In r43's first attempt
-# the setup repair resized one cell up, and the stage stopped on a tap bank
-# leaf whose only unheld cells are its registers
+# Every cell with a pin on a clock net keeps its place: the tree's buffers
+# and gates, the registers and the tree's dummy loads. The incremental
+# global route legalizes the whole design when it ends, and in r43's first
+# attempt that moved a dummy load inverter (clkload17) on a tap bank leaf,
+# which touched the frozen tree. They are locked here and set free again
+# with the held objects
+set clock_cells {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [is_clock_net $net]} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend clock_cells $inst
+      }
+    }
+  }
+}
+puts "Locked on clock nets: [llength $clock_cells] cells"
+
+# A register, latch or clock gate of another size has its clock pin
+# elsewhere, so the ECO sizes data cells only: every other size of them is
+# barred, and only their Vt twins, on the same footprint, stay open
 set_dont_use [get_lib_cells {*/SDFHx[2-9]* */SDFL* */DFF* */DHL* */DLL* */ICGx[2-9]*}]
 
 set snapshot [netlist_snapshot]
@@ -233,6 +250,9 @@ read_mode eco_func
 
 legalize_changed $snapshot $max_displacement
 release_held $held
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 
 set changes [instance_changes $snapshot]
 set moved_pct [expr {100.0 * [llength [dict get $changes moved]] / $base_instances}]
