@@ -17,7 +17,8 @@ the RTL, each with every output bit for bit and cycle for cycle the same:
 * the FIR's complex products take three multiplications, with the pre-adds
   registered one clock ahead of the products (section 5).
 
-The three together went into one full run, r38 (section 8). A fourth
+The three together went into one full run, r38 (section 8), and the ECO
+revision was made on its base in r43 (section 10). A fourth
 change, the derotator's constants as radix-4 digits, was measured on the
 unit alone and is kept as a patch for a later release (section 6). The
 wire share of the symbol bus is small, so the rotators were not moved
@@ -46,6 +47,10 @@ r41    ``make test TEST_LANES=2`` on a clean clone of commit e26ca8c, beside
        r38's flow
 r42    paired rotators and square sums (commit 5a441a0), synthesis to
        global placement, stage power there
+r43    the ECO revision on r38's routed base (commit c504655), with its
+       sign-off run, own checks and power-grid comparison
+r44    ``make signoff SIGNOFF_LANES=2`` on a clean clone of commit c504655,
+       a rehearsal of the release run before the ECO views were renewed
 =====  ====================================================================
 
 2. Measurements of release 1.1
@@ -315,8 +320,9 @@ a net over 80 ps. The gates are now released for ``repair_design`` alone
 and held again after it, with the clock nets still held (commit 05db958).
 Run by hand on r38's base, the repair then completed, with 48 slew
 violations removed by 79 buffers in 47 nets and 8 cells resized; the rest
-of the ECO stage was not run in this pass. Every later step of r38's ECO
-lane needs that database, so none of them ran.
+of the ECO stage was not run in r38. Every later step of r38's ECO lane
+needs that database, so none of them ran in r38; section 10 gives the ECO
+revision made later on r38's base (r43).
 
 The base's sign-off run read the figures below (``runs/r38/power_by_unit.txt``
 gives the power by unit and class).
@@ -355,18 +361,104 @@ scan-sim and own-checks, whose scripts that move did not change. Setup is met by
 than release 1.1's 5.7 ps, while hold, skew, latency, port skew and IR
 drop all widened.
 
-9. Not run or not met
-=====================
+9. The rest of r38's base lane
+==============================
 
-* The release run of release 1.2 was not made, and ``signoff run
-  --release`` was not run.
-* The ECO revision of release 1.2 was not built (section 8).
-* r38's base lane passed views, reset-x, scan-sim and own-checks with
-  their faults up to own-checks (``runs/r38/own_checks.tsv``: own clock
-  skew 39.0 ps against 38.1 ps in release 1.1, insertion 290.5 ps against
-  294.5 ps, SRAM hold at FF +15.9 ps, SLVT 14.6%, hold buffers 0.53%);
-  the steps after own-checks were still running when this record was
-  written and are not counted here.
+The steps of r38's base lane after own-checks were run on r38's build
+from 07:56 UTC, at commit c943958, whose scripts for them are those of
+e26ca8c. ``check-halo``, ``scan-enable``, ``clock-groups`` and
+``views-fault`` passed, each with its fault where it has one
+(``runs/r38/scan_enable.rpt``: ``scan_en`` setup +1,615.5 ps at SS, hold
++5.7 ps at FF, worst slew 94.5 ps at SS on the sample delay's clock gate,
+against 110 ps; ``runs/r38/clock_groups.rpt``).
+
+``own-checks-fault`` failed. The start-utilization fault added 8% of the
+core, which took release 1.1's 50.6% past the 55% bound but takes release
+1.2's 46.2% only to 54.2%, so the check passed on the faulty database.
+The fault now adds what takes the floorplan to 58% from any start (commit
+c504655). Run again on r38's build, each of the 11 faults failed its own
+check alone (``runs/r38/own_checks_fault.txt``).
+
+10. ECO revision on r38's base (r43)
+====================================
+
+Two more attempts on r38's base stopped at the ECO stage's own check that
+no edit reaches a clock net, on the leaf net
+``clknet_4_9__leaf_tap_bank/position[2].gated_clk``. The second named the
+cell: the dummy load inverter ``clkload17``, which the legalization at the
+end of the slew repair's incremental global route had moved. The first
+attempt's reading, that the setup repair had resized a register there,
+was wrong. ``flow/eco.tcl`` now locks every placed cell with a pin on a
+clock net (5,953 cells) until the reroute, and bars other sizes of
+registers and clock gates, whose clock pins would move (commits 39980f6
+and c504655). In release 1.1's layout no such cell moved.
+
+r43 is the third attempt: ``make eco-gds views-eco`` on r38's build at
+commit c504655 (``CPUS=8-14 THREADS=8``, the router at its fixed 8
+threads), from 09:01 UTC. The stage took 68 minutes on 7 cores
+(``runs/r43/eco_stage.txt``).
+
+=====================================  ==============  ==============
+ECO stage                              r22 (rel. 1.0)  r43
+=====================================  ==============  ==============
+Data nets over 80 ps before            --              47 (func)
+Slew buffers; cells resized in all     81; 4           79; 9
+Setup at SS after the slew repair      --              -10.6 ps
+Hold buffers                           38              25
+Cells swapped to another Vt            13              11
+Cells moved                            37 (0.03%)      42 (0.04%)
+Nets given to the router, and beyond   337, 17         289, 9
+Router markers                         0               0
+=====================================  ==============  ==============
+
+The views were written from it and copied into ``views/eq_engine_eco/``,
+and its sign-off run, ``signoff run signoff/eq_engine_eco.toml -j 8
+--record`` on r38's build with those views, ended in SIGNOFF PASS with 29
+checks passed (``runs/r43/eco_signoff_summary.txt``); it wrote the ECO
+revision's rows of ``runs/signoff.csv``. Its own checks passed 11 of 11
+(``runs/r43/own_checks_eco.tsv``), and ``power-frozen`` found every power
+shape on M1 to M7 equal to the base's, and failed with its moved strap
+(``runs/r43/power_frozen.txt``).
+
+=====================================  ==============  ==============
+ECO revision sign-off                  r30 (rel. 1.1)  r43
+=====================================  ==============  ==============
+Power with the SRAM addition (mW)      155.72          146.35
+Setup at SS (ps)                       +5.9            +2.0
+Hold at FF, 10 ps uncertainty (ps)     +1.9            +0.55
+Hold at SS (ps)                        +16.6           +19.6
+Worst data-net transition (ps)         78.0            77.6
+Cells moved, share of the base         0.031%          0.039%
+Hold buffers, both revisions           802             976
+IR drop, worst rail                    2.29%           2.21%
+=====================================  ==============  ==============
+
+The power goal is met in the ECO revision too. Its setup and hold margins
+are narrower than release 1.1's: the worst hold path at FF runs from
+``sample_delay/held_x[7]`` to ``sample_delay/delayed_x[7]`` (+0.55 ps),
+and the worst setup path at SS ends at the tap bank's coefficient sums.
+
+11. Rehearsal r44
+=================
+
+r44 is ``make signoff SIGNOFF_LANES=2 CPUS=0-6 THREADS=7 ROUTE_CPUS=0-7``
+on a clean clone of commit c504655 with an empty build folder, started at
+09:01 UTC, beside r43. That commit carries r38's base views but release
+1.1's ECO views, so its ECO sign-off cannot pass ``rebuilt`` and
+``record``; the run shows whether a clean build repeats r38's base and
+r43's ECO revision, and whether the renewed fault and ECO scripts hold in
+``make signoff``. It was still running when this record was written.
+
+12. Not run or not met
+======================
+
+* The release run of release 1.2, one ``make signoff`` on a clean checkout
+  of a commit that carries both revisions' views, was not made, and
+  ``signoff run --release`` was not run. A full run takes about four and
+  a half hours here.
+* Setup at SS is met by 0.06 ps in the base (release 1.1: 5.7 ps) and by
+  2.0 ps in the ECO revision (5.9 ps); hold at FF by 0.55 ps in the ECO
+  revision (1.9 ps); the own clock-skew check by 1.0 ps (1.9 ps).
 * The derotator change was measured on the unit alone (section 6).
 * The square sums were measured at global placement only (section 4).
 * The pairs were not placed by hand next to the window sums, since the

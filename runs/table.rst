@@ -58,6 +58,7 @@ r39    clock tree (trial)      12        +0.6         0           +3.4      not 
 r40    clock tree (trial)      12        +0.3         0           +3.7      not run     --      --
 r41    CI on a clean clone     12        --           --          --        not run     --      --
 r42    placement (trial)       12        -95.8        -4,332      -6.7      not run     --      --
+r43    ECO on r38, sign-off    12        +2.0         0           +0.55     --          0       13,167
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -126,7 +127,7 @@ clean clones of commits 6767116 and 6af04c5, run beside r30's flow: nine
 steps passed in 28.5 and 25.4 minutes. r33 is an RTL trial of the FIR's
 complex products in three multiplications, to global placement.
 
-r34 to r41 belong to the ninth pass record. r34 measured release 1.1's
+r34 to r44 belong to the ninth pass record. r34 measured release 1.1's
 routed base (r30) without running the flow. r35 is an RTL trial of the FIR
 with registered pre-adds, to the repair stage, its row with that stage's
 figures before hold repair. r36 synthesized the derotator alone. r37 took
@@ -139,4 +140,8 @@ failed only on the committed views, a stale pending row and the recorded
 figures, and its ECO revision was not built. r41 is ``make test
 TEST_LANES=2`` on a clean clone of the same commit, beside r38's flow: all
 eleven steps passed in 24 minutes. r42 took commit 5a441a0 (pairs and square
-sums) to global placement, its row with that stage's figures.
+sums) to global placement, its row with that stage's figures. r43 made the
+ECO revision on r38's routed base and signed it off (SIGNOFF PASS); its
+hold is at FF under the ECO revision's 10 ps uncertainty. r44, ``make
+signoff SIGNOFF_LANES=2`` on a clean clone of commit c504655, rehearses
+the release run; its row follows once it ends.

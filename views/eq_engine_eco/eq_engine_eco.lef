@@ -14,7 +14,7 @@ MACRO eq_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.928 119.64 134.952 119.88 ;
+        RECT  126.768 119.64 126.792 119.88 ;
     END
   END clk
   PIN in_data[0]

@@ -45,9 +45,12 @@ takes three multiplications, with every output bit for bit the same
 (ninth-pass record). In run r38, `make signoff SIGNOFF_LANES=2` on a clean
 clone of that commit, the base's sign-off read 146.32 mW on the workload
 against the goal of 149.0 mW, and every check of the layout passed. The
-ECO revision was not built, and the release run on a commit that carries
-the new views has not been made. Section "Release 1.2 candidate" below gives
-r38's figures.
+ECO revision, made on r38's base in run r43 after two fixes to the ECO
+stage (commits 39980f6 and c504655), ended in SIGNOFF PASS at 146.35 mW.
+Both revisions' views are committed. The release run, one `make signoff`
+on a clean checkout of a commit that carries them, has not been made, so
+release 1.2 is not released. Section "Release 1.2 candidate" below gives
+the figures.
 
 The RTL was frozen at commit fe3fdbf (12 phases). Release 1.0 changed it twice:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
@@ -109,39 +112,44 @@ and the pass records.
 ## Release 1.2 candidate
 
 Run r38 is `make signoff SIGNOFF_LANES=2` on a clean clone of commit
-e26ca8c with an empty build folder (ninth-pass record, section 8). Its
-base's sign-off figures beside release 1.1's (r30, 6767116) are listed
-below.
+e26ca8c with an empty build folder (ninth-pass record, section 8). Run r43
+is the ECO stage, its views, its sign-off run with `--record`, its own
+checks and `power-frozen` on r38's build at commit c504655 (section 10).
+Their sign-off figures beside release 1.1's (r30, 6767116; its ECO
+revision's layout is r22's) are listed below.
 
-| Figure | Specification | Release 1.1 (r30) | Release 1.2 candidate (r38) |
-|---|---|---|---|
-| Power at the workload, TT | at most 149.0 mW | 155.68 mW | 146.32 mW (`power_mw`), 90.0 mW of it the SRAMs as counted |
-| Setup at SS, WNS | slack 0 or better | +5.7 ps | +0.06 ps |
-| Hold, worst corner | slack 0 or better | +2.2 ps at FF, +18.2 ps at SS | +4.1 ps at FF, +21.7 ps at SS |
-| Clock skew at SS (sign-off `clock_skew_ns`) | 40 ps | 37.4 ps | 37.0 ps |
-| Clock latency at SS (sign-off `clock_latency_ns`) | 300 ps | 279.3 ps | 273.1 ps |
-| Port-register skew | allowance 47.15 ps | 13.9 ps | 10.8 ps |
-| Clock-pin slew at TT | 60 ps | 50.0 ps | 43.4 ps |
-| Static IR drop | 3% per rail | 2.29% | 2.21% (15.5 mV) |
-| Utilization, routed | below 70% per bin | 58.4% | 52.4% |
-| Synthesized cells | -- | 107,608 | 99,078 |
-| Registers | -- | 6,767 | 5,569 |
-| Starting utilization | 50% | 50.6% | 46.2% (frozen core) |
-| Hold buffers | under 10% of cell area | 764 | 951 |
-| Own checks: clock skew, insertion, SRAM hold at FF | 40 ps, 300 ps, 10 ps | 38.1 ps, 294.5 ps, +15.7 ps | 39.0 ps, 290.5 ps, +15.9 ps (`runs/r38/own_checks.tsv`) |
-| Bench, coverage, mutants, gatesim, equiv, rtl, LVS, DRC, routing | pass | pass | pass (r38's sign-off run) |
+| Figure | Specification | Release 1.1 base (r30) | Candidate base (r38, e26ca8c) | Release 1.1 ECO (r30) | Candidate ECO (r43, c504655) |
+|---|---|---|---|---|---|
+| Power at the workload, TT | at most 149.0 mW | 155.68 mW | 146.32 mW (`power_mw`), 90.0 mW of it the SRAMs as counted | 155.72 mW | 146.35 mW |
+| Setup at SS, WNS | slack 0 or better | +5.7 ps | +0.06 ps | +5.9 ps | +2.0 ps |
+| Hold, worst corner | slack 0 or better (5 ps uncertainty; 10 ps in the ECO) | +2.2 ps at FF, +18.2 ps at SS | +4.1 ps at FF, +21.7 ps at SS | +1.9 ps at FF, +16.6 ps at SS | +0.55 ps at FF, +19.6 ps at SS |
+| Max transition | 110 ps (80 ps on data nets in the ECO) | 0 pins over | 0 pins over | 0 pins over 80 ps, worst 78.0 ps | 0 pins over 80 ps, worst 77.6 ps |
+| Clock skew at SS (sign-off `clock_skew_ns`) | 40 ps | 37.4 ps | 37.0 ps | 37.4 ps | 37.0 ps |
+| Clock latency at SS (sign-off `clock_latency_ns`) | 300 ps | 279.3 ps | 273.1 ps | 279.3 ps | 273.1 ps |
+| Port-register skew | allowance 47.15 ps | 13.9 ps | 10.8 ps | 13.9 ps | 10.8 ps |
+| Clock-pin slew at TT | 60 ps | 50.0 ps | 43.4 ps | 50.0 ps | 43.4 ps |
+| Static IR drop | 3% per rail | 2.29% | 2.21% (15.5 mV) | 2.29% | 2.21% (15.5 mV) |
+| Utilization, routed | below 70% per bin | 58.4% | 52.4% | 58.4% | 52.4% |
+| Synthesized cells | -- | 107,608 | 99,078 | -- | -- |
+| Registers | -- | 6,767 | 5,569 | 6,767 | 5,569 |
+| Starting utilization | 50% | 50.6% | 46.2% (frozen core) | -- | -- |
+| Hold buffers | under 10% of cell area | 764 | 951 | 802 with the base's | 976 with the base's (0.54%) |
+| ECO changes | at most 3% of the base's instances moved | -- | -- | 119 added, 37 moved (0.03%) | 104 added (79 slew, 25 hold buffers), 9 resized, 11 swapped in Vt, 42 moved (0.04%) |
+| Own checks: clock skew, insertion, SRAM hold at FF | 40 ps, 300 ps, 10 ps | 38.1 ps, 294.5 ps, +15.7 ps | 39.0 ps, 290.5 ps, +15.9 ps (`runs/r38/own_checks.tsv`) | 38.1 ps, 294.5 ps, +15.7 ps | 39.0 ps, 290.5 ps, +15.9 ps (`runs/r43/own_checks_eco.tsv`) |
+| Bench, coverage, mutants, gatesim, equiv, rtl, LVS, DRC, routing, frozen | pass | pass | pass (r38's sign-off run) | pass | pass (r43's sign-off run, SIGNOFF PASS) |
 
 r38's base sign-off run ended in SIGNOFF FAIL on three items, none of
 them in the layout: the committed views were release 1.1's (`rebuilt`),
 the pending row of the power goal had nothing left under it (`goals`), and
 `runs/signoff.csv` held release 1.1's figures (`record`). The views, the
 figures and the pending list now carry r38's, and `signoff run --only
-rebuilt` on r38's build with them passes 9 of 9; the whole run has not
-been repeated. Setup at SS is met by 0.06 ps only, against release 1.1's
-5.7 ps. The ECO revision was not built: its slew repair stopped on a clock
-gate's enable (RSZ-3006), which commit 05db958 mends; the ECO stage has
-not yet run to its end on r38's base, so the ECO revision's views are
-still release 1.1's. The release run of release 1.2 is the next step.
+rebuilt` on r38's build with them passes 9 of 9; the base's whole run has
+not been repeated on them. Every later step of r38's base lane passed once
+the start-utilization fault was renewed (section 9 of the record). The ECO
+revision's sign-off of r43 ran whole, with its views committed, and ended
+in SIGNOFF PASS. Setup at SS is met by 0.06 ps in the base and hold at FF
+by 0.55 ps in the ECO revision, against release 1.1's 5.7 and 1.9 ps. The
+release run of release 1.2 is the next step.
 
 ![Placement by unit of the release 1.2 candidate, run r38](runs/r38/units_final.png)
 
@@ -186,7 +194,7 @@ Each stage restarts only when the content of its inputs changes.
 | `flow/` | synthesis settings and the OpenROAD stages |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | floorplan and scan check, own checks, scan shift and reset simulations, scan-enable timing, clock groups, IR feed points |
-| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl), each found equal to its rebuild in r22: LEF, Liberty per corner for the functional mode and for scan shift, and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and r22's checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
+| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl), those of the release 1.2 candidate (base r38, ECO r43), each found equal to its rebuild there: LEF, Liberty per corner for the functional mode and for scan shift, and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
 | `runs/` | run table, run records, layout pictures |
 
 ## Checks in CI
@@ -234,17 +242,17 @@ its own key. The ECO stage's own frozen-wiring check (every clock wire,
 pin, macro and clock cell and both power nets against the base) failed on
 the ECO of r17 that rewired two clock nets (`runs/r17/eco_stop.txt`).
 
-| Step | What it holds | r22 |
-|---|---|---|
-| `reset-x` | Icarus, four-state: every register and SRAM word starts unknown, and `out_valid`, `out_type`, `out_data` and `scan_out` are never unknown from cycle 3 | pass |
-| `scan-sim` | each chain traced in the final netlist and shifted with walking and random patterns, polarity from the traced length | 8 of 8 chains pass |
-| `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r22/own_checks.tsv`) |
-| `own-checks-eco` | the same checks on the ECO revision's database, with its own sign-off parasitics; hold buffers of both revisions | 11 of 11 pass (`runs/r22/own_checks_eco.tsv`) |
-| `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints) |
-| `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r22/clock_groups.rpt` |
-| `check-halo` | no cell inside a macro halo on the legal placement (repair stage's database); fails on a cell moved into a halo (`check-halo-fault`) | pass, and its fault fails it (r30) |
-| `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | pass (42,697 VDD and 42,903 VSS shapes) |
-| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, closed M7 band in the abstract, moved strap, one fault per own-check key) | every fault fails its check: 11 own-check faults each fail their own check alone (`runs/r22/own_checks_fault.txt`), scan, reset and `scan_en` faults, the closed band and the moved strap fail as they should |
+| Step | What it holds | r22 | Candidate: base r38, ECO r43 |
+|---|---|---|---|
+| `reset-x` | Icarus, four-state: every register and SRAM word starts unknown, and `out_valid`, `out_type`, `out_data` and `scan_out` are never unknown from cycle 3 | pass | pass |
+| `scan-sim` | each chain traced in the final netlist and shifted with walking and random patterns, polarity from the traced length | 8 of 8 chains pass | 8 of 8 chains pass |
+| `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r22/own_checks.tsv`) | 11 of 11 pass (`runs/r38/own_checks.tsv`) |
+| `own-checks-eco` | the same checks on the ECO revision's database, with its own sign-off parasitics; hold buffers of both revisions | 11 of 11 pass (`runs/r22/own_checks_eco.tsv`) | 11 of 11 pass (`runs/r43/own_checks_eco.tsv`) |
+| `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints) | pass (5,576 endpoints; hold +5.7 ps at FF, `runs/r38/scan_enable.rpt`) |
+| `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r22/clock_groups.rpt` | `runs/r38/clock_groups.rpt` |
+| `check-halo` | no cell inside a macro halo on the legal placement (repair stage's database); fails on a cell moved into a halo (`check-halo-fault`) | pass, and its fault fails it (r30) | pass, and its fault fails it |
+| `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | pass (42,697 VDD and 42,903 VSS shapes) | pass (42,482 VDD and 42,688 VSS shapes), and its moved strap fails it (`runs/r43/power_frozen.txt`) |
+| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, closed M7 band in the abstract, moved strap, one fault per own-check key) | every fault fails its check: 11 own-check faults each fail their own check alone (`runs/r22/own_checks_fault.txt`), scan, reset and `scan_en` faults, the closed band and the moved strap fail as they should | every fault fails its check; the start-utilization fault failed to fail on r38's 46.2% start until it was renewed (commit c504655), then 11 of 11 (`runs/r38/own_checks_fault.txt`) |
 
 Flat timing across levels does not apply: the engine is a single flat
 level, and sign-off times it whole.
@@ -257,22 +265,20 @@ extraction holds.
 ## Open items
 
 Release 1.1's one open target, the power goal of at most 149.0 mW, is met
-by the release 1.2 candidate r38 at 146.32 mW (ninth-pass record), so it is
-no longer listed in `signoff/pending`. Release 1.2 is not yet signed off:
+by the release 1.2 candidate in both revisions, at 146.32 mW (r38) and
+146.35 mW (r43) (ninth-pass record), so it is no longer listed in
+`signoff/pending`. Release 1.2 is not yet signed off:
 
 - The release run, one `make signoff` on a clean checkout of a commit that
-  carries r38's views, has not been made.
-- The ECO revision of release 1.2 has not been built. r38's ECO stage
-  stopped in its slew repair (RSZ-3006 on a held clock gate's enable);
-  commit 05db958 releases the gates for that repair, and the repair then
-  completed on r38's base, but the stage was not run to its end. The ECO
-  revision's committed views and recorded figures are release 1.1's, so
-  its sign-off fails `rebuilt` and `record` until they are renewed.
-- Setup at SS is met by 0.06 ps in r38, against 5.7 ps in release 1.1,
-  and the own clock-skew check by 1.0 ps, against 1.9 ps.
-  In the flow's final report the worst paths are the tap bank's
-  coefficient sums, which the FIR's registered pre-adds added to its
-  update path.
+  carries both revisions' views, has not been made, and `signoff run
+  --release` has not been run. A full run takes about four and a half
+  hours on this machine.
+- Setup at SS is met by 0.06 ps in r38, against 5.7 ps in release 1.1;
+  hold at FF in the ECO revision by 0.55 ps, against 1.9 ps; the own
+  clock-skew check by 1.0 ps, against 1.9 ps. The worst setup paths are
+  the tap bank's coefficient sums, which the FIR's registered pre-adds
+  added to its update path; the ECO revision's worst hold path lies in
+  the sample delay.
 - The derotator's constants as radix-4 digits (r36, 19.6% fewer cells in
   the unit alone) were measured only on the unit and are kept as
   `runs/r36/derotator.patch`, not in the RTL.
@@ -282,8 +288,6 @@ no longer listed in `signoff/pending`. Release 1.2 is not yet signed off:
 What a reader
 should also know:
 
-- In release 1.1 the ECO revision's hold slack at FF is +1.9 ps, the
-  base's +2.2 ps; both are positive at sign-off, with little to spare.
 - The shift models give `scan_en` its arcs, but a timing model cannot
   hold the scan chains' own paths. Scan shift across the engine's
   boundary is timed at the chip from the netlist, SPEF and shift SDC.
@@ -307,7 +311,7 @@ should also know:
 - The databases that OpenROAD writes from global routing on differ in
   their bytes from run to run, while the guides, DEF, netlists and
   extracted parasitics written from them are equal. The GDS carries its
-  stream date. Their recorded checksums are therefore those of r22.
+  stream date. Their recorded checksums are therefore those of r38 and r43.
 - Two source pairs repeat each other by design (the two SRAM wrappers and
   the two SRAM models, one per macro). In `flow/post_route.tcl` the
   wire-shape reader of the frozen-wiring check and that of the held clock
