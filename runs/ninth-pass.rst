@@ -18,7 +18,9 @@ the RTL, each with every output bit for bit and cycle for cycle the same:
   registered one clock ahead of the products (section 5).
 
 The three together went into one full run, r38 (section 8), and the ECO
-revision was made on its base in r43 (section 10). A fourth
+revision was made on its base in r43 (section 10). A clean rebuild, r44,
+did not repeat r38's routing, since one step of the flow does not repeat
+(section 11). A fourth
 change, the derotator's constants as radix-4 digits, was measured on the
 unit alone and is kept as a patch for a later release (section 6). The
 wire share of the symbol bus is small, so the rotators were not moved
@@ -50,7 +52,8 @@ r42    paired rotators and square sums (commit 5a441a0), synthesis to
 r43    the ECO revision on r38's routed base (commit c504655), with its
        sign-off run, own checks and power-grid comparison
 r44    ``make signoff SIGNOFF_LANES=2`` on a clean clone of commit c504655,
-       a rehearsal of the release run before the ECO views were renewed
+       a rehearsal of the release run before the ECO views were renewed;
+       its ECO lane was stopped
 =====  ====================================================================
 
 2. Measurements of release 1.1
@@ -438,24 +441,60 @@ are narrower than release 1.1's: the worst hold path at FF runs from
 ``sample_delay/held_x[7]`` to ``sample_delay/delayed_x[7]`` (+0.55 ps),
 and the worst setup path at SS ends at the tap bank's coefficient sums.
 
-11. Rehearsal r44
-=================
+11. Rehearsal r44 and a layout that does not repeat
+==================================================
 
 r44 is ``make signoff SIGNOFF_LANES=2 CPUS=0-6 THREADS=7 ROUTE_CPUS=0-7``
 on a clean clone of commit c504655 with an empty build folder, started at
-09:01 UTC, beside r43. That commit carries r38's base views but release
-1.1's ECO views, so its ECO sign-off cannot pass ``rebuilt`` and
-``record``; the run shows whether a clean build repeats r38's base and
-r43's ECO revision, and whether the renewed fault and ECO scripts hold in
-``make signoff``. It was still running when this record was written.
+09:01 UTC beside r43. That commit carries r38's base views and release
+1.1's ECO views, so its ECO sign-off could not pass ``rebuilt`` and
+``record``; the run was to show whether a clean build repeats r38's base.
+
+It does not. r44's base sign-off run passed 28 checks, among them bench,
+coverage, mutants, gatesim, equiv, rtl, LVS, DRC, routing, timing at every
+corner in both modes, clocks, IR and ``record`` (146.33 mW, setup
++0.09 ps at SS, hold +4.1 ps at FF), and failed ``rebuilt``: in each of
+the six Liberty views the capacitance of the output ``out_data[34]`` is
+0.1563 fF against the committed 0.1580 fF, 1.1% apart, over the check's
+1% (``runs/r44/signoff_summary.txt``). Its lane then passed views,
+reset-x, scan-sim and own-checks with their faults. Its ECO lane was
+stopped in the ECO stage at 12:10 UTC to free the cores for the probes
+below; it could not have passed ``rebuilt`` in any case.
+
+``runs/r44/reproducibility.txt`` traces the difference. Synthesis,
+placement, the repair stage's reports, the clock tree's reports and the
+final netlist are equal, but ``repair.odb`` differs: two cells of the
+phase selection, ``select/_1187_`` and ``select/_1207_``, stand at the same
+places with other orientations (MY against R0, MX against R180). The
+repair stage ends with ``optimize_mirroring``, the only step of the flow
+that mirrors cells in place. From there one net's global-route guides differ
+(``select/_0152_``), and detailed routing then differs across the die:
+142,566 lines of the routed DEF and the out_data[34] wire. The global-route
+stage itself repeats: run twice more from r44's clock-tree database, each
+on 4 cores with 7 threads, it wrote r44's guides byte for byte. An
+OpenROAD change of June 2026 is titled as making ``optimize_mirroring``
+deterministic; whether the OpenROAD on this machine (26Q2) carries it was
+not checked, but it mirrored these two cells differently in two runs. Releases 1.0
+and 1.1 repeated byte for byte (r19, r22 and r30), so the flow has the
+same exposure there, which those layouts happened to escape.
+
+Until the flow repeats, a release run cannot pass ``rebuilt`` against
+views committed from another run. The next step is to take
+``optimize_mirroring`` out of the repair stage (or to replace it by a
+mirroring that repeats), make a new full run, commit its views, and repeat
+it as the release run.
 
 12. Not run or not met
 ======================
 
 * The release run of release 1.2, one ``make signoff`` on a clean checkout
-  of a commit that carries both revisions' views, was not made, and
-  ``signoff run --release`` was not run. A full run takes about four and
-  a half hours here.
+  of a commit that carries both revisions' views, was not made. A full
+  run takes about four and a half hours here, and as the flow stands a
+  clean rebuild does not repeat r38's layout (section 11).
+* ``signoff run --release`` ran only on r38's base build, from a clone of
+  commit 5d38b9f with the locked files present: SIGNOFF PASS, 30 checks,
+  lock and record included (``runs/r38/signoff_release_dry.txt``). It was
+  not run on the ECO revision.
 * Setup at SS is met by 0.06 ps in the base (release 1.1: 5.7 ps) and by
   2.0 ps in the ECO revision (5.9 ps); hold at FF by 0.55 ps in the ECO
   revision (1.9 ps); the own clock-skew check by 1.0 ps (1.9 ps).

@@ -59,6 +59,7 @@ r40    clock tree (trial)      12        +0.3         0           +3.7      not 
 r41    CI on a clean clone     12        --           --          --        not run     --      --
 r42    placement (trial)       12        -95.8        -4,332      -6.7      not run     --      --
 r43    ECO on r38, sign-off    12        +2.0         0           +0.55     --          0       13,167
+r44    GDS, base sign-off      12        +0.09        0           +4.1      0           0       13,159
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -143,5 +144,7 @@ eleven steps passed in 24 minutes. r42 took commit 5a441a0 (pairs and square
 sums) to global placement, its row with that stage's figures. r43 made the
 ECO revision on r38's routed base and signed it off (SIGNOFF PASS); its
 hold is at FF under the ECO revision's 10 ps uncertainty. r44, ``make
-signoff SIGNOFF_LANES=2`` on a clean clone of commit c504655, rehearses
-the release run; its row follows once it ends.
+signoff SIGNOFF_LANES=2`` on a clean clone of commit c504655, rehearsed
+the release run: its base passed every check but ``rebuilt``, since its
+routing differs from r38's after one step of the repair stage mirrored two
+cells otherwise; its ECO lane was stopped.

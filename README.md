@@ -49,8 +49,11 @@ ECO revision, made on r38's base in run r43 after two fixes to the ECO
 stage (commits 39980f6 and c504655), ended in SIGNOFF PASS at 146.35 mW.
 Both revisions' views are committed. The release run, one `make signoff`
 on a clean checkout of a commit that carries them, has not been made, so
-release 1.2 is not released. Section "Release 1.2 candidate" below gives
-the figures.
+release 1.2 is not released. A rehearsal from a clean checkout (r44)
+showed that the flow does not repeat r38's routing: the repair stage's
+`optimize_mirroring` turned two cells otherwise, and r44's base failed
+only `rebuilt`, by 1.1% on one output's capacitance (ninth-pass record,
+section 11). Section "Release 1.2 candidate" below gives the figures.
 
 The RTL was frozen at commit fe3fdbf (12 phases). Release 1.0 changed it twice:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
@@ -270,9 +273,22 @@ by the release 1.2 candidate in both revisions, at 146.32 mW (r38) and
 `signoff/pending`. Release 1.2 is not yet signed off:
 
 - The release run, one `make signoff` on a clean checkout of a commit that
-  carries both revisions' views, has not been made, and `signoff run
-  --release` has not been run. A full run takes about four and a half
-  hours on this machine.
+  carries both revisions' views, has not been made. A full run takes
+  about four and a half hours on this machine.
+- The flow does not repeat itself exactly. In r44, a clean rebuild of
+  r38's commit inputs, `optimize_mirroring` at the end of the repair stage
+  gave two cells of the phase selection other orientations; global and
+  detailed routing then differed, and the base's sign-off failed
+  `rebuilt` on the capacitance of `out_data[34]` in the Liberty views
+  (0.1563 against 0.1580 fF, over the 1% allowed), with every other check
+  passing (`runs/r44/reproducibility.txt`). The global-route stage itself
+  repeated byte for byte in two more runs from r44's tree. Until that step
+  repeats or is taken out, committed views can only match the run that
+  wrote them.
+- `signoff run --release` ran only on r38's base build with r38's views
+  committed (commit 5d38b9f), and passed with the lock compared
+  (`runs/r38/signoff_release_dry.txt`); it was not run on the ECO
+  revision.
 - Setup at SS is met by 0.06 ps in r38, against 5.7 ps in release 1.1;
   hold at FF in the ECO revision by 0.55 ps, against 1.9 ps; the own
   clock-skew check by 1.0 ps, against 1.9 ps. The worst setup paths are
