@@ -54,6 +54,8 @@ r43    the ECO revision on r38's routed base (commit c504655), with its
 r44    ``make signoff SIGNOFF_LANES=2`` on a clean clone of commit c504655,
        a rehearsal of the release run before the ECO views were renewed;
        its ECO lane was stopped
+r45    the repair stage four times from r44's placed database, twice as
+       committed and twice without ``optimize_mirroring``
 =====  ====================================================================
 
 2. Measurements of release 1.1
@@ -477,6 +479,15 @@ deterministic; whether the OpenROAD on this machine (26Q2) carries it was
 not checked, but it mirrored these two cells differently in two runs. Releases 1.0
 and 1.1 repeated byte for byte (r19, r22 and r30), so the flow has the
 same exposure there, which those layouts happened to escape.
+
+r45 ran the repair stage four times from r44's placed database, each in
+a session of its own (``runs/r45/mirroring_trial.txt``). The two runs as
+committed differ from each other, and from r38 and r44, in the
+orientation of up to three cells: the four runs gave four results. The
+two runs without ``optimize_mirroring`` are equal cell for cell. Without
+it the stage's own estimate of setup is worse, -7.0 ps and a TNS of
+-96.1 ps against -4.0 and -36.7 ps; the later stages' repair was not run
+on it.
 
 Until the flow repeats, a release run cannot pass ``rebuilt`` against
 views committed from another run. The next step is to take

@@ -60,6 +60,7 @@ r41    CI on a clean clone     12        --           --          --        not 
 r42    placement (trial)       12        -95.8        -4,332      -6.7      not run     --      --
 r43    ECO on r38, sign-off    12        +2.0         0           +0.55     --          0       13,167
 r44    GDS, base sign-off      12        +0.09        0           +4.1      0           0       13,159
+r45    repair (trial)          12        -7.0         -96.1       --        not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -128,7 +129,7 @@ clean clones of commits 6767116 and 6af04c5, run beside r30's flow: nine
 steps passed in 28.5 and 25.4 minutes. r33 is an RTL trial of the FIR's
 complex products in three multiplications, to global placement.
 
-r34 to r44 belong to the ninth pass record. r34 measured release 1.1's
+r34 to r45 belong to the ninth pass record. r34 measured release 1.1's
 routed base (r30) without running the flow. r35 is an RTL trial of the FIR
 with registered pre-adds, to the repair stage, its row with that stage's
 figures before hold repair. r36 synthesized the derotator alone. r37 took
@@ -147,4 +148,7 @@ hold is at FF under the ECO revision's 10 ps uncertainty. r44, ``make
 signoff SIGNOFF_LANES=2`` on a clean clone of commit c504655, rehearsed
 the release run: its base passed every check but ``rebuilt``, since its
 routing differs from r38's after one step of the repair stage mirrored two
-cells otherwise; its ECO lane was stopped.
+cells otherwise; its ECO lane was stopped. r45 ran the repair stage four
+times from r44's placed database; its row gives the stage's own figures
+without ``optimize_mirroring``, whose two runs were equal, while the four
+runs with it gave four results.

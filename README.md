@@ -282,9 +282,11 @@ by the release 1.2 candidate in both revisions, at 146.32 mW (r38) and
   `rebuilt` on the capacitance of `out_data[34]` in the Liberty views
   (0.1563 against 0.1580 fF, over the 1% allowed), with every other check
   passing (`runs/r44/reproducibility.txt`). The global-route stage itself
-  repeated byte for byte in two more runs from r44's tree. Until that step
-  repeats or is taken out, committed views can only match the run that
-  wrote them.
+  repeated byte for byte in two more runs from r44's tree. Four runs of
+  the repair stage from one placed database gave four results with
+  `optimize_mirroring` and two equal ones without it (r45,
+  `runs/r45/mirroring_trial.txt`). Until that step repeats or is taken
+  out, committed views can only match the run that wrote them.
 - `signoff run --release` ran only on r38's base build with r38's views
   committed (commit 5d38b9f), and passed with the lock compared
   (`runs/r38/signoff_release_dry.txt`); it was not run on the ECO
