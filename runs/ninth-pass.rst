@@ -458,10 +458,13 @@ corner in both modes, clocks, IR and ``record`` (146.33 mW, setup
 +0.09 ps at SS, hold +4.1 ps at FF), and failed ``rebuilt``: in each of
 the six Liberty views the capacitance of the output ``out_data[34]`` is
 0.1563 fF against the committed 0.1580 fF, 1.1% apart, over the check's
-1% (``runs/r44/signoff_summary.txt``). Its lane then passed views,
-reset-x, scan-sim and own-checks with their faults. Its ECO lane was
-stopped in the ECO stage at 12:10 UTC to free the cores for the probes
-below; it could not have passed ``rebuilt`` in any case.
+1% (``runs/r44/signoff_summary.txt``). Every other step of its base lane
+passed: views, reset-x, scan-sim, own-checks, check-halo and scan-enable
+with their faults, clock-groups and views-fault
+(``runs/r44/lanes.txt``), own-checks-fault with the renewed
+start-utilization fault among them. Its ECO lane was stopped in the ECO
+stage at 12:10 UTC to free the cores for the probes below; it could not
+have passed ``rebuilt`` in any case.
 
 ``runs/r44/reproducibility.txt`` traces the difference. Synthesis,
 placement, the repair stage's reports, the clock tree's reports and the
