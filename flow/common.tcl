@@ -109,6 +109,97 @@ proc repair_modes {setup_margin hold_margin} {
   read_mode func
 }
 
+# Mirroring for wire length, in a fixed order. optimize_mirroring keeps its
+# net boxes by address and sorts them with an unstable sort, so that two runs
+# from one database mirror different cells, and routing then differs across
+# the die (ninth-pass record, runs r44 and r45). This pass applies the same
+# rule in the database's own order: the nets of at most 100 pins, by falling
+# half-perimeter, give as candidates each movable core cell with a pin on the
+# edge of their box; a candidate is mirrored about its vertical axis where the
+# summed half-perimeter of its nets does not grow
+proc mirror_for_wirelength {} {
+  set block [ord::get_db_block]
+  set flip {R0 MY MY R0 MX R180 R180 MX}
+
+  set order {}
+  set boxes [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+        || [llength [$net getITerms]] > 100} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set hpwl [expr {[$box dx] + [$box dy]}]
+    dict set boxes $net $hpwl
+    lappend order [list $hpwl [llength $order] $net $box]
+  }
+  set before 0
+  foreach hpwl [dict values $boxes] {
+    incr before $hpwl
+  }
+
+  # lsort is a merge sort, so nets of equal length keep the database's order
+  set candidates {}
+  set seen [dict create]
+  foreach item [lsort -integer -decreasing -index 0 $order] {
+    lassign $item hpwl index net box
+    set edges [list [$box xMin] [$box xMax]]
+    set rows  [list [$box yMin] [$box yMax]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $seen $inst] || ![$inst isCore] || [$inst isFixed]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found && ($x in $edges || $y in $rows)} {
+        dict set seen $inst 1
+        lappend candidates $inst
+      }
+    }
+  }
+
+  set mirrored 0
+  foreach inst $candidates {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $boxes $net] && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+    set old 0
+    foreach net $nets {
+      incr old [dict get $boxes $net]
+    }
+    set orient [$inst getOrient]
+    $inst setLocationOrient [dict get $flip $orient]
+    set new 0
+    set lengths {}
+    foreach net $nets {
+      set box [$net getTermBBox]
+      set hpwl [expr {[$box dx] + [$box dy]}]
+      lappend lengths $hpwl
+      incr new $hpwl
+    }
+    if {$new > $old} {
+      $inst setLocationOrient $orient
+    } else {
+      foreach net $nets hpwl $lengths {
+        dict set boxes $net $hpwl
+      }
+      incr mirrored
+    }
+  }
+
+  set after 0
+  foreach hpwl [dict values $boxes] {
+    incr after $hpwl
+  }
+  puts [format "mirror_for_wirelength: %d candidates, %d mirrored, half-perimeter %.1f um to %.1f um (%+.2f%%)" \
+    [llength $candidates] $mirrored [microns $before] [microns $after] \
+    [expr {100.0 * ($after - $before) / max($before, 1)}]]
+}
+
 proc write_stage {stage} {
   global build
   write_db $build/$stage.odb

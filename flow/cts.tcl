@@ -446,7 +446,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_modes $setup_margin $hold_margin
 
 detailed_placement
-optimize_mirroring
+mirror_for_wirelength
 check_placement -verbose
 
 #------------------------------------------------------------------------------

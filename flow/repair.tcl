@@ -42,7 +42,7 @@ repair_timing -setup -repair_tns 100
 #------------------------------------------------------------------------------
 
 detailed_placement
-optimize_mirroring
+mirror_for_wirelength
 check_placement -verbose
 
 #------------------------------------------------------------------------------
