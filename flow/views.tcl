@@ -174,7 +174,36 @@ proc write_constraints {} {
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $folder/${design}_[regsub {^eco_} $mode {}].sdc
+  set file $folder/${design}_[regsub {^eco_} $mode {}].sdc
+  write_sdc -no_timestamp $file
+  sort_lib_cell_derates $file
+}
+
+# write_sdc lists the SRAM cells' derates in an order that changes from
+# session to session (two runs of one layout, r44 and r46), and the sign-off
+# compares the SDC views as text. The derates name one library cell each, so
+# their order carries no meaning: the run of them is sorted. Derates of
+# library cells outside one run stop the view, since they would stay unsorted
+proc sort_lib_cell_derates {file} {
+  set input [open $file]
+  set lines [split [read -nonewline $input] \n]
+  close $input
+
+  set pattern {^set_timing_derate .*\[get_lib_cells }
+  set found [lsearch -all -regexp $lines $pattern]
+  if {![llength $found]} {
+    return
+  }
+  set first [lindex $found 0]
+  set last  [lindex $found end]
+  if {$last - $first + 1 != [llength $found]} {
+    error "$file: the library-cell derates are not one run of lines"
+  }
+  set lines [lreplace $lines $first $last {*}[lsort [lrange $lines $first $last]]]
+
+  set output [open $file w]
+  puts $output [join $lines \n]
+  close $output
 }
 
 proc write_netlist {} {
