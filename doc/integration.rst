@@ -14,12 +14,12 @@ packets are specified in the Polkadot-EQ engine interface specification.
 Every figure below names the run that produced it. The tables marked as
 generated are written by ``scripts/integration_tables.tcl`` from the routed
 database (``make integration-tables``), so they follow the layout when a new
-run moves a pin. They were written from run r38, the full run of the
+run moves a pin. They were written from run r46, the full run of the
 release 1.2 candidate.
 
 These notes and the views in ``views/`` describe the release 1.2
-candidate: its base is that of run r38 and its ECO revision that of run
-r43, made on r38's routed base. The release run of release 1.2 has not
+candidate: both revisions are those of run r46, whose ECO revision was
+made on its own routed base. The release run of release 1.2 has not
 been made, so these are not yet a signed-off release. Releases 1.0 and
 1.1 share one layout, described by these notes at tag ``release-1.1``.
 Against it, release 1.2 keeps the outline, the power grid, the ports and
@@ -55,10 +55,10 @@ supply pins and scan chains of sections 3 to 7 therefore hold for both
 revisions. Its timing views differ from the base's and must not be mixed
 with them.
 
-The ECO revision of the release 1.2 candidate is that of run r43, made on
-r38's routed base. It added 104 cells (79 buffers on data nets over 80 ps
-and 25 hold buffers), resized 9 cells, swapped 11 to another Vt and moved
-42, 0.04% of the base's cells, and gave 289 nets to the router, which
+The ECO revision of the release 1.2 candidate is that of run r46, made on
+r46's routed base. It added 105 cells (81 buffers on data nets over 80 ps
+and 24 hold buffers), resized 9 cells, swapped 15 to another Vt and moved
+43, 0.04% of the base's cells, and gave 298 nets to the router, which
 changed 9 more, with every clock wire kept. Its sign-off ended in SIGNOFF
 PASS with the same IR feed points as the base (section 6).
 
@@ -92,11 +92,9 @@ File                     Contents                                     Size, r17 
 =======================  ===========================================  ===============  =========
 
 The committed views are kept under ``views/eq_engine/`` and
-``views/eq_engine_eco/``. The sign-off of each revision of the release
-1.2 candidate (r38's base after its views were committed, r43's ECO
-revision) found every committed view equal to the view rebuilt from that
-revision's routed database. The large views are rebuilt from the routed
-databases, and the checksum file identifies those of r38 and r43. The SPEF is written with an empty date, so a rebuild from the same
+``views/eq_engine_eco/``. They were written from r46's routed databases,
+after the SDC views' derates were sorted. The large views are rebuilt from the routed
+databases, and the checksum file identifies those of r46. The SPEF is written with an empty date, so a rebuild from the same
 database matches its checksum. The GDS carries the date it was streamed,
 so a new run of the flow gives it a new checksum.
 
@@ -126,7 +124,7 @@ mode (``scan_en`` held at 0), and ``scan_en`` has no arcs in them. The shift
 models are written from the constraints of the ``scan_en`` check, which are
 those of scan shift with ``scan_en`` left free, so that ``scan_en`` gets
 setup and hold arcs to ``clk`` (at SS, 396 ps of setup and 181 ps of hold
-on its rising edge, in run r38). Written from the shift SDC
+on its rising edge, in run r46). Written from the shift SDC
 itself, with ``scan_en`` held at 1, a model came out equal to the
 functional one within 0.001 ps. The mode's SDC is read with
 ``set_driving_cell`` made inert for the session, because
@@ -200,7 +198,7 @@ data nets in the ECO revision. ``rst_n`` is asynchronous and enters a
 two-flop synchronizer. Its delay is bounded to one period and it has no
 hold check. Its low pulse must last at least 3 clock cycles.
 
-In the base's sign-off of run r38 the port registers lay within 10.8 ps of
+In the base's sign-off of run r46 the port registers lay within 10.8 ps of
 the mean arrival at SS, 10.3 ps at TT and 10.7 ps at FF, against an
 allowance of 47.15 ps. The ECO revision keeps the base's tree.
 
@@ -228,7 +226,7 @@ sign-off counts each SRAM at its Liberty power on the workload, 3.0 mW,
 plus 2 mW added in its configuration, about 5.0 mW and 90.0 mW for all 18,
 so the analysis loads the grid more than the requirements assume.
 
-In the sign-off of runs r38 (base) and r43 (ECO revision) the drop was
+In the sign-off of run r46 (base and ECO revision) the drop was
 2.21% (15.5 mV) on VDD and 1.81% (12.7 mV) on VSS, at 146.3 mW on the
 functional workload at TT, of which 90.0 mW are the SRAMs as counted. Power and drop are estimates, because the
 SRAM power is only what their Liberty views and the added 2 mW state. The drops of the engine and of the chip's
@@ -262,21 +260,21 @@ flop has only an inverting output.
 The release 1.2 candidate is not yet a release: the release run, one
 ``make signoff`` on a clean checkout and an empty build folder, has not
 been made on a commit that carries these views, and ``signoff run
---release`` has not been run. The base's sign-off of run r38 passed every
-check of the layout, and with these views committed its ``rebuilt`` check
-passed; the ECO revision's sign-off of run r43 ended in SIGNOFF PASS. The
-project's own checks passed 11 of 11 on each revision's database. Those
-of the clock tree and the slacks are listed below; the ECO revision keeps
-the base's tree, so its clock figures are the base's.
+--release`` has not been run on them. In run r46 both revisions' sign-off
+runs passed every check of the layout, and failed only on the views and
+recorded figures of the earlier candidate, which these views and figures
+replace. The project's own checks passed 11 of 11 on each revision's
+database. Those of the clock tree and the slacks are listed below; the ECO
+revision keeps the base's tree, so its clock figures are the base's.
 
 =====================  ===========  ==============  ===============
-Item                   Goal         Base, run r38   ECO, run r43
+Item                   Goal         Base, run r46   ECO, run r46
 =====================  ===========  ==============  ===============
 Clock skew at SS       40 ps max    39.0 ps         39.0 ps
-Clock insertion at SS  300 ps max   290.5 ps        290.5 ps
-SRAM hold slack at FF  10 ps min    15.9 ps         15.9 ps
-Setup slack at SS      0 min        +0.06 ps        +2.0 ps
-Hold slack at FF       0 min        +4.1 ps         +0.55 ps
+Clock insertion at SS  300 ps max   290.4 ps        290.4 ps
+SRAM hold slack at FF  10 ps min    16.2 ps         16.2 ps
+Setup slack at SS      0 min        +0.09 ps        +2.4 ps
+Hold slack at FF       0 min        +4.1 ps         +0.52 ps
 =====================  ===========  ==============  ===============
 
 The skew and insertion of the list are taken from the late clock arrivals at
@@ -285,8 +283,8 @@ lies above the midway figures of section 4. The SRAM hold slack is that of
 the SRAM inputs with the ECO revision's 10 ps hold uncertainty. Hold slack
 is each revision's own: 5 ps of hold uncertainty in the base, 10 ps in
 the ECO revision. The ECO revision's worst hold path at FF runs inside the
-sample delay (+0.55 ps), and the base's worst setup path at SS ends at the
-tap bank's coefficient sums (+0.06 ps): both margins are thin, and the
+sample delay (+0.52 ps), and the base's worst setup path at SS ends at the
+tap bank's coefficient sums (+0.09 ps): both margins are thin, and the
 chip must apply each revision's own uncertainty of section 5.
 
 The hand-off itself has these gaps:
@@ -296,6 +294,6 @@ The hand-off itself has these gaps:
   boundary is timed at the chip from the netlist, SPEF and shift SDC.
 - The SRAM timing views are typical only, so the sign-off figures of paths
   that touch an SRAM are estimates.
-- The kit has no antenna rules, so the sign-off of runs r38 and r43 checked no
+- The kit has no antenna rules, so the sign-off of run r46 checked no
   antennas. Its DRC deck ran on 58 of the die's 288 windows, and its LVS
   traced the metal to the cell pins without extracting devices.

@@ -20,7 +20,9 @@ the RTL, each with every output bit for bit and cycle for cycle the same:
 The three together went into one full run, r38 (section 8), and the ECO
 revision was made on its base in r43 (section 10). A clean rebuild, r44,
 did not repeat r38's routing, since one step of the flow does not repeat
-(section 11). A fourth
+(section 11). With that step replaced, two clean runs of one commit, r46
+and r46b, gave the same layout, and r46 is the new candidate (section 12).
+A fourth
 change, the derotator's constants as radix-4 digits, was measured on the
 unit alone and is kept as a patch for a later release (section 6). The
 wire share of the symbol bus is small, so the rotators were not moved
@@ -56,6 +58,10 @@ r44    ``make signoff SIGNOFF_LANES=2`` on a clean clone of commit c504655,
        its ECO lane was stopped
 r45    the repair stage four times from r44's placed database, twice as
        committed and twice without ``optimize_mirroring``
+r46    ``make signoff SIGNOFF_LANES=2`` on a clean clone of commit 797cee2,
+       whose flow mirrors cells in a fixed order
+r46b   ``make gds`` on a second clean clone of commit 797cee2, beside r46
+       on other cores, to compare the two layouts
 =====  ====================================================================
 
 2. Measurements of release 1.1
@@ -498,19 +504,86 @@ views committed from another run. The next step is to take
 mirroring that repeats), make a new full run, commit its views, and repeat
 it as the release run.
 
-12. Not run or not met
+12. Mirroring in a fixed order and full run r46
+==============================================
+
+``optimize_mirroring`` keeps its nets by address and sorts them with an
+unstable sort, so the order in which it tries its candidates changes from
+run to run. ``mirror_for_wirelength`` in ``flow/common.tcl`` applies the
+same rule in the database's own order: the nets of at most 100 pins by
+falling half-perimeter (a stable sort) give as candidates each movable
+core cell with a pin on the edge of their box, and a candidate is mirrored
+about its vertical axis where the summed half-perimeter of its nets does
+not grow. It replaces ``optimize_mirroring`` at the end of the repair and
+clock-tree stages (commit 797cee2). On r44's placed database made legal,
+two runs of it mirrored the same 31,415 cells (half-perimeter -2.03%),
+and ``optimize_mirroring`` mirrored as many, two of them otherwise; it
+takes about 20 s.
+
+r46 is ``make signoff SIGNOFF_LANES=2 CPUS=0-6 THREADS=7 ROUTE_CPUS=0-7``
+on a clean clone of commit 797cee2 with an empty build folder, started at
+13:47 UTC; r46b is ``make gds CPUS=8-14 THREADS=7 ROUTE_CPUS=7-14`` on a
+second clean clone of the same commit, started beside it. Their repair
+and clock-tree databases are equal cell for cell, and their guides,
+routed DEF, netlists and parasitics are equal byte for byte but for the
+SPEF's date (``runs/r46/reproducibility.txt``). They are equal to r44's
+too: in r44 ``optimize_mirroring`` happened to give the order's result.
+r46's base therefore has r44's figures. r46's base reached its GDS at
+16:50 UTC and both lanes ended by 18:32 UTC.
+
+=====================================  ==============  ==============
+Sign-off figure                        r38             r46
+=====================================  ==============  ==============
+Power with the SRAM addition (mW)      146.32          146.33
+Setup at SS (ps)                       +0.06           +0.09
+Hold at FF (ps)                        +4.1            +4.1
+Hold at SS (ps)                        +21.7           +23.0
+Clock skew at SS (ps)                  37.0            37.0
+Clock latency at SS (ps)               273.1           273.1
+IR drop, worst rail                    2.21%           2.21%
+ECO revision: power (mW)               146.35 (r43)    146.35
+ECO revision: setup at SS (ps)         +2.0 (r43)      +2.4
+ECO revision: hold at FF (ps)          +0.55 (r43)     +0.52
+ECO revision: cells added, moved       104, 42 (r43)   105, 43
+=====================================  ==============  ==============
+
+Both sign-off runs passed every check of their layout: bench, coverage,
+mutants, gatesim, equiv, rtl, LVS, DRC, routing, timing at every corner in
+both modes, clocks, electrical, grid, IR, goals and, in the ECO revision,
+frozen (``runs/r46/signoff_summary.txt``,
+``runs/r46/eco_signoff_summary.txt``). Both ended in SIGNOFF FAIL on
+``rebuilt``, since the committed views were r38's and r43's, and the ECO
+revision also on ``record``: its moved share, 43 cells, lies 2.4% above
+r43's 42, over the 2% allowed. Every other step of both lanes passed,
+each fault failing its check (``runs/r46/lanes.txt``,
+``runs/r46/own_checks_fault.txt``). The ECO stage added 81 slew buffers in
+48 nets and 24 hold buffers, resized 9 cells, swapped 15 to another Vt and
+gave 298 nets to the router, which ended with 0 markers
+(``runs/r46/eco_stage.txt``). The power by unit and class is that of r38
+within 0.01 mW (``runs/r46/power_by_unit.txt``).
+
+r46's SDC views listed two lines of the SRAM cells' derates in another
+place than r44's, from a layout that is the same: ``write_sdc`` orders
+those derates by something other than their names. The run of them is now
+sorted (commit fee8f94; r44's and r46's files are then equal), and r46's
+views of both revisions were written again with it on r46's build
+(``make views`` and ``make views-eco``) and committed.
+
+13. Not run or not met
 ======================
 
 * The release run of release 1.2, one ``make signoff`` on a clean checkout
   of a commit that carries both revisions' views, was not made. A full
-  run takes about four and a half hours here, and as the flow stands a
-  clean rebuild does not repeat r38's layout (section 11).
-* ``signoff run --release`` ran only on r38's base build, from a clone of
-  commit 5d38b9f with the locked files present: SIGNOFF PASS, 30 checks,
-  lock and record included (``runs/r38/signoff_release_dry.txt``). It was
-  not run on the ECO revision.
-* Setup at SS is met by 0.06 ps in the base (release 1.1: 5.7 ps) and by
-  2.0 ps in the ECO revision (5.9 ps); hold at FF by 0.55 ps in the ECO
+  run takes about four and a half hours here. r46's views are committed
+  for it (section 12).
+* ``signoff run --release`` was not run on r46's layout. It ran only on
+  r38's base build, from a clone of commit 5d38b9f with the locked files
+  present: SIGNOFF PASS, 30 checks, lock and record included
+  (``runs/r38/signoff_release_dry.txt``).
+* The ECO stage ran once on r46's base; whether it repeats in a second
+  run was not tried. The base flow repeated in r46b.
+* Setup at SS is met by 0.09 ps in the base (release 1.1: 5.7 ps) and by
+  2.4 ps in the ECO revision (5.9 ps); hold at FF by 0.52 ps in the ECO
   revision (1.9 ps); the own clock-skew check by 1.0 ps (1.9 ps).
 * The derotator change was measured on the unit alone (section 6).
 * The square sums were measured at global placement only (section 4).

@@ -61,6 +61,9 @@ r42    placement (trial)       12        -95.8        -4,332      -6.7      not 
 r43    ECO on r38, sign-off    12        +2.0         0           +0.55     --          0       13,167
 r44    GDS, base sign-off      12        +0.09        0           +4.1      0           0       13,159
 r45    repair (trial)          12        -7.0         -96.1       --        not run     --      --
+r46    GDS, base sign-off      12        +0.09        0           +4.1      0           0       13,159
+r46    ECO, sign-off           12        +2.4         0           +0.52     --          0       13,167
+r46b   GDS (repeat of r46)     12        --           --          --        0           --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -152,3 +155,10 @@ cells otherwise; its ECO lane was stopped. r45 ran the repair stage four
 times from r44's placed database; its row gives the stage's own figures
 without ``optimize_mirroring``, whose two runs were equal, while the four
 runs with it gave four results.
+r46, ``make signoff SIGNOFF_LANES=2`` on a clean clone of commit 797cee2
+(cells mirrored in a fixed order), built both revisions; each sign-off
+passed every check of its layout and failed on the committed views of the
+earlier candidate, and the ECO revision also on its recorded moved share.
+r46b, ``make gds`` on a second clean clone of the same commit beside it,
+wrote the same routed DEF, netlists and parasitics; its row has no
+sign-off figures, since none was run on it.

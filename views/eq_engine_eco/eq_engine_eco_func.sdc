@@ -563,13 +563,13 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0
 set_case_analysis 0 [get_ports {scan_en}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
 ###############################################################################
 # Design Rules

@@ -42,18 +42,19 @@ the phase search's test phases in pairs of opposite angle that share their
 products, holds each polarization's squared distance to 512 before its
 register, and registers the FIR's pre-adds so that each complex product
 takes three multiplications, with every output bit for bit the same
-(ninth-pass record). In run r38, `make signoff SIGNOFF_LANES=2` on a clean
-clone of that commit, the base's sign-off read 146.32 mW on the workload
-against the goal of 149.0 mW, and every check of the layout passed. The
-ECO revision, made on r38's base in run r43 after two fixes to the ECO
-stage (commits 39980f6 and c504655), ended in SIGNOFF PASS at 146.35 mW.
-Both revisions' views are committed. The release run, one `make signoff`
-on a clean checkout of a commit that carries them, has not been made, so
-release 1.2 is not released. A rehearsal from a clean checkout (r44)
-showed that the flow does not repeat r38's routing: the repair stage's
-`optimize_mirroring` turned two cells otherwise, and r44's base failed
-only `rebuilt`, by 1.1% on one output's capacitance (ninth-pass record,
-section 11). Section "Release 1.2 candidate" below gives the figures.
+(ninth-pass record). The candidate layout is that of run r46, `make
+signoff SIGNOFF_LANES=2` on a clean clone of commit 797cee2 with an empty
+build folder: the base's sign-off read 146.33 mW on the workload against
+the goal of 149.0 mW and the ECO revision's 146.35 mW, and every check of
+both layouts passed. A second clean run of that commit beside it (r46b)
+gave the same routed layout, netlists and parasitics, and so did the
+earlier rehearsal r44. Commit 797cee2 replaced the flow's
+`optimize_mirroring`, which mirrored other cells in each run, by a
+mirroring in a fixed order (ninth-pass record, sections 11 and 12). r46's
+views, written again with the SDC views' derates sorted (commit fee8f94),
+are committed. The release run, one `make signoff` on a clean checkout of
+a commit that carries them, has not been made, so release 1.2 is not
+released. Section "Release 1.2 candidate" below gives the figures.
 
 The RTL was frozen at commit fe3fdbf (12 phases). Release 1.0 changed it twice:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
@@ -114,18 +115,19 @@ and the pass records.
 
 ## Release 1.2 candidate
 
-Run r38 is `make signoff SIGNOFF_LANES=2` on a clean clone of commit
-e26ca8c with an empty build folder (ninth-pass record, section 8). Run r43
-is the ECO stage, its views, its sign-off run with `--record`, its own
-checks and `power-frozen` on r38's build at commit c504655 (section 10).
-Their sign-off figures beside release 1.1's (r30, 6767116; its ECO
-revision's layout is r22's) are listed below.
+Run r46 is `make signoff SIGNOFF_LANES=2` on a clean clone of commit
+797cee2 with an empty build folder (ninth-pass record, section 12). Its
+figures beside release 1.1's (r30, 6767116; its ECO revision's layout is
+r22's) are listed below. The earlier candidate, r38 and its ECO revision
+r43, differed from r46 only in the orientation of a few cells and the
+routing that followed; its figures are in the ninth-pass record, sections
+8 and 10.
 
-| Figure | Specification | Release 1.1 base (r30) | Candidate base (r38, e26ca8c) | Release 1.1 ECO (r30) | Candidate ECO (r43, c504655) |
+| Figure | Specification | Release 1.1 base (r30) | Candidate base (r46, 797cee2) | Release 1.1 ECO (r30) | Candidate ECO (r46, 797cee2) |
 |---|---|---|---|---|---|
-| Power at the workload, TT | at most 149.0 mW | 155.68 mW | 146.32 mW (`power_mw`), 90.0 mW of it the SRAMs as counted | 155.72 mW | 146.35 mW |
-| Setup at SS, WNS | slack 0 or better | +5.7 ps | +0.06 ps | +5.9 ps | +2.0 ps |
-| Hold, worst corner | slack 0 or better (5 ps uncertainty; 10 ps in the ECO) | +2.2 ps at FF, +18.2 ps at SS | +4.1 ps at FF, +21.7 ps at SS | +1.9 ps at FF, +16.6 ps at SS | +0.55 ps at FF, +19.6 ps at SS |
+| Power at the workload, TT | at most 149.0 mW | 155.68 mW | 146.33 mW (`power_mw`), 90.0 mW of it the SRAMs as counted | 155.72 mW | 146.35 mW |
+| Setup at SS, WNS | slack 0 or better | +5.7 ps | +0.09 ps | +5.9 ps | +2.4 ps |
+| Hold, worst corner | slack 0 or better (5 ps uncertainty; 10 ps in the ECO) | +2.2 ps at FF, +18.2 ps at SS | +4.1 ps at FF, +23.0 ps at SS | +1.9 ps at FF, +16.6 ps at SS | +0.52 ps at FF, +19.6 ps at SS |
 | Max transition | 110 ps (80 ps on data nets in the ECO) | 0 pins over | 0 pins over | 0 pins over 80 ps, worst 78.0 ps | 0 pins over 80 ps, worst 77.6 ps |
 | Clock skew at SS (sign-off `clock_skew_ns`) | 40 ps | 37.4 ps | 37.0 ps | 37.4 ps | 37.0 ps |
 | Clock latency at SS (sign-off `clock_latency_ns`) | 300 ps | 279.3 ps | 273.1 ps | 279.3 ps | 273.1 ps |
@@ -136,25 +138,23 @@ revision's layout is r22's) are listed below.
 | Synthesized cells | -- | 107,608 | 99,078 | -- | -- |
 | Registers | -- | 6,767 | 5,569 | 6,767 | 5,569 |
 | Starting utilization | 50% | 50.6% | 46.2% (frozen core) | -- | -- |
-| Hold buffers | under 10% of cell area | 764 | 951 | 802 with the base's | 976 with the base's (0.54%) |
-| ECO changes | at most 3% of the base's instances moved | -- | -- | 119 added, 37 moved (0.03%) | 104 added (79 slew, 25 hold buffers), 9 resized, 11 swapped in Vt, 42 moved (0.04%) |
-| Own checks: clock skew, insertion, SRAM hold at FF | 40 ps, 300 ps, 10 ps | 38.1 ps, 294.5 ps, +15.7 ps | 39.0 ps, 290.5 ps, +15.9 ps (`runs/r38/own_checks.tsv`) | 38.1 ps, 294.5 ps, +15.7 ps | 39.0 ps, 290.5 ps, +15.9 ps (`runs/r43/own_checks_eco.tsv`) |
-| Bench, coverage, mutants, gatesim, equiv, rtl, LVS, DRC, routing, frozen | pass | pass | pass (r38's sign-off run) | pass | pass (r43's sign-off run, SIGNOFF PASS) |
+| Hold buffers | under 10% of cell area | 764 | 951 | 802 with the base's | 975 with the base's (0.54%) |
+| ECO changes | at most 3% of the base's instances moved | -- | -- | 119 added, 37 moved (0.03%) | 105 added (81 slew, 24 hold buffers), 9 resized, 15 swapped in Vt, 43 moved (0.04%) |
+| Own checks: clock skew, insertion, SRAM hold at FF | 40 ps, 300 ps, 10 ps | 38.1 ps, 294.5 ps, +15.7 ps | 39.0 ps, 290.4 ps, +16.2 ps (`runs/r46/own_checks.tsv`) | 38.1 ps, 294.5 ps, +15.7 ps | 39.0 ps, 290.4 ps, +16.2 ps (`runs/r46/own_checks_eco.tsv`) |
+| Bench, coverage, mutants, gatesim, equiv, rtl, LVS, DRC, routing, frozen | pass | pass | pass (r46's sign-off run) | pass | pass (r46's sign-off run) |
 
-r38's base sign-off run ended in SIGNOFF FAIL on three items, none of
-them in the layout: the committed views were release 1.1's (`rebuilt`),
-the pending row of the power goal had nothing left under it (`goals`), and
-`runs/signoff.csv` held release 1.1's figures (`record`). The views, the
-figures and the pending list now carry r38's, and `signoff run --only
-rebuilt` on r38's build with them passes 9 of 9; the base's whole run has
-not been repeated on them. Every later step of r38's base lane passed once
-the start-utilization fault was renewed (section 9 of the record). The ECO
-revision's sign-off of r43 ran whole, with its views committed, and ended
-in SIGNOFF PASS. Setup at SS is met by 0.06 ps in the base and hold at FF
-by 0.55 ps in the ECO revision, against release 1.1's 5.7 and 1.9 ps. The
-release run of release 1.2 is the next step.
+In r46 itself both sign-off runs ended in SIGNOFF FAIL on items outside
+the layout only: `rebuilt` in both, since the committed views were r38's
+and r43's, and `record` in the ECO revision, whose moved share (43 cells)
+lay 2.4% above r43's recorded one (42 cells), over the 2% allowed
+(`runs/r46/signoff_summary.txt`, `runs/r46/eco_signoff_summary.txt`).
+Every other check passed, and every other step of both lanes passed,
+faults included (`runs/r46/lanes.txt`). r46's views are committed; the sign-off of each revision has not yet been repeated with them.
+Setup at SS is met by 0.09 ps in the base and hold at FF by 0.52 ps in the
+ECO revision, against release 1.1's 5.7 and 1.9 ps. The release run of
+release 1.2 is the next step.
 
-![Placement by unit of the release 1.2 candidate, run r38](runs/r38/units_final.png)
+![Placement by unit of the release 1.2 candidate, run r46](runs/r46/units_final.png)
 
 Release 1.1's placement by unit is `runs/r34/units_release_1_1.png`.
 
@@ -197,7 +197,7 @@ Each stage restarts only when the content of its inputs changes.
 | `flow/` | synthesis settings and the OpenROAD stages |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | floorplan and scan check, own checks, scan shift and reset simulations, scan-enable timing, clock groups, IR feed points |
-| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl), those of the release 1.2 candidate (base r38, ECO r43), each found equal to its rebuild there: LEF, Liberty per corner for the functional mode and for scan shift, and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
+| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl), those of the release 1.2 candidate (base and ECO revision of r46), written again with the SDC views' derates sorted: LEF, Liberty per corner for the functional mode and for scan shift, and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
 | `runs/` | run table, run records, layout pictures |
 
 ## Checks in CI
@@ -245,17 +245,17 @@ its own key. The ECO stage's own frozen-wiring check (every clock wire,
 pin, macro and clock cell and both power nets against the base) failed on
 the ECO of r17 that rewired two clock nets (`runs/r17/eco_stop.txt`).
 
-| Step | What it holds | r22 | Candidate: base r38, ECO r43 |
+| Step | What it holds | r22 | Candidate: r46 |
 |---|---|---|---|
 | `reset-x` | Icarus, four-state: every register and SRAM word starts unknown, and `out_valid`, `out_type`, `out_data` and `scan_out` are never unknown from cycle 3 | pass | pass |
 | `scan-sim` | each chain traced in the final netlist and shifted with walking and random patterns, polarity from the traced length | 8 of 8 chains pass | 8 of 8 chains pass |
-| `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r22/own_checks.tsv`) | 11 of 11 pass (`runs/r38/own_checks.tsv`) |
-| `own-checks-eco` | the same checks on the ECO revision's database, with its own sign-off parasitics; hold buffers of both revisions | 11 of 11 pass (`runs/r22/own_checks_eco.tsv`) | 11 of 11 pass (`runs/r43/own_checks_eco.tsv`) |
-| `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints) | pass (5,576 endpoints; hold +5.7 ps at FF, `runs/r38/scan_enable.rpt`) |
-| `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r22/clock_groups.rpt` | `runs/r38/clock_groups.rpt` |
+| `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r22/own_checks.tsv`) | 11 of 11 pass (`runs/r46/own_checks.tsv`) |
+| `own-checks-eco` | the same checks on the ECO revision's database, with its own sign-off parasitics; hold buffers of both revisions | 11 of 11 pass (`runs/r22/own_checks_eco.tsv`) | 11 of 11 pass (`runs/r46/own_checks_eco.tsv`) |
+| `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints) | pass (5,576 endpoints; hold +5.7 ps at FF, `runs/r46/scan_enable.rpt`) |
+| `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r22/clock_groups.rpt` | `runs/r46/clock_groups.rpt` |
 | `check-halo` | no cell inside a macro halo on the legal placement (repair stage's database); fails on a cell moved into a halo (`check-halo-fault`) | pass, and its fault fails it (r30) | pass, and its fault fails it |
-| `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | pass (42,697 VDD and 42,903 VSS shapes) | pass (42,482 VDD and 42,688 VSS shapes), and its moved strap fails it (`runs/r43/power_frozen.txt`) |
-| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, closed M7 band in the abstract, moved strap, one fault per own-check key) | every fault fails its check: 11 own-check faults each fail their own check alone (`runs/r22/own_checks_fault.txt`), scan, reset and `scan_en` faults, the closed band and the moved strap fail as they should | every fault fails its check; the start-utilization fault failed to fail on r38's 46.2% start until it was renewed (commit c504655), then 11 of 11 (`runs/r38/own_checks_fault.txt`) |
+| `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | pass (42,697 VDD and 42,903 VSS shapes) | pass (42,482 VDD and 42,688 VSS shapes), and its moved strap fails it (`runs/r46/power_frozen.txt`) |
+| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, closed M7 band in the abstract, moved strap, one fault per own-check key) | every fault fails its check: 11 own-check faults each fail their own check alone (`runs/r22/own_checks_fault.txt`), scan, reset and `scan_en` faults, the closed band and the moved strap fail as they should | every fault fails its check: 11 of 11 own-check faults (`runs/r46/own_checks_fault.txt`), the start-utilization fault renewed for the 46.2% start (commit c504655) |
 
 Flat timing across levels does not apply: the engine is a single flat
 level, and sign-off times it whole.
@@ -268,31 +268,25 @@ extraction holds.
 ## Open items
 
 Release 1.1's one open target, the power goal of at most 149.0 mW, is met
-by the release 1.2 candidate in both revisions, at 146.32 mW (r38) and
-146.35 mW (r43) (ninth-pass record), so it is no longer listed in
+by the release 1.2 candidate in both revisions, at 146.33 mW and
+146.35 mW (r46; ninth-pass record), so it is no longer listed in
 `signoff/pending`. Release 1.2 is not yet signed off:
 
 - The release run, one `make signoff` on a clean checkout of a commit that
   carries both revisions' views, has not been made. A full run takes
   about four and a half hours on this machine.
-- The flow does not repeat itself exactly. In r44, a clean rebuild of
-  r38's commit inputs, `optimize_mirroring` at the end of the repair stage
-  gave two cells of the phase selection other orientations; global and
-  detailed routing then differed, and the base's sign-off failed
-  `rebuilt` on the capacitance of `out_data[34]` in the Liberty views
-  (0.1563 against 0.1580 fF, over the 1% allowed), with every other check
-  passing (`runs/r44/reproducibility.txt`). The global-route stage itself
-  repeated byte for byte in two more runs from r44's tree. Four runs of
-  the repair stage from one placed database gave four results with
-  `optimize_mirroring` and two equal ones without it (r45,
-  `runs/r45/mirroring_trial.txt`). Until that step repeats or is taken
-  out, committed views can only match the run that wrote them.
-- `signoff run --release` ran only on r38's base build with r38's views
-  committed (commit 5d38b9f), and passed with the lock compared
-  (`runs/r38/signoff_release_dry.txt`); it was not run on the ECO
-  revision.
-- Setup at SS is met by 0.06 ps in r38, against 5.7 ps in release 1.1;
-  hold at FF in the ECO revision by 0.55 ps, against 1.9 ps; the own
+- `signoff run --release` has not been run on r46's layout. On r38's
+  base, with r38's views committed, it passed (`runs/r38/signoff_release_dry.txt`).
+- The flow repeats its layout now that cells are mirrored in a fixed order
+  (commit 797cee2): r46 and r46b, two clean runs of one commit, wrote the
+  same clock-tree database, guides, routed DEF, netlists and parasitics,
+  equal to r44's too (`runs/r46/reproducibility.txt`). The ECO stage was
+  run once on that layout; whether it repeats was not tried. The SDC views
+  listed the SRAM cells' derates in another order in r46 than in r44;
+  they are now sorted (commit fee8f94), and r46's views were written again
+  with it.
+- Setup at SS is met by 0.09 ps in r46's base, against 5.7 ps in release
+  1.1; hold at FF in the ECO revision by 0.52 ps, against 1.9 ps; the own
   clock-skew check by 1.0 ps, against 1.9 ps. The worst setup paths are
   the tap bank's coefficient sums, which the FIR's registered pre-adds
   added to its update path; the ECO revision's worst hold path lies in
@@ -329,7 +323,7 @@ should also know:
 - The databases that OpenROAD writes from global routing on differ in
   their bytes from run to run, while the guides, DEF, netlists and
   extracted parasitics written from them are equal. The GDS carries its
-  stream date. Their recorded checksums are therefore those of r38 and r43.
+  stream date. Their recorded checksums are therefore those of r46.
 - Two source pairs repeat each other by design (the two SRAM wrappers and
   the two SRAM models, one per macro). In `flow/post_route.tcl` the
   wire-shape reader of the frozen-wiring check and that of the held clock
