@@ -93,7 +93,8 @@ File                     Contents                                     Size, r17 
 
 The committed views are kept under ``views/eq_engine/`` and
 ``views/eq_engine_eco/``. They were written from r46's routed databases,
-after the SDC views' derates were sorted. The large views are rebuilt from the routed
+after the SDC views' derates were sorted, and each revision's sign-off on
+r46's build found every committed view equal to its rebuild. The large views are rebuilt from the routed
 databases, and the checksum file identifies those of r46. The SPEF is written with an empty date, so a rebuild from the same
 database matches its checksum. The GDS carries the date it was streamed,
 so a new run of the flow gives it a new checksum.

@@ -569,6 +569,17 @@ sorted (commit fee8f94; r44's and r46's files are then equal), and r46's
 views of both revisions were written again with it on r46's build
 (``make views`` and ``make views-eco``) and committed.
 
+With those views in ``views/``, each revision's whole sign-off was run
+again on r46's build at commit fee8f94 with ``--record``: ``signoff run
+signoff/eq_engine.toml -j 7 --record`` ended in SIGNOFF PASS with 28
+checks, and ``signoff run signoff/eq_engine_eco.toml -j 8 --record``, in a
+copy of the clone that shares its build, in SIGNOFF PASS with 29, each
+with ``rebuilt`` 9 of 9 (``runs/r46/signoff_record_base.txt``,
+``runs/r46/signoff_record_eco.txt``). Their rows of ``runs/signoff.csv``
+are committed: the base's from the first run, the ECO revision's from the
+second. The locked files were not present, so ``lock`` was not compared,
+and ``record`` was written rather than compared.
+
 13. Not run or not met
 ======================
 

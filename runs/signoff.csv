@@ -8,15 +8,15 @@ eq_engine,die_area_um2,28742.4
 eq_engine,die_aspect,2
 eq_engine,excepted_endpoints,4
 eq_engine,exceptions,6
-eq_engine,hold_slack_ns,0.004053
+eq_engine,hold_slack_ns,0.004113
 eq_engine,max_delays_ns,4.943
 eq_engine,period_ns,0.943
-eq_engine,power_mw,146.324
-eq_engine,setup_slack_ns,6e-05
+eq_engine,power_mw,146.325
+eq_engine,setup_slack_ns,8.6e-05
 eq_engine,synth_cells,99078
 eq_engine,throughput_gbaud,1.06045
 eq_engine,timed_endpoints,23460
-eq_engine,wire_length_um,394005
+eq_engine,wire_length_um,394032
 eq_engine_eco,bench_cycles,7060
 eq_engine_eco,bench_loop_latency,39
 eq_engine_eco,bench_symbols_per_beat,1
@@ -26,13 +26,13 @@ eq_engine_eco,die_area_um2,28742.4
 eq_engine_eco,die_aspect,2
 eq_engine_eco,excepted_endpoints,4
 eq_engine_eco,exceptions,6
-eq_engine_eco,hold_slack_ns,0.000551
+eq_engine_eco,hold_slack_ns,0.000522
 eq_engine_eco,max_delays_ns,4.943
-eq_engine_eco,moved_share,0.000393671
+eq_engine_eco,moved_share,0.000403044
 eq_engine_eco,period_ns,0.943
-eq_engine_eco,power_mw,146.351
-eq_engine_eco,setup_slack_ns,0.001956
+eq_engine_eco,power_mw,146.353
+eq_engine_eco,setup_slack_ns,0.002388
 eq_engine_eco,synth_cells,106688
 eq_engine_eco,throughput_gbaud,1.06045
 eq_engine_eco,timed_endpoints,23460
-eq_engine_eco,wire_length_um,394044
+eq_engine_eco,wire_length_um,394073
