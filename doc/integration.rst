@@ -14,13 +14,15 @@ packets are specified in the Polkadot-EQ engine interface specification.
 Every figure below names the run that produced it. The tables marked as
 generated are written by ``scripts/integration_tables.tcl`` from the routed
 database (``make integration-tables``), so they follow the layout when a new
-run moves a pin. They were written from run r46, the full run of the
-release 1.2 candidate.
+run moves a pin. They were written from run r46, whose routed layout the
+release run of release 1.2, run r47, rebuilt byte for byte.
 
-These notes and the views in ``views/`` describe the release 1.2
-candidate: both revisions are those of run r46, whose ECO revision was
-made on its own routed base. The release run of release 1.2 has not
-been made, so these are not yet a signed-off release. Releases 1.0 and
+These notes and the views in ``views/`` describe release 1.2 (commit
+5c1576b, tag ``release-1.2``): both revisions are those of runs r46 and
+r47, equal in their routed DEF, netlists and parasitics, whose ECO
+revision was made on their own routed base. In r47, one ``make signoff``
+on a clean checkout beside the locked limits, both revisions ended in
+SIGNOFF PASS, and ``signoff run --release`` passed on both. Releases 1.0 and
 1.1 share one layout, described by these notes at tag ``release-1.1``.
 Against it, release 1.2 keeps the outline, the power grid, the ports and
 every pin but ``clk``, which the floorplan places over the registers'
@@ -55,8 +57,8 @@ supply pins and scan chains of sections 3 to 7 therefore hold for both
 revisions. Its timing views differ from the base's and must not be mixed
 with them.
 
-The ECO revision of the release 1.2 candidate is that of run r46, made on
-r46's routed base. It added 105 cells (81 buffers on data nets over 80 ps
+The ECO revision of release 1.2 is that of runs r46 and r47, made on
+their routed base. It added 105 cells (81 buffers on data nets over 80 ps
 and 24 hold buffers), resized 9 cells, swapped 15 to another Vt and moved
 43, 0.04% of the base's cells, and gave 298 nets to the router, which
 changed 9 more, with every clock wire kept. Its sign-off ended in SIGNOFF
@@ -93,8 +95,8 @@ File                     Contents                                     Size, r17 
 
 The committed views are kept under ``views/eq_engine/`` and
 ``views/eq_engine_eco/``. They were written from r46's routed databases,
-after the SDC views' derates were sorted, and each revision's sign-off on
-r46's build found every committed view equal to its rebuild. The large views are rebuilt from the routed
+after the SDC views' derates were sorted, and each revision's sign-off in
+the release run r47 found every committed view equal to its rebuild. The large views are rebuilt from the routed
 databases, and the checksum file identifies those of r46. The SPEF is written with an empty date, so a rebuild from the same
 database matches its checksum. The GDS carries the date it was streamed,
 so a new run of the flow gives it a new checksum.
@@ -199,7 +201,7 @@ data nets in the ECO revision. ``rst_n`` is asynchronous and enters a
 two-flop synchronizer. Its delay is bounded to one period and it has no
 hold check. Its low pulse must last at least 3 clock cycles.
 
-In the base's sign-off of run r46 the port registers lay within 10.8 ps of
+In the base's sign-off of run r47 the port registers lay within 10.8 ps of
 the mean arrival at SS, 10.3 ps at TT and 10.7 ps at FF, against an
 allowance of 47.15 ps. The ECO revision keeps the base's tree.
 
@@ -227,7 +229,7 @@ sign-off counts each SRAM at its Liberty power on the workload, 3.0 mW,
 plus 2 mW added in its configuration, about 5.0 mW and 90.0 mW for all 18,
 so the analysis loads the grid more than the requirements assume.
 
-In the sign-off of run r46 (base and ECO revision) the drop was
+In the sign-off of run r47 (base and ECO revision) the drop was
 2.21% (15.5 mV) on VDD and 1.81% (12.7 mV) on VSS, at 146.3 mW on the
 functional workload at TT, of which 90.0 mW are the SRAMs as counted. Power and drop are estimates, because the
 SRAM power is only what their Liberty views and the added 2 mW state. The drops of the engine and of the chip's
@@ -258,18 +260,14 @@ flop has only an inverting output.
 9. Open items
 =============
 
-The release 1.2 candidate is not yet a release: the release run, one
-``make signoff`` on a clean checkout and an empty build folder, has not
-been made on a commit that carries these views, and ``signoff run
---release`` has not been run on them. In run r46 both revisions' sign-off
-runs passed every check of the layout, and failed only on the views and
-recorded figures of the earlier candidate, which these views and figures
-replace. The project's own checks passed 11 of 11 on each revision's
-database. Those of the clock tree and the slacks are listed below; the ECO
-revision keeps the base's tree, so its clock figures are the base's.
+Release 1.2 has no open item: in the release run r47 both revisions
+ended in SIGNOFF PASS, and ``signoff run --release`` passed on both. The
+project's own checks passed 11 of 11 on each revision's database. Those of
+the clock tree and the slacks are listed below; the ECO revision keeps the
+base's tree, so its clock figures are the base's.
 
 =====================  ===========  ==============  ===============
-Item                   Goal         Base, run r46   ECO, run r46
+Item                   Goal         Base, run r47   ECO, run r47
 =====================  ===========  ==============  ===============
 Clock skew at SS       40 ps max    39.0 ps         39.0 ps
 Clock insertion at SS  300 ps max   290.4 ps        290.4 ps
@@ -295,6 +293,6 @@ The hand-off itself has these gaps:
   boundary is timed at the chip from the netlist, SPEF and shift SDC.
 - The SRAM timing views are typical only, so the sign-off figures of paths
   that touch an SRAM are estimates.
-- The kit has no antenna rules, so the sign-off of run r46 checked no
+- The kit has no antenna rules, so the sign-off of run r47 checked no
   antennas. Its DRC deck ran on 58 of the die's 288 windows, and its LVS
   traced the metal to the cell pins without extracting devices.

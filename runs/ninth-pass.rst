@@ -22,6 +22,9 @@ revision was made on its base in r43 (section 10). A clean rebuild, r44,
 did not repeat r38's routing, since one step of the flow does not repeat
 (section 11). With that step replaced, two clean runs of one commit, r46
 and r46b, gave the same layout, and r46 is the new candidate (section 12).
+The ECO stage repeated on r46's base (r46c), and the release run r47, on a
+clean clone of commit 5c1576b beside the locked limits, rebuilt r46's
+layouts and ended in SIGNOFF PASS for both revisions (section 13).
 A fourth
 change, the derotator's constants as radix-4 digits, was measured on the
 unit alone and is kept as a patch for a later release (section 6). The
@@ -62,6 +65,11 @@ r46    ``make signoff SIGNOFF_LANES=2`` on a clean clone of commit 797cee2,
        whose flow mirrors cells in a fixed order
 r46b   ``make gds`` on a second clean clone of commit 797cee2, beside r46
        on other cores, to compare the two layouts
+r46c   the ECO stage again on r46's routed base (commit 5c1576b), to compare
+       with r46's ECO revision
+r47    the release run: ``make signoff SIGNOFF_LANES=2`` on a clean clone of
+       commit 5c1576b beside the locked limits, then ``signoff run
+       --release`` on both revisions
 =====  ====================================================================
 
 2. Measurements of release 1.1
@@ -580,19 +588,50 @@ are committed: the base's from the first run, the ECO revision's from the
 second. The locked files were not present, so ``lock`` was not compared,
 and ``record`` was written rather than compared.
 
-13. Not run or not met
+13. The ECO stage again (r46c) and the release run (r47)
+========================================================
+
+r46c is the ECO stage alone, run again on r46's routed base at commit
+5c1576b (``flow/eco.tcl`` with ``ECO_BASE`` at r46's base database, on
+cores 7 to 14 at the ECO's fixed 8 threads, into a folder of its own),
+from 19:39 to 20:26 UTC. Its routed DEF, netlists, parasitics (their date
+aside), class report, router report and timing report are equal to those
+of r46's ECO stage; only the stage's run time differs
+(``runs/r46/eco_repeat.txt``). The ECO stage therefore repeats on one
+base, as the base flow does.
+
+r47 is the release run of release 1.2: ``make signoff SIGNOFF_LANES=2
+CPUS=0-6 THREADS=7 ROUTE_CPUS=0-7`` on a clean clone of commit 5c1576b,
+next to the locked limits, with an empty build folder, from 19:38 UTC.
+The base reached its GDS at 21:50 UTC and both lanes ended at 23:31
+UTC. Its guides, routed DEF, netlists and parasitics are equal to r46's
+in both revisions, and so are the sign-off figures of each revision's
+report (92 and 98), but for the RTL simulation's run time; the own
+checks, ``scan_en`` and clock-group reports and the ECO stage's report
+are r46's too, the stage's run time aside
+(``runs/r47/reproducibility.txt``).
+
+Both sign-off runs ended in SIGNOFF PASS: 30 checks for the base and 31
+for the ECO revision, with ``lock`` compared (3 of 3), ``rebuilt`` 9 of 9
+against the committed views and ``record`` compared with the figures in
+``runs/signoff.csv`` (``runs/r47/signoff_summary.txt``,
+``runs/r47/eco_signoff_summary.txt``). Every other step of both lanes
+passed, each fault failing its check (``runs/r47/lanes.txt``,
+``runs/r47/own_checks_fault.txt``, ``runs/r47/power_frozen.txt``); the own
+checks passed 11 of 11 on each revision (``runs/r47/own_checks.tsv``,
+``runs/r47/own_checks_eco.tsv``).
+
+On the same build and commit, ``signoff run signoff/eq_engine.toml
+--release -j 7`` and ``signoff run signoff/eq_engine_eco.toml --release
+-j 8`` ran side by side from 23:31 to 00:04 UTC: SIGNOFF PASS for both,
+with 30 checks for the base and 31 for the ECO revision, ``lock``,
+``rebuilt`` and ``record`` included
+(``runs/r47/signoff_release.txt``, ``runs/r47/eco_signoff_release.txt``).
+Commit 5c1576b is release 1.2 (tag ``release-1.2``).
+
+14. Not run or not met
 ======================
 
-* The release run of release 1.2, one ``make signoff`` on a clean checkout
-  of a commit that carries both revisions' views, was not made. A full
-  run takes about four and a half hours here. r46's views are committed
-  for it (section 12).
-* ``signoff run --release`` was not run on r46's layout. It ran only on
-  r38's base build, from a clone of commit 5d38b9f with the locked files
-  present: SIGNOFF PASS, 30 checks, lock and record included
-  (``runs/r38/signoff_release_dry.txt``).
-* The ECO stage ran once on r46's base; whether it repeats in a second
-  run was not tried. The base flow repeated in r46b.
 * Setup at SS is met by 0.09 ps in the base (release 1.1: 5.7 ps) and by
   2.4 ps in the ECO revision (5.9 ps); hold at FF by 0.52 ps in the ECO
   revision (1.9 ps); the own clock-skew check by 1.0 ps (1.9 ps).

@@ -64,6 +64,9 @@ r45    repair (trial)          12        -7.0         -96.1       --        not 
 r46    GDS, base sign-off      12        +0.09        0           +4.1      0           0       13,159
 r46    ECO, sign-off           12        +2.4         0           +0.52     --          0       13,167
 r46b   GDS (repeat of r46)     12        --           --          --        0           --      --
+r46c   ECO (repeat on r46)     12        --           --          --        --          0       13,167
+r47    GDS, base sign-off      12        +0.09        0           +4.1      0           0       13,159
+r47    ECO, sign-off           12        +2.4         0           +0.52     --          0       13,167
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -162,3 +165,10 @@ earlier candidate, and the ECO revision also on its recorded moved share.
 r46b, ``make gds`` on a second clean clone of the same commit beside it,
 wrote the same routed DEF, netlists and parasitics; its row has no
 sign-off figures, since none was run on it.
+r46c ran the ECO stage alone again on r46's routed base (commit 5c1576b)
+and wrote r46's ECO revision again; no sign-off was run on it, and its
+area is that of the equal database. r47, the release run of release 1.2,
+``make signoff SIGNOFF_LANES=2`` on a clean clone of commit 5c1576b beside
+the locked limits, rebuilt r46's layouts in both revisions and ended in
+SIGNOFF PASS for both, with ``signoff run --release`` run after it
+(ninth-pass record, section 13).

@@ -9,7 +9,7 @@ rotated back, adapts one tap position of all four filters each clock. It
 runs one 64-QAM symbol per polarization per clock at 1.06 GHz (943 ps) in
 ASAP7, as one flat hard block with 18 single-port SRAMs.
 
-![Placed and routed engine, run r22](runs/r22/routed.png)
+![Placement by unit of release 1.2, run r46, whose layout the release run r47 rebuilt byte for byte](runs/r46/units_final.png)
 
 **Release 1.0 is commit 8224c9c (tag `release-1.0`).** In run r22 one
 `make signoff` on a clean checkout of that commit and an empty build
@@ -37,25 +37,23 @@ every own check passing
 that item is open, and was not run. Commit 6af04c5 then runs CI's checks
 beside its flow.
 
-**Release 1.2 is in progress and not released.** Commit e26ca8c builds
-the phase search's test phases in pairs of opposite angle that share their
+**Release 1.2 is commit 5c1576b (tag `release-1.2`).** It builds the
+phase search's test phases in pairs of opposite angle that share their
 products, holds each polarization's squared distance to 512 before its
 register, and registers the FIR's pre-adds so that each complex product
 takes three multiplications, with every output bit for bit the same
-(ninth-pass record). The candidate layout is that of run r46, `make
-signoff SIGNOFF_LANES=2` on a clean clone of commit 797cee2 with an empty
-build folder: the base's sign-off read 146.33 mW on the workload against
-the goal of 149.0 mW and the ECO revision's 146.35 mW, and every check of
-both layouts passed. A second clean run of that commit beside it (r46b)
-gave the same routed layout, netlists and parasitics, and so did the
-earlier rehearsal r44. Commit 797cee2 replaced the flow's
-`optimize_mirroring`, which mirrored other cells in each run, by a
-mirroring in a fixed order (ninth-pass record, sections 11 and 12). r46's
-views, written again with the SDC views' derates sorted (commit fee8f94),
-and its recorded figures are committed; with them each revision's sign-off
-on r46's build ended in SIGNOFF PASS. The release run, one `make signoff` on a clean checkout of
-a commit that carries them, has not been made, so release 1.2 is not
-released. Section "Release 1.2 candidate" below gives the figures.
+(ninth-pass record). Its flow mirrors cells in a fixed order, so that a
+clean run repeats its layout (commit 797cee2). In run r47 one `make
+signoff SIGNOFF_LANES=2` on a clean checkout of that commit, beside the
+locked limits, and an empty build folder built both revisions. Both ended
+in SIGNOFF PASS, the locked limits compared, with 146.33 mW and 146.35 mW
+on the workload against the goal of at most 149.0 mW, and every own check
+and fault step passed. `signoff run --release` then passed on both, with
+30 checks for the base and 31 for the ECO revision
+(`runs/r47/signoff_release.txt`, `runs/r47/eco_signoff_release.txt`).
+r47's routed DEF, netlists and parasitics equal those of r46 byte for
+byte in both revisions (`runs/r47/reproducibility.txt`). Later commits
+add only records.
 
 The RTL was frozen at commit fe3fdbf (12 phases). Release 1.0 changed it twice:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
@@ -71,60 +69,59 @@ starting utilization in that core is 46.2%.
 ## Targets and results
 
 Each figure names the run and commit that produced it (records in
-`runs/`). Run r22 is `make signoff SIGNOFF_LANES=2` on a clean clone of
-commit 8224c9c with an empty build folder (the seventh-pass record). Its
-netlists, routed DEF and extracted parasitics equal those of r19 byte for
-byte, in both revisions.
-The base's figures come from its sign-off run (recorded in
-`runs/signoff.csv`) and the own checks on its database, those of the ECO
-revision from its own sign-off run (recorded too), the own checks on its
-database and the ECO stage's report (`build/eq_engine_eco/eco.rpt`).
+`runs/`). The figures below are release 1.2's, from run r47: `make signoff
+SIGNOFF_LANES=2` on a clean clone of commit 5c1576b beside the locked
+limits, with an empty build folder (ninth-pass record, section 13). The
+base's figures come from its sign-off run (recorded in `runs/signoff.csv`)
+and the own checks on its database, those of the ECO revision from its own
+sign-off run (recorded too), the own checks on its database and the ECO
+stage's report (`build/eq_engine_eco/eco.rpt`). Releases 1.0 and 1.1
+(runs r22 and r30) are compared with it in section "Release 1.2 against
+release 1.1" below.
 
-| Target | Specification | Base `eq_engine` (r30, 6767116; r22 the same) | ECO `eq_engine_eco` (r22, 8224c9c; r30 the same layout) |
+| Target | Specification | Base `eq_engine` (r47, 5c1576b) | ECO `eq_engine_eco` (r47, 5c1576b) |
 |---|---|---|---|
 | Function, bench on RTL | every run passes | 11 of 11 bench items pass | 11 of 11 |
 | Bench on the synthesized and final netlists | 8 runs from 4 starts each | 16 of 16 pass (`gatesim`) | 16 of 16 |
 | Throughput | 1.06 GBd per polarization | 1.000 symbols per beat, 1.0604 GBd at 943 ps | the same |
 | Adaptation loop | 44 clocks or fewer | 39 (own check `loop_latency`) | 39 |
-| Coverage, lines and branches | 90% | 99.7% of lines, 98.1% of branches | the same |
+| Coverage, lines and branches | 90% | 99.7% of lines, 98.2% of branches | the same |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | the same |
-| Logic cells | about 52,000 (ceiling 104,000) | 101,959 logic cells; 107,608 synthesized cells in all | 101,990 logic cells |
-| Setup at SS, routed, WNS and TNS | slack 0 or better | +5.7 ps, TNS 0, both modes | +5.9 ps, TNS 0, both modes |
-| Hold, routed, both modes | slack 0 or better (5 ps uncertainty; 10 ps in the ECO) | +2.2 ps at FF, +18.2 ps at SS | +1.9 ps at FF (func; +1.9 ps in shift), +16.6 ps at SS, +7.7 ps at TT |
-| Max transition | 110 ps (80 ps on data nets in the ECO) | 0 pins over at any corner; worst 90.8 ps at SS on a data pin, 67.4 ps at FF on a clock-leaf input | 0 pins over 80 ps at any corner, clock pins held to 80 ps as well; worst data pin 78.0 ps at SS, worst clock pin 67.4 ps at FF |
-| Clock-pin slew at TT | 60 ps | 50.0 ps | 50.0 ps |
-| Clock skew at SS | 40 ps | 38.1 ps (own check `clock_skew`); sign-off's port-register skew 13.9 ps | 38.1 ps; port-register skew 13.9 ps |
-| Clock insertion at SS, from the clk pin | 300 ps | 294.5 ps (own check `clock_insertion`) | 294.5 ps (clock tree frozen) |
-| SRAM hold at FF under 10 ps of uncertainty (R13) | 10 ps | +15.7 ps (own check `sram_hold_ff`) | +15.7 ps |
-| SLVT share of cells | 32% at most | 15.6% | 15.6% |
-| Hold buffers, both revisions | under 10% of cell area | 0.38% (764 buffers, 55.7 um2) | 0.39% for both revisions together (802 buffers, 58.5 of 14,830.1 um2) |
+| Logic cells | about 52,000 (ceiling 104,000) | 94,050 logic cells; 99,078 synthesized cells in all | 94,092 logic cells |
+| Setup at SS, routed, WNS and TNS | slack 0 or better | +0.09 ps, TNS 0 (func); +1,850.1 ps in shift | +2.4 ps, TNS 0 (func); +1,849.0 ps in shift |
+| Hold, routed, both modes | slack 0 or better (5 ps uncertainty; 10 ps in the ECO) | +4.1 ps at FF, +23.0 ps at SS, +9.5 ps at TT | +0.52 ps at FF (func and shift), +19.6 ps at SS, +8.8 ps at TT |
+| Max transition | 110 ps (80 ps on data nets in the ECO) | 0 pins over at any corner; worst 94.5 ps at SS, on the sample delay's clock-gate test enable | 0 pins over 80 ps at any corner, clock pins held to 80 ps as well; worst 77.6 ps at SS on a data pin |
+| Clock-pin slew at TT | 60 ps | 43.4 ps | 43.4 ps |
+| Clock skew at SS | 40 ps | 39.0 ps (own check `clock_skew`, SRAM clock pins aside); sign-off's `clock_skew_ns` 37.0 ps, port-register skew 10.8 ps | 39.0 ps; 37.0 ps; 10.8 ps |
+| Clock insertion at SS, from the clk pin | 300 ps | 290.4 ps (own check `clock_insertion`); sign-off's `clock_latency_ns` 273.1 ps | 290.4 ps (clock tree frozen) |
+| SRAM hold at FF under 10 ps of uncertainty (R13) | 10 ps | +16.2 ps (own check `sram_hold_ff`) | +16.2 ps |
+| SLVT share of cells | 32% at most | 14.6% | 14.6% |
+| Hold buffers, both revisions | under 10% of cell area | 0.53% (951 buffers, 69.3 of 13,158.6 um2) | 0.54% for both revisions together (975 buffers, 71.1 of 13,167.4 um2) |
 | Die outline | 239.760 x 119.880 um (frozen) | 239.760 x 119.880 um, aspect 2.000 (`goals`) | the same (`frozen`) |
-| Utilization, start and routed | 50%, below 70% per bin | 50.6% and 58.4%; regions 58.5%, 57.4%, 57.1%; worst 10 um bin 65.8% | 58.4% routed; regions 58.5%, 57.5%, 57.1%; worst bin 66.2% |
+| Utilization, start and routed | 50%, below 70% per bin | 46.2% (frozen core) and 52.4%; regions 51.9%, 53.0%, 46.7%; worst 10 um bin 64.2% | 52.4% routed; regions 52.0%, 53.1%, 46.7%; worst bin 64.3% |
 | M7 held for FEC buses | one third | 0.3333 of the core width, no engine shape inside | the same |
-| Static IR drop | 3% per rail, 2 mW per SRAM assumed | 2.29% on VDD, 1.86% on VSS, with each SRAM counted at about 5.0 mW | 2.29% on VDD, 1.86% on VSS, same feed points |
-| Power at the workload | at most 149.0 mW (release 1.1) | 155.7 mW at TT, 90.0 mW of it the 18 SRAMs as counted (3.0 mW Liberty plus 2 mW added each); goal missed, pending | 155.7 mW at TT; goal missed, pending |
+| Static IR drop | 3% per rail, 2 mW per SRAM assumed | 2.21% on VDD, 1.81% on VSS, with each SRAM counted at about 5.0 mW | 2.21% on VDD, 1.81% on VSS, same feed points |
+| Power at the workload | at most 149.0 mW (release 1.1) | 146.33 mW at TT (`power_mw`), 90.0 mW of it the 18 SRAMs as counted (3.0 mW Liberty plus 2 mW added each) | 146.35 mW at TT |
 | Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | 0 router markers; DRC and LVS pass |
 | Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | ECO netlist = base's final netlist (`equiv`); RTL against it passes (`rtl`) |
-| Frozen base | clock tree, pins, pin order, outline, logic, power grid | -- | 0 changes in each (`frozen`, M8 to M9); every power shape on M1 to M7 equal (`make power-frozen`); all 376 clock wires equal (ECO stage) |
-| `scan_en` on the 4 ns test clock | slack 0 or better, 110 ps | setup +1,603.1 ps, hold +44.1 ps at SS and +6.9 ps at FF, worst slew 60.6 ps (`make scan-enable`) | -- |
-| ECO changes | at most 3% of the base's instances moved | -- | 119 cells added (81 slew buffers, 38 hold buffers), 4 resized, 13 swapped in Vt, 0 removed, 37 moved: 0.03% of the base's cells (goal `moved_share` 0.00031); 337 nets given to the router and 17 more changed by it (sign-off counts 347 nets rerouted) |
+| Frozen base | clock tree, pins, pin order, outline, logic, power grid | -- | 0 changes in each (`frozen`, M8 to M9); every power shape on M1 to M7 equal (`make power-frozen`, 42,482 VDD and 42,688 VSS shapes); 333 clock nets, 153 pins and 350 macro and clock cells equal (ECO stage) |
+| `scan_en` on the 4 ns test clock | slack 0 or better, 110 ps | setup +1,616.7 ps, hold +29.3 ps at SS and +5.7 ps at FF, worst slew 94.5 ps (`make scan-enable`) | -- |
+| ECO changes | at most 3% of the base's instances moved | -- | 105 cells added (81 slew buffers, 24 hold buffers), 9 resized, 15 swapped in Vt, 0 removed, 43 moved: 0.04% of the base's cells (goal `moved_share` 0.00040); 298 nets given to the router (sign-off counts 299 nets rerouted) |
 
-The sign-off summaries, worst paths, own checks, clock groups and
-`scan_en` report of r22 are in `runs/r22/`, its record in
-`runs/seventh-pass.rst`. Earlier runs (r10 to r21) are in `runs/table.rst`
-and the pass records.
+The sign-off summaries, release runs, own checks, clock groups, `scan_en`
+report and ECO stage report of r47 are in `runs/r47/`; the power by unit
+and the placement picture of the same layout in `runs/r46/`. Earlier runs are
+in `runs/table.rst` and the pass records.
 
-## Release 1.2 candidate
+## Release 1.2 against release 1.1
 
-Run r46 is `make signoff SIGNOFF_LANES=2` on a clean clone of commit
-797cee2 with an empty build folder (ninth-pass record, section 12). Its
-figures beside release 1.1's (r30, 6767116; its ECO revision's layout is
-r22's) are listed below. The earlier candidate, r38 and its ECO revision
-r43, differed from r46 only in the orientation of a few cells and the
-routing that followed; its figures are in the ninth-pass record, sections
-8 and 10.
+Release 1.2's figures (r47, commit 5c1576b; its layout is r46's, byte for
+byte) beside release 1.1's (r30, commit 6767116; its ECO revision's layout
+is r22's). The earlier candidate, r38 and its ECO revision r43, differed
+from r46 only in the orientation of a few cells and the routing that
+followed; its figures are in the ninth-pass record, sections 8 and 10.
 
-| Figure | Specification | Release 1.1 base (r30) | Candidate base (r46, 797cee2) | Release 1.1 ECO (r30) | Candidate ECO (r46, 797cee2) |
+| Figure | Specification | Release 1.1 base (r30) | Release 1.2 base (r47, 5c1576b) | Release 1.1 ECO (r30) | Release 1.2 ECO (r47, 5c1576b) |
 |---|---|---|---|---|---|
 | Power at the workload, TT | at most 149.0 mW | 155.68 mW | 146.33 mW (`power_mw`), 90.0 mW of it the SRAMs as counted | 155.72 mW | 146.35 mW |
 | Setup at SS, WNS | slack 0 or better | +5.7 ps | +0.09 ps | +5.9 ps | +2.4 ps |
@@ -141,23 +138,20 @@ routing that followed; its figures are in the ninth-pass record, sections
 | Starting utilization | 50% | 50.6% | 46.2% (frozen core) | -- | -- |
 | Hold buffers | under 10% of cell area | 764 | 951 | 802 with the base's | 975 with the base's (0.54%) |
 | ECO changes | at most 3% of the base's instances moved | -- | -- | 119 added, 37 moved (0.03%) | 105 added (81 slew, 24 hold buffers), 9 resized, 15 swapped in Vt, 43 moved (0.04%) |
-| Own checks: clock skew, insertion, SRAM hold at FF | 40 ps, 300 ps, 10 ps | 38.1 ps, 294.5 ps, +15.7 ps | 39.0 ps, 290.4 ps, +16.2 ps (`runs/r46/own_checks.tsv`) | 38.1 ps, 294.5 ps, +15.7 ps | 39.0 ps, 290.4 ps, +16.2 ps (`runs/r46/own_checks_eco.tsv`) |
-| Bench, coverage, mutants, gatesim, equiv, rtl, LVS, DRC, routing, frozen | pass | pass | pass (r46's sign-off run) | pass | pass (r46's sign-off run) |
+| Own checks: clock skew, insertion, SRAM hold at FF | 40 ps, 300 ps, 10 ps | 38.1 ps, 294.5 ps, +15.7 ps | 39.0 ps, 290.4 ps, +16.2 ps (`runs/r47/own_checks.tsv`) | 38.1 ps, 294.5 ps, +15.7 ps | 39.0 ps, 290.4 ps, +16.2 ps (`runs/r47/own_checks_eco.tsv`) |
+| Bench, coverage, mutants, gatesim, equiv, rtl, LVS, DRC, routing, frozen | pass | pass | pass (r47's sign-off run) | pass | pass (r47's sign-off run) |
 
-In r46 itself both sign-off runs ended in SIGNOFF FAIL on items outside
-the layout only: `rebuilt` in both, since the committed views were r38's
-and r43's, and `record` in the ECO revision, whose moved share (43 cells)
-lay 2.4% above r43's recorded one (42 cells), over the 2% allowed
-(`runs/r46/signoff_summary.txt`, `runs/r46/eco_signoff_summary.txt`).
-Every other check passed, and every other step of both lanes passed,
-faults included (`runs/r46/lanes.txt`). With r46's views in place (written again with the SDC derates sorted), each revision's whole sign-off was run again on r46's build with `--record`, at commit fee8f94: SIGNOFF PASS with 28 checks for the base and 29 for the ECO revision, `rebuilt` 9 of 9 in each; they wrote the figures now in `runs/signoff.csv` (`runs/r46/signoff_record_base.txt`, `runs/r46/signoff_record_eco.txt`). The locked files were not present there, and `record` was written, not compared.
-Setup at SS is met by 0.09 ps in the base and hold at FF by 0.52 ps in the
-ECO revision, against release 1.1's 5.7 and 1.9 ps. The release run of
-release 1.2 is the next step.
+In r47 both sign-off runs of `make signoff` ended in SIGNOFF PASS, with
+30 checks for the base and 31 for the ECO revision, `lock` and `record`
+compared, and every other step of both lanes passed, faults included
+(`runs/r47/signoff_summary.txt`, `runs/r47/eco_signoff_summary.txt`,
+`runs/r47/lanes.txt`). Setup at SS is met by 0.09 ps in the base and hold
+at FF by 0.52 ps in the ECO revision, against release 1.1's 5.7 and
+1.9 ps. These thinner margins are listed under "Open items".
 
-![Placement by unit of the release 1.2 candidate, run r46](runs/r46/units_final.png)
-
-Release 1.1's placement by unit is `runs/r34/units_release_1_1.png`.
+The placement by unit of release 1.2 heads this file. Release 1.1's
+placement by unit is `runs/r34/units_release_1_1.png`, and the routed
+layout of releases 1.0 and 1.1 is `runs/r22/routed.png`.
 
 ## Tools
 
@@ -198,7 +192,7 @@ Each stage restarts only when the content of its inputs changes.
 | `flow/` | synthesis settings and the OpenROAD stages |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | floorplan and scan check, own checks, scan shift and reset simulations, scan-enable timing, clock groups, IR feed points |
-| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl), those of the release 1.2 candidate (base and ECO revision of r46), written again with the SDC views' derates sorted: LEF, Liberty per corner for the functional mode and for scan shift, and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
+| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl), those of release 1.2 (base and ECO revision of r46, written again with the SDC views' derates sorted, which r47 rebuilt equal): LEF, Liberty per corner for the functional mode and for scan shift, and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
 | `runs/` | run table, run records, layout pictures |
 
 ## Checks in CI
@@ -246,17 +240,17 @@ its own key. The ECO stage's own frozen-wiring check (every clock wire,
 pin, macro and clock cell and both power nets against the base) failed on
 the ECO of r17 that rewired two clock nets (`runs/r17/eco_stop.txt`).
 
-| Step | What it holds | r22 | Candidate: r46 |
+| Step | What it holds | r22 (release 1.0) | r47 (release 1.2) |
 |---|---|---|---|
 | `reset-x` | Icarus, four-state: every register and SRAM word starts unknown, and `out_valid`, `out_type`, `out_data` and `scan_out` are never unknown from cycle 3 | pass | pass |
 | `scan-sim` | each chain traced in the final netlist and shifted with walking and random patterns, polarity from the traced length | 8 of 8 chains pass | 8 of 8 chains pass |
-| `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r22/own_checks.tsv`) | 11 of 11 pass (`runs/r46/own_checks.tsv`) |
-| `own-checks-eco` | the same checks on the ECO revision's database, with its own sign-off parasitics; hold buffers of both revisions | 11 of 11 pass (`runs/r22/own_checks_eco.tsv`) | 11 of 11 pass (`runs/r46/own_checks_eco.tsv`) |
-| `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints) | pass (5,576 endpoints; hold +5.7 ps at FF, `runs/r46/scan_enable.rpt`) |
-| `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r22/clock_groups.rpt` | `runs/r46/clock_groups.rpt` |
+| `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r22/own_checks.tsv`) | 11 of 11 pass (`runs/r47/own_checks.tsv`) |
+| `own-checks-eco` | the same checks on the ECO revision's database, with its own sign-off parasitics; hold buffers of both revisions | 11 of 11 pass (`runs/r22/own_checks_eco.tsv`) | 11 of 11 pass (`runs/r47/own_checks_eco.tsv`) |
+| `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints) | pass (5,576 endpoints; hold +5.7 ps at FF, `runs/r47/scan_enable.rpt`) |
+| `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r22/clock_groups.rpt` | `runs/r47/clock_groups.rpt` |
 | `check-halo` | no cell inside a macro halo on the legal placement (repair stage's database); fails on a cell moved into a halo (`check-halo-fault`) | pass, and its fault fails it (r30) | pass, and its fault fails it |
-| `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | pass (42,697 VDD and 42,903 VSS shapes) | pass (42,482 VDD and 42,688 VSS shapes), and its moved strap fails it (`runs/r46/power_frozen.txt`) |
-| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, closed M7 band in the abstract, moved strap, one fault per own-check key) | every fault fails its check: 11 own-check faults each fail their own check alone (`runs/r22/own_checks_fault.txt`), scan, reset and `scan_en` faults, the closed band and the moved strap fail as they should | every fault fails its check: 11 of 11 own-check faults (`runs/r46/own_checks_fault.txt`), the start-utilization fault renewed for the 46.2% start (commit c504655) |
+| `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | pass (42,697 VDD and 42,903 VSS shapes) | pass (42,482 VDD and 42,688 VSS shapes), and its moved strap fails it (`runs/r47/power_frozen.txt`) |
+| `*-fault` | each check fails on its fault input (broken and inverted chain, missing reset, late `scan_en`, closed M7 band in the abstract, moved strap, one fault per own-check key) | every fault fails its check: 11 own-check faults each fail their own check alone (`runs/r22/own_checks_fault.txt`), scan, reset and `scan_en` faults, the closed band and the moved strap fail as they should | every fault fails its check: 11 of 11 own-check faults (`runs/r47/own_checks_fault.txt`), the start-utilization fault renewed for the 46.2% start (commit c504655) |
 
 Flat timing across levels does not apply: the engine is a single flat
 level, and sign-off times it whole.
@@ -269,24 +263,17 @@ extraction holds.
 ## Open items
 
 Release 1.1's one open target, the power goal of at most 149.0 mW, is met
-by the release 1.2 candidate in both revisions, at 146.33 mW and
-146.35 mW (r46; ninth-pass record), so it is no longer listed in
-`signoff/pending`. Release 1.2 is not yet signed off:
+by release 1.2 in both revisions, at 146.33 mW and 146.35 mW (r47), so it
+is no longer listed in `signoff/pending`, which is empty. No check of
+release 1.2 is skipped or waived. What is thin or left undone:
 
-- The release run, one `make signoff` on a clean checkout of a commit that
-  carries both revisions' views, has not been made. A full run takes
-  about four and a half hours on this machine.
-- `signoff run --release` has not been run on r46's layout. On r38's
-  base, with r38's views committed, it passed (`runs/r38/signoff_release_dry.txt`).
 - The flow repeats its layout now that cells are mirrored in a fixed order
-  (commit 797cee2): r46 and r46b, two clean runs of one commit, wrote the
-  same clock-tree database, guides, routed DEF, netlists and parasitics,
-  equal to r44's too (`runs/r46/reproducibility.txt`). The ECO stage was
-  run once on that layout; whether it repeats was not tried. The SDC views
-  listed the SRAM cells' derates in another order in r46 than in r44;
-  they are now sorted (commit fee8f94), and r46's views were written again
-  with it.
-- Setup at SS is met by 0.09 ps in r46's base, against 5.7 ps in release
+  (commit 797cee2): r46, r46b and r47, clean runs of two commits with the
+  same flow, wrote the same routed DEF, netlists and parasitics, and the
+  ECO stage, run twice on r46's base (r46 and r46c) and once more in r47,
+  wrote the same ECO revision each time (`runs/r46/reproducibility.txt`,
+  `runs/r46/eco_repeat.txt`, `runs/r47/reproducibility.txt`).
+- Setup at SS is met by 0.09 ps in the base, against 5.7 ps in release
   1.1; hold at FF in the ECO revision by 0.52 ps, against 1.9 ps; the own
   clock-skew check by 1.0 ps, against 1.9 ps. The worst setup paths are
   the tap bank's coefficient sums, which the FIR's registered pre-adds
@@ -311,7 +298,8 @@ should also know:
   (ABC on one core) and global placement take most of it.
 - The leaf balance of the tree stage does not converge in four rounds
   (23 leaves still resized in the fourth); eight rounds did no better.
-  Skew and insertion meet their goals by 1.9 and 5.5 ps only.
+  Skew and insertion meet their goals by 1.0 and 9.6 ps (own checks,
+  r47).
 - `repair_timing` on a routed database crashes on its first edit unless an
   incremental global route is open (global router's dirty-net callback).
   The flow opens one first.
@@ -330,3 +318,6 @@ should also know:
   wire-shape reader of the frozen-wiring check and that of the held clock
   wiring repeat their ten lines of iterator set-up. The first serves the
   base's post-route repair, whose scripts stay as signed off.
+- `duplicates` lists the rotator pair test's reference copy of release
+  1.1's rotator against the RTL's helper functions; the copy is kept as it
+  was released, since the test compares the paired rotators with it.
