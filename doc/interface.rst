@@ -128,7 +128,10 @@ Opcode   Name         Effect
 5        TAP_READ     Reads one tap: argument bits 1:0 name the filter (0 XX, 1 XY,
                       2 YX, 3 YY), bits 3:2 the position (0 to 2)
 6        PHASE_READ   Reads the phase index applied to the latest valid symbol
-7 to 15  (reserved)   None, replied as a NOP
+7        QUALITY_READ Reads the quality of the decision applied to the latest valid
+                      symbol: its window's smallest sum and valid-symbol count.
+                      Release 1.3 revisions only; release 1.2's base replies as a NOP
+8 to 15  (reserved)   None, replied as a NOP
 =======  ===========  ================================================================
 
 After reset the step size is 4 and the taps run.
@@ -157,6 +160,12 @@ TAP_READ      Tap I in 23:8 and tap Q in 39:24, as the tap stands in cycle *n* +
               Position 3 reads zero
 PHASE_READ    Phase index p = B x q + b in 14:8 (section 6.5 of the engine
               specification), zero above. After reset with no valid symbol yet, p = B x 0 + floor(B/2)
+QUALITY_READ  Quality sum S* in bits 8 and up (W + 5 bits: 19:8 at B = 12, 15:8 at
+              B = 24), zero up to bit 19; quality count N (0 to 32) in 25:20 at
+              every B; zero above (section 6.6 of the engine specification). Both
+              are those of the slot whose phase index PHASE_READ in the same
+              cycle would read. After reset with no valid symbol yet, both are
+              zero. Release 1.3 revisions only
 Any other     Step size mu in 11:8 and the freeze bit in 12, as they stand in
               cycle *n* + 2 (after this packet's own effect), zero above
 ============  ======================================================================
@@ -191,6 +200,24 @@ below.
        (section 3.2 of the engine specification).
    * - Beats while the internal reset is active
      - Ignored. No output, reply or tap change results from them.
+   * - QUALITY_READ and PHASE_READ in consecutive cycles, either first
+     - Both read the decision of one slot, the latest valid symbol before
+       the first of them, so the phase index and the quality belong
+       together. Each packet's own slot is a bubble within 15 slots after
+       that symbol, so it lies in its window and counts 0 in S* and N.
+   * - QUALITY_READ in the first cycle after reset
+     - Sum and count read zero, as no valid symbol has been decided.
+   * - QUALITY_READ between a bubble and a symbol
+     - It reads the decision of the latest valid symbol before it; bubbles
+       hold the quality as they hold the phase.
+   * - QUALITY_READ across a phase slip (q changes)
+     - The sum and count are those of the same slot as the phase index read
+       in that cycle; a slip changes neither the definition of S* nor N.
+   * - A burst of QUALITY_READ packets
+     - Each is answered in its own slot, and every reply reads the quality
+       of the latest valid symbol before the burst. That symbol's window
+       reaches 15 slots past it, so each packet among those 15 slots is a
+       bubble in it and lowers N by one against a burst-free stream.
 
 5. Reset at the ports
 =====================

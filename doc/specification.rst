@@ -244,6 +244,24 @@ On every other slot both are held, so a bubble carries the held phase. The
 phase index of a slot is p = B x q + b_prev after this step. After reset,
 q = 0 and b_prev = floor(B / 2).
 
+6.6 Quality of the decision
+---------------------------
+
+This section holds for the revisions of release 1.3 (section 14). On every
+valid symbol slot *m*, with b_prev and q, the engine also keeps
+
+* the quality sum S*, the smallest window sum S_b* of section 6.4 that
+  decided slot *m* (W + 5 bits), and
+* the quality count N, the number of valid symbols among the slots *m* - 16
+  to *m* + 15 of that window (0 to 32, 6 bits).
+
+Bubbles, configuration slots and slots before the last reset count 0 in the
+sums and are not counted in N, so S* / N is the mean distance of the
+window's valid symbols, and N = 0 means no measurement. On every other slot
+both are held. After reset, S* = 0 and N = 0. The opcode ``QUALITY_READ``
+of the interface specification reads both, for the same slot whose phase
+index ``PHASE_READ`` reads.
+
 7. Derotator, slicer and error
 ==============================
 
@@ -347,6 +365,7 @@ Slicing, distance and quantizing            2          *n* + 10
 Running sum                                 1          *n* + 11
 Half window (15 later symbols)              15         *n* + 26
 Argmin                                      2          *n* + 28
+Quality sum and count (section 6.6)         1          *n* + 29
 Unwrap                                      1          *n* + 29
 Derotation                                  2          *n* + 31
 Slicing and error                           1          *n* + 32
@@ -551,4 +570,31 @@ reset          Resets of the minimum length in mid-traffic and among packets, an
 latency        The adaptation loop, measured from the ports and held to 44 clocks
 start          A random start and a reset with no configuration, after which the
                taps must adapt
+quality        Release 1.3 revisions only: ``QUALITY_READ`` in read bursts, with
+               periodic gaps, after reset, across a phase slip and met with
+               ``PHASE_READ``, each reply's sum and count checked
 =============  ====================================================================
+
+14. Revisions
+=============
+
+Three revisions are signed off, each with its own configuration and the
+same limits.
+
+=================  ===========================================================  ==============
+Revision           What it is                                                   QUALITY_READ
+=================  ===========================================================  ==============
+``eq_engine``      Release 1.2's base, built from ``rtl/``                      no (a NOP)
+``eq_engine_feco`` The functional ECO of release 1.3: the routed base with the   yes
+                   quality readback of section 6.6, made as a script on the
+                   base's routed database from the RTL patch in ``eco/``
+``eq_engine_eco``  The hold and transition ECO (10 ps hold uncertainty, 80 ps    yes
+                   data transition), made on ``eq_engine_feco``
+=================  ===========================================================  ==============
+
+The base's RTL, bench and cases stay as release 1.2 has them, so that the
+base's database is rebuilt from them. The RTL, model, case generator and
+bench of the release 1.3 revisions are those of ``rtl/``, ``model/``,
+``tb/`` and ``tests/`` with the patch applied, and their bench runs every
+run of section 13, the ``quality`` run included, with opcode 7 replied as
+section 3.3 of the interface specification gives.
