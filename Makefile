@@ -539,3 +539,4 @@ include flow/eco.mk
 include flow/views.mk
 include flow/scan_enable.mk
 include flow/clock_groups.mk
+include flow/feco_src.mk
