@@ -540,3 +540,4 @@ include flow/views.mk
 include flow/scan_enable.mk
 include flow/clock_groups.mk
 include flow/feco_src.mk
+include flow/feco_check.mk

@@ -54,7 +54,10 @@ if {[llength $missing]} {
 #------------------------------------------------------------------------------
 
 # Kind and the object that it names. Each line holds kind, object, name
-# and detail, tab-separated; the detail may be empty
+# and detail, tab-separated, and the detail may be empty. The details of
+# cone_pin, scan_input and repair_cell read "old -> new" (nets, or masters
+# with "-" for an added cell), and a cone cell's detail is its master, or
+# "removed" for a base cell that the cone replaces
 set kind_objects {
   cone_cell   cell
   cone_net    net
@@ -602,7 +605,7 @@ set moved_cap_pct 3.0
 set base_logic [dict get $base logic]
 set moved_pct  [expr {$base_logic ? 100.0 * [dict size $moved] / $base_logic : 100.0}]
 result [expr {$moved_pct <= $moved_cap_pct}] moved_share [dict size $moved] \
-  [format "cells moved or turned, %.2f%% of the base's %d logic cells, cap %.1f%%" $moved_pct $base_logic $moved_cap_pct]
+  [format "cells moved or turned, %.3f%% of the base's %d logic cells, cap %.1f%%" $moved_pct $base_logic $moved_cap_pct]
 
 #------------------------------------------------------------------------------
 # Repair cells
