@@ -100,9 +100,9 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 -from eq_model import (FREEZE, NOP, OUTPUT_LATENCY, PHASE_READ, POSITIONS, RUN, SAMPLE, SET_STEP, TAP_READ,
 -                      TAP_RESET, UPDATE_EDGE, PhaseSearch, derotate, phase_angle, phase_constants, simulate,
 -                      slice_error)
-+from eq_model import (FREEZE, NOP, OUTPUT_LATENCY, PHASE_READ, POSITIONS, QUALITY_READ, RUN, SAMPLE, SET_STEP,
-+                      TAP_READ, TAP_RESET, UPDATE_EDGE, PhaseSearch, derotate, phase_angle, phase_constants,
-+                      simulate, slice_error)
++from eq_model import (FREEZE, HALF_WINDOW, NOP, OUTPUT_LATENCY, PHASE_READ, POSITIONS, QUALITY_READ, RUN, SAMPLE,
++                      SET_STEP, TAP_READ, TAP_RESET, UPDATE_EDGE, PhaseSearch, derotate, phase_angle,
++                      phase_constants, simulate, slice_error)
  
  ROOT          = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
  CASES         = os.path.join(ROOT, "tests", "cases")
@@ -112,7 +112,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  START_LOW     = 4
  RESET_HOLD    = 6
  DRAIN         = 48
-@@ -471,6 +472,158 @@
+@@ -471,6 +472,164 @@
      return run
  
  
@@ -223,6 +223,12 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +        run.packet(QUALITY_READ)
 +    run.idle(20)
 +    run.packet(QUALITY_READ)
++
++    # Short windows of one and six symbols
++    for count in (1, 6):
++        run.traffic(count)
++        run.packet(QUALITY_READ)
++        run.idle(HALF_WINDOW + 1)
 +    run.traffic(3)
 +    run.packet(QUALITY_READ)
 +    run.traffic(40)
@@ -232,7 +238,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +def slip_symbols(phases, run):
-+    # Symbols whose decision moves the quadrant count, in the slip section
++    # Symbols whose decision moves the quadrant count
 +    _, model = simulate(run.beats, phases, record=True)
 +    decided = [(slot, model.slots[slot]["quadrant"]) for slot in sorted(run.symbol_of_slot)
 +               if "position" in model.slots.get(slot, {})]
@@ -271,7 +277,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  BUILDERS = {
      "workload":    build_workload,
      "convergence": build_convergence,
-@@ -480,6 +633,7 @@
+@@ -480,6 +639,7 @@
      "reset":       build_reset,
      "latency":     build_latency,
      "start":       build_start,
@@ -295,10 +301,10 @@ diff -ru a/model/test_model.py b/model/test_model.py
 -                      UNITY_TAP, WINDOW, EqEngineModel, distance_width, fir_output, output_decision, output_error,
 -                      phase_angle, phase_constants, round_k, sat, signed, simulate, slice_error, slice_level,
 -                      unpack_samples)
-+from eq_model import (DECISION_LAG, FREEZE, HALF_WINDOW, NOP, OUTPUT_LATENCY, PHASE_READ, POSITIONS, QUALITY_READ,
-+                      SAMPLE, SET_STEP, TAP_READ, TAP_RESET, UNITY_TAP, WINDOW, EqEngineModel, distance_width,
-+                      fir_output, output_decision, output_error, phase_angle, phase_constants, round_k, sat, signed,
-+                      simulate, slice_error, slice_level, unpack_samples)
++from eq_model import (FREEZE, HALF_WINDOW, NOP, OUTPUT_LATENCY, PHASE_READ, POSITIONS, QUALITY_READ, SAMPLE,
++                      SET_STEP, TAP_READ, TAP_RESET, UNITY_TAP, WINDOW, EqEngineModel, distance_width, fir_output,
++                      output_decision, output_error, phase_angle, phase_constants, round_k, sat, signed, simulate,
++                      slice_error, slice_level, unpack_samples)
  
  SETTLED_SYMBOLS = 1000
  BLOCK           = 200
@@ -330,7 +336,7 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +
 +
 +class DistanceRecord(EqEngineModel):
-+    # Distances of every accepted symbol, by slot, and the slots cleared by each reset
++    # Distances of every accepted symbol by slot, and the cycles of the internal reset
 +    def __init__(self, phases, record=False):
 +        self.distances_of = {}
 +        self.reset_cycles = []
@@ -355,7 +361,7 @@ diff -ru a/model/test_model.py b/model/test_model.py
  
  
 +def quality_reads(run, outputs):
-+    # (packet slot, sum, count, latest valid symbol slot or None) of every QUALITY_READ reply
++    # (packet slot, sum, count, latest valid symbol or None, bits set outside the fields) of every reply
 +    found = []
 +    phases = run.phases
 +    width = distance_width(phases) + 5
@@ -764,3 +770,17 @@ diff -ru a/tb/eq_engine_tb.sv b/tb/eq_engine_tb.sv
        default:       ;
      endcase
    endtask
+diff -ru a/tests/formal/select_unwrap.sby b/tests/formal/select_unwrap.sby
+--- a/tests/formal/select_unwrap.sby
++++ b/tests/formal/select_unwrap.sby
+@@ -21,8 +21,8 @@
+ copy gold gate
+ 
+ # Comparison of the upward step
+-select -assert-count 1 gate/t:$gt gate/a:src=*:117.* %i
+-rename -enumerate -pattern upward_% gate/t:$gt gate/a:src=*:117.* %i
++select -assert-count 1 gate/t:$gt gate/a:src=*:132.* %i
++rename -enumerate -pattern upward_% gate/t:$gt gate/a:src=*:132.* %i
+ mutate -mode const0 -module gate -cell upward_0 -port A -portbit 17
+ 
+ # Both copies from a start of zeros
