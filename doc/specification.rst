@@ -260,7 +260,10 @@ sums and are not counted in N, so S* / N is the mean distance of the
 window's valid symbols, and N = 0 means no measurement. On every other slot
 both are held. After reset, S* = 0 and N = 0. The opcode ``QUALITY_READ``
 of the interface specification reads both, for the same slot whose phase
-index ``PHASE_READ`` reads.
+index ``PHASE_READ`` reads. A read is itself a bubble, and it lies within
+the window of the symbol that it reports whenever it follows that symbol by
+15 slots or fewer, so a reply carries N of 31 at most although the count
+reaches 32 inside the engine.
 
 7. Derotator, slicer and error
 ==============================

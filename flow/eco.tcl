@@ -11,12 +11,13 @@ source flow/post_route.tcl
 # Settings
 #------------------------------------------------------------------------------
 
-# The hold margin is the base's closure margin: there 2 ps in the flow gave
-# +2.2 ps at sign-off, and the ECO's new nets are judged from placement
-# estimates until they are routed
+# A flow margin of 2 ps left +0.52 ps of FF hold at sign-off in release
+# 1.2's ECO revision, whose new nets are judged from placement estimates
+# until they are routed. The margin is 3 ps, so that the revision keeps at
+# least that much on the functional ECO
 set base_db          $::env(ECO_BASE)
 set setup_margin     3
-set hold_margin      2
+set hold_margin      3
 set eco_slew_margin  3
 set hold_setup_guard 40
 set slvt_cap_pct     32.0

@@ -66,6 +66,28 @@ def unit_of(name):
     return first
 
 
+# An ECO's record of edits, where given, marks its new cells on top
+highlight = {}
+edits_path = os.environ.get("UNIT_EDITS", "")
+if edits_path:
+    if not os.path.isfile(edits_path):
+        fail("no edit record " + edits_path)
+    with open(edits_path) as record:
+        for number, line in enumerate(record, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                fail("%s line %d: not four fields" % (edits_path, number))
+            kind, kind_object, name, detail = fields
+            if kind == "cone_cell":
+                highlight[name.replace("\\", "")] = "cells of the change"
+            elif kind == "repair_cell" and detail.startswith("- ->"):
+                highlight[name.replace("\\", "")] = "cells added by repair"
+    if not highlight:
+        fail("no added cells in " + edits_path)
+marks = {"cells of the change": "#ff00ff", "cells added by repair": "#00c8c8"}
+marked = {kind: kdb.Region() for kind in marks}
+marked_counts = dict.fromkeys(marks, 0)
+
 boxes = {unit: kdb.Region() for unit in colours}
 counts = dict.fromkeys(colours, 0)
 srams = []
@@ -88,6 +110,18 @@ for inst in block.getInsts():
     else:
         boxes[unit].insert(kdb.Box.from_dbox(shape * 1000))
         counts[unit] += 1
+        if name in highlight:
+            kind = highlight.pop(name)
+            marked[kind].insert(kdb.Box.from_dbox(shape.enlarged(0.5, 0.5) * 1000))
+            marked_counts[kind] += 1
+
+if highlight:
+    fail("%d cells of the edit record are not placed, %s first" % (len(highlight), next(iter(highlight))))
+for kind in marks:
+    if marked_counts[kind]:
+        colours[kind] = marks[kind]
+        counts[kind] = marked_counts[kind]
+        boxes[kind] = marked[kind]
 
 if not sum(counts.values()):
     fail("no placed standard cells in %s (%d unplaced)" % (database_path, unplaced))
