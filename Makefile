@@ -481,12 +481,16 @@ unit-picture:
 # first, since each sign-off run compares the committed views with them
 SIGNOFF_BASE_STEPS = views signoff-run reset-x reset-x-fault scan-sim scan-sim-fault own-checks own-checks-fault \
                      check-halo check-halo-fault scan-enable scan-enable-fault clock-groups views-fault
+SIGNOFF_FECO_STEPS = feco-gds views-feco signoff-feco-run own-checks-feco power-frozen-feco power-frozen-feco-fault \
+                     scan-sim-feco
 SIGNOFF_ECO_STEPS  = eco-gds views-eco signoff-eco-run own-checks-eco power-frozen power-frozen-fault
-SIGNOFF_STEPS      = $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS)
+SIGNOFF_STEPS      = $(SIGNOFF_BASE_STEPS) $(SIGNOFF_FECO_STEPS) $(SIGNOFF_ECO_STEPS)
 
-# With SIGNOFF_LANES = 2, the base's steps and the ECO revision's run side by
-# side once the base's GDS is built, each on cores of its own. The ECO's
-# lane routes, so it keeps the router's fixed thread count
+# With SIGNOFF_LANES = 2, the base's steps run beside those of the two ECO
+# levels once the base's GDS is built, each lane on cores of its own. The
+# ECO revision is built on the functional ECO, so the second lane takes the
+# functional ECO first. Both ECO stages route, so that lane keeps the
+# router's fixed thread count
 SIGNOFF_LANES ?= 1
 BASE_LANE     ?= CPUS=0-6 THREADS=7
 ECO_LANE      ?= CPUS=7-14 THREADS=8 ROUTE_CPUS=7-14
@@ -495,13 +499,14 @@ ECO_LANE      ?= CPUS=7-14 THREADS=8 ROUTE_CPUS=7-14
 signoff-run: $(BUILD)/final.gds
 	$(SIGNOFF) --out build/signoff/eq_engine
 
-# The ECO revision on the routed base, signed off on its own
-signoff-eco-run: build/eq_engine_eco/final.gds
+# The ECO revision on the functional ECO, signed off on its own. Its design
+# is the patched copy
+signoff-eco-run: build/eq_engine_eco/final.gds $(FECO_SRC)/done
 	signoff run signoff/eq_engine_eco.toml -j $(THREADS) --out build/signoff/eq_engine_eco
 
 # The own checks on the ECO revision's database, with the parasitics and
-# report of its own sign-off run. Its hold buffers are those of both
-# revisions, so hold_buffer_share holds their sum
+# report of its own sign-off run. Its hold buffers are those of every
+# level below it too, so hold_buffer_share holds their sum
 .PHONY: own-checks-eco
 own-checks-eco: build/eq_engine_eco/final.odb
 	ODB=build/eq_engine_eco/final.odb RESULTS=build/eq_engine_eco/own_checks.tsv \
@@ -528,16 +533,19 @@ signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS))
 else
 signoff: gds
-	@$(call run_lanes,signoff_base,$(SIGNOFF_BASE_STEPS),$(BASE_LANE),signoff_eco,$(SIGNOFF_ECO_STEPS),$(ECO_LANE))
+	@$(call run_lanes,signoff_base,$(SIGNOFF_BASE_STEPS),$(BASE_LANE),signoff_eco,$(SIGNOFF_FECO_STEPS) $(SIGNOFF_ECO_STEPS),$(ECO_LANE))
 endif
 
 #------------------------------------------------------------------------------
-# ECO revision and hand-off views
+# ECO levels and hand-off views
 #------------------------------------------------------------------------------
 
+# The ECO revision starts from the functional ECO, so the copy's folder is
+# set ahead of it, and the functional ECO's views follow the view rules
+include flow/feco_src.mk
 include flow/eco.mk
 include flow/views.mk
 include flow/scan_enable.mk
 include flow/clock_groups.mk
-include flow/feco_src.mk
+include flow/feco.mk
 include flow/feco_check.mk

@@ -1,12 +1,12 @@
 #==============================================================================
 # eco.mk
-# ECO revision on the routed base
+# ECO revision on the functional ECO
 #==============================================================================
 
-# The ECO starts from the base's hand-off database, so the base's own
-# folder is fixed here, before any target changes BUILD
+# The ECO starts from the functional ECO's hand-off database, so that both
+# delivered revisions carry the function
 ECO_BUILD   ?= build/eq_engine_eco
-ECO_BASE    := $(BUILD)/final.odb
+ECO_BASE    := $(FECO_BUILD)/final.odb
 ECO_SDC      = constraints/eco_func.sdc constraints/eco_shift.sdc
 ECO_TCL      = flow/eco.tcl flow/post_route.tcl flow/extract.tcl
 
