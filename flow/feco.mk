@@ -43,7 +43,7 @@ $(FECO_BUILD)/delta.stamp: FORCE
 	$(call stamp,$(FECO_DELTA_SOURCE) flow/feco_delta.tcl,$(BPS_PHASES))
 
 $(FECO_BUILD)/delta.v: $(FECO_BUILD)/delta.stamp
-	DELTA_SOURCE=$(FECO_DELTA_SOURCE) DELTA_NETLIST=$@ TMPDIR=/tmp \
+	DELTA_SOURCE=$(FECO_DELTA_SOURCE) DELTA_NETLIST=$@ FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp \
 	  taskset -c $(CPUS) yosys -q -l $(FECO_BUILD)/delta.log -c flow/feco_delta.tcl
 
 #------------------------------------------------------------------------------

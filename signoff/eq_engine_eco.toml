@@ -3,13 +3,14 @@
 # ==============================================================================
 
 include = "signoff/eq_engine_eco.limits.toml"
-design  = "design.json"
+design  = "eco/design.json"
 patience = 4
 
-# The ECO netlist is proved equal to the base's final netlist, since the RTL
-# is unchanged and the ECO only sizes cells and adds buffers
+# The revision carries the functional ECO's RTL, so its design is the
+# patched copy. Its netlist is proved equal to the functional ECO's final
+# netlist, since this ECO only sizes cells and adds buffers
 [files]
-synth = "build/eq_engine/final.v"
+synth = "build/eq_engine_feco/final.v"
 odb   = "build/eq_engine_eco/final.odb"
 gds   = "build/eq_engine_eco/final.gds"
 
@@ -51,16 +52,17 @@ output_ns = [0.0, 0.425]
 # Frozen base
 # ------------------------------------------------------------------------------
 
-# The ECO runs on the routed base. Clock tree, pins and their order, outline
-# and logic stay as they are, and M8 and M9 carry the frozen power straps
+# The ECO runs on the functional ECO's routed database. Clock tree, pins and
+# their order, outline and logic stay as they are, and M8 and M9 carry the
+# frozen power straps
 [frozen]
-start  = "build/eq_engine/final.odb"
+start  = "build/eq_engine_feco/final.odb"
 keep   = ["clock_tree", "pins", "pin_order", "outline", "logic"]
 layers = ["M8", "V8", "M9"]
-reason = "the ECO revision may add and resize cells only, on the routed base with its clock tree, pins, outline and power grid"
+reason = "the ECO revision may add and resize cells only, on the functional ECO's routed database with its clock tree, pins, outline and power grid"
 
-# At most 3% of the base's instances may move. The base's count is the ECO's
-# placed cells less those added, plus those removed
+# At most 3% of the start's instances may move. The start's count is the
+# ECO's placed cells less those added, plus those removed
 [[goal]]
 figure = "moved_share"
 value  = "cells_moved / (placed_cells - cells_added + cells_removed)"
