@@ -294,7 +294,7 @@ reset-x-fault:
 
 SIGNOFF = signoff run signoff/eq_engine.toml -j $(THREADS)
 
-.PHONY: test model-test function early
+.PHONY: test model-test function early function-feco early-feco early-eco
 model-test:
 	$(PYTHON) model/test_model.py
 
@@ -305,6 +305,20 @@ function:
 # Constraints and taps on the placed database
 early: $(BUILD)/place.odb
 	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/early
+
+# The patched copy's bench, coverage and mutants
+function-feco: $(FECO_SRC)/done
+	signoff run signoff/eq_engine_feco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/function-feco
+
+# CI places neither ECO level, so their constraints are held on the patched
+# RTL's synthesized netlist, which has the scan ports of the RTL. No taps
+# are judged there
+early-feco: $(FECO_BUILD)/synth.v
+	signoff run signoff/eq_engine_feco.toml -j $(THREADS) --early $(FECO_BUILD)/synth.v --out build/signoff/early-feco
+
+early-eco: $(FECO_BUILD)/synth.v
+	signoff run signoff/eq_engine_eco.toml -j $(THREADS) --early $(FECO_BUILD)/synth.v --out build/signoff/early-eco
 
 # Two surviving mutants are proved equivalent to the RTL, and each proof
 # fails once moved onto a bit that matters
@@ -320,8 +334,8 @@ formal-mutants-fault:
 	    echo "FAIL: $$proof passed with tests/faults/formal_live_bit.sed"; exit 1; fi; done; \
 	echo "PASS: every mutant proof failed with tests/faults/formal_live_bit.sed"
 
-TEST_CHECK_STEPS = model-test function formal-mutants formal-mutants-fault reset-x reset-x-fault \
-                   rotator-pair rotator-pair-fault
+TEST_CHECK_STEPS = model-test function function-feco early-feco early-eco formal-mutants formal-mutants-fault \
+                   reset-x reset-x-fault rotator-pair rotator-pair-fault
 TEST_FLOW_STEPS  = early check-floorplan check-floorplan-fault
 TEST_STEPS       = $(TEST_CHECK_STEPS) $(TEST_FLOW_STEPS)
 
