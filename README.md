@@ -163,13 +163,14 @@ The ASAP7 files are used where they are installed and none are copied here.
 
 ## Use
 
-    make test          # the test command: model, bench, coverage, mutants, reset simulation, flow to global placement, early sign-off, floorplan check
+    make test          # the test command: model, bench, coverage, mutants (also on the patched copy), reset simulation, flow to global placement, early sign-off of every level, floorplan check
     make repair        # synthesis through repair and detailed placement (database per stage in build/eq_engine)
     make gds           # on through clock tree, global and detailed routing, post-route repair, fill and the GDS
-    make eco           # the ECO revision on the routed base, into build/eq_engine_eco
+    make feco          # the functional ECO on the routed base, into build/eq_engine_feco
+    make eco           # the ECO revision on the functional ECO, into build/eq_engine_eco
     make views         # hand-off views of the base (views-eco for the ECO revision)
-    make signoff       # the whole flow and ECO, both sign-off runs, the views and the project's own checks
-    make signoff SIGNOFF_LANES=2   # the same, with the base's and the ECO revision's steps side by side after the GDS
+    make signoff       # the whole flow, both ECO stages, the three sign-off runs, the views and the project's own checks
+    make signoff SIGNOFF_LANES=2   # the same, with the base's steps beside the functional ECO's and then the ECO revision's, after the GDS
     make clock-groups  # clock arrival by group (ungated tree, each clock gate, SRAMs) at SS and FF
     make scan-enable   # scan_en timed on the test clock at SS and FF
     make stage-power STAGE=cts     # workload power at TT of a built stage database (cts, grt or final), in build/eq_engine/power_cts.rpt
@@ -228,6 +229,8 @@ took r20's 35 minutes to r21's 28.5 with the repair stage still in CI.
 | `formal-mutants`, `formal-mutants-fault` | SymbiYosys proofs that the two surviving mutants are equivalent to the RTL; each proof fails when moved onto a bit that matters |
 | `reset-x`, `reset-x-fault` | four-state Icarus run in which no output is unknown from cycle 3 after a minimum reset; fails on a copy without the quadrant reset |
 | `early` | synthesis, floorplan, scan, power grid (`check_power_grid` on both rails) and global placement with scan stitching, then `signoff --early` on the placed database: constraints, unconstrained endpoints, names that match nothing, exceptions, taps |
+| `function-feco` | `signoff` lock, design, bench, coverage and mutants of `eq_engine_feco` on the patched copy |
+| `early-feco`, `early-eco` | synthesis of the patched copy, then `signoff --early` of `eq_engine_feco` and `eq_engine_eco` on its netlist: constraints, unconstrained endpoints, names that match nothing, exceptions (no taps) |
 | `check-floorplan` | on the placed database: die aspect, margins, utilization and density per region, macro legality, orientation, a halo of the planned width on every side of every macro, pin-edge facing, pin sides and order, the M7 bands, routing layers, scan chains |
 | `check-floorplan-fault` | the same check fails on each faulty database in `tests/faults/` (broken chain and lost M7 band, swapped pins, turned macro, moved strap, macro without its halo) |
 
