@@ -294,7 +294,7 @@ reset-x-fault:
 
 SIGNOFF = signoff run signoff/eq_engine.toml -j $(THREADS)
 
-.PHONY: test model-test function early function-feco early-feco early-eco
+.PHONY: test model-test function early
 model-test:
 	$(PYTHON) model/test_model.py
 
@@ -305,20 +305,6 @@ function:
 # Constraints and taps on the placed database
 early: $(BUILD)/place.odb
 	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/early
-
-# The patched copy's bench, coverage and mutants
-function-feco: $(FECO_SRC)/done
-	signoff run signoff/eq_engine_feco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/function-feco
-
-# CI places neither ECO level, so their constraints are held on the patched
-# RTL's synthesized netlist, which has the scan ports of the RTL. No taps
-# are judged there
-early-feco: $(FECO_BUILD)/synth.v
-	signoff run signoff/eq_engine_feco.toml -j $(THREADS) --early $(FECO_BUILD)/synth.v --out build/signoff/early-feco
-
-early-eco: $(FECO_BUILD)/synth.v
-	signoff run signoff/eq_engine_eco.toml -j $(THREADS) --early $(FECO_BUILD)/synth.v --out build/signoff/early-eco
 
 # Two surviving mutants are proved equivalent to the RTL, and each proof
 # fails once moved onto a bit that matters
@@ -513,9 +499,8 @@ ECO_LANE      ?= CPUS=7-14 THREADS=8 ROUTE_CPUS=7-14
 signoff-run: $(BUILD)/final.gds
 	$(SIGNOFF) --out build/signoff/eq_engine
 
-# The ECO revision on the functional ECO, signed off on its own. Its design
-# is the patched copy
-signoff-eco-run: build/eq_engine_eco/final.gds $(FECO_SRC)/done
+# The ECO revision on the functional ECO, signed off on its own
+signoff-eco-run: build/eq_engine_eco/final.gds
 	signoff run signoff/eq_engine_eco.toml -j $(THREADS) --out build/signoff/eq_engine_eco
 
 # The own checks on the ECO revision's database, with the parasitics and

@@ -75,6 +75,7 @@ $(FECO_BUILD)/final.gds: $(FECO_BUILD)/final.odb
 #------------------------------------------------------------------------------
 
 .PHONY: signoff-feco-run own-checks-feco scan-sim-feco power-frozen-feco power-frozen-feco-fault
+.PHONY: function-feco early-feco early-eco
 
 # Its design is the patched copy, whose synthesized netlist is the
 # reference of equiv
@@ -85,6 +86,9 @@ own-checks-feco: $(FECO_BUILD)/final.odb
 	ODB=$(FECO_BUILD)/final.odb RESULTS=$(FECO_BUILD)/own_checks.tsv \
 	SPEF=$(FECO_SIGNOFF)/parasitics/SS.spef SIGNOFF_REPORT=$(FECO_SIGNOFF)/report.json \
 	  $(OPENROAD) -log $(FECO_BUILD)/own_checks.log scripts/own_checks.tcl
+
+# The ECO revision's design is the patched copy too
+signoff-eco-run: $(FECO_SRC)/done
 
 # The new flops join the chains, so the shift runs through the stage's own
 # chain list
@@ -106,6 +110,24 @@ power-frozen-feco-fault: $(FECO_BUILD)/final.odb
 	  echo "FAIL: the check stopped before its verdict with tests/faults/power_moved_strap.tcl"; \
 	  tail -3 $(FECO_BUILD)/power_frozen_fault.log; exit 1; \
 	fi
+
+#------------------------------------------------------------------------------
+# Checks in CI
+#------------------------------------------------------------------------------
+
+# The patched copy's bench, coverage and mutants
+function-feco: $(FECO_SRC)/done
+	signoff run signoff/eq_engine_feco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/function-feco
+
+# CI places neither ECO level, so their constraints are held on the patched
+# RTL's synthesized netlist, which has the scan ports of the RTL. No taps
+# are judged there
+early-feco: $(FECO_BUILD)/synth.v
+	signoff run signoff/eq_engine_feco.toml -j $(THREADS) --early $(FECO_BUILD)/synth.v --out build/signoff/early-feco
+
+early-eco: $(FECO_BUILD)/synth.v
+	signoff run signoff/eq_engine_eco.toml -j $(THREADS) --early $(FECO_BUILD)/synth.v --out build/signoff/early-eco
 
 #------------------------------------------------------------------------------
 # Hand-off views
