@@ -482,7 +482,7 @@ unit-picture:
 SIGNOFF_BASE_STEPS = views signoff-run reset-x reset-x-fault scan-sim scan-sim-fault own-checks own-checks-fault \
                      check-halo check-halo-fault scan-enable scan-enable-fault clock-groups views-fault
 SIGNOFF_FECO_STEPS = feco-gds views-feco signoff-feco-run own-checks-feco power-frozen-feco power-frozen-feco-fault \
-                     scan-sim-feco
+                     scan-sim-feco feco-edits feco-edits-fault
 SIGNOFF_ECO_STEPS  = eco-gds views-eco signoff-eco-run own-checks-eco power-frozen power-frozen-fault
 SIGNOFF_STEPS      = $(SIGNOFF_BASE_STEPS) $(SIGNOFF_FECO_STEPS) $(SIGNOFF_ECO_STEPS)
 

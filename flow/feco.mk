@@ -9,7 +9,7 @@ FECO_BUILD   ?= build/eq_engine_feco
 FECO_BASE    := $(BUILD)/final.odb
 FECO_CHAINS  := $(BUILD)/scan_chains.txt
 FECO_SIGNOFF  = build/signoff/eq_engine_feco
-FECO_TCL      = flow/feco.tcl flow/post_route.tcl flow/extract.tcl
+FECO_TCL      = flow/feco.tcl flow/feco_spef.py flow/post_route.tcl flow/extract.tcl
 
 .PHONY: feco feco-synth feco-gds
 feco:       $(FECO_BUILD)/final.odb
@@ -50,13 +50,15 @@ $(FECO_BUILD)/delta.v: $(FECO_BUILD)/delta.stamp
 # ECO stage and stream
 #------------------------------------------------------------------------------
 
-$(FECO_BUILD)/feco.stamp: FORCE | $(FECO_BASE) $(FECO_BUILD)/delta.v
-	$(call stamp,$(FECO_BASE) $(FECO_CHAINS) $(FECO_BUILD)/delta.v $(FECO_TCL) $(FLOW_TCL) $(FLOW_SDC))
+# New registers take their names from the patched netlist
+$(FECO_BUILD)/feco.stamp: FORCE | $(FECO_BASE) $(FECO_BUILD)/delta.v $(FECO_BUILD)/synth.v
+	$(call stamp,$(FECO_BASE) $(FECO_CHAINS) $(FECO_BUILD)/delta.v $(FECO_BUILD)/synth.v $(FECO_TCL) $(FLOW_TCL) $(FLOW_SDC))
 
 # The stage ends in the detailed router, so it runs at the routing stages'
 # fixed thread count, as the ECO revision does
 $(FECO_BUILD)/final.odb: $(FECO_BUILD)/feco.stamp
 	BUILD=$(FECO_BUILD) FECO_BASE=$(FECO_BASE) FECO_CHAINS=$(FECO_CHAINS) FECO_DELTA=$(FECO_BUILD)/delta.v \
+	FECO_SYNTH=$(FECO_BUILD)/synth.v \
 	  $(ECO_OPENROAD) -log $(FECO_BUILD)/feco.log flow/feco.tcl
 
 # Streamed from the results folder of the copy's synthesis, as the ECO
