@@ -13,7 +13,7 @@ if {![info exists feco_compiled]} {
   set feco_text [read $handle]
   close $handle
   eval $feco_text
-  return
+  exit
 }
 
 source flow/common.tcl
