@@ -206,3 +206,20 @@ sources.VSS = [
 [power.macro_mw]
 fakeram7_64x21 = 2.0
 fakeram7_64x28 = 2.0
+
+# ------------------------------------------------------------------------------
+# Committed hand-off views
+# ------------------------------------------------------------------------------
+
+# make views-feco writes them from the functional ECO's database
+[[rebuilt]]
+committed = "views/eq_engine_feco/eq_engine_feco.lef"
+built     = "build/eq_engine_feco/views/eq_engine_feco.lef"
+
+[[rebuilt]]
+committed = "views/eq_engine_feco/eq_engine_feco_*.lib"
+built     = "build/eq_engine_feco/views/eq_engine_feco_*.lib"
+
+[[rebuilt]]
+committed = "views/eq_engine_feco/eq_engine_feco_*.sdc"
+built     = "build/eq_engine_feco/views/eq_engine_feco_*.sdc"
