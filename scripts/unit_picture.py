@@ -205,5 +205,6 @@ width = 1000
 height = int(width * frame.height() / frame.width())
 view.zoom_box(frame)
 view.save_image(picture_path, width, height)
-print("%s: %d standard cells in %d units, %d SRAMs, %d cells unplaced, %d x %d px" %
-      (picture_path, sum(counts.values()), len(colours), len(srams), unplaced, width, height))
+placed = sum(count for unit, count in counts.items() if unit not in marks)
+print("%s: %d standard cells in %d units, %d of them marked as added, %d SRAMs, %d cells unplaced, %d x %d px" %
+      (picture_path, placed, len([unit for unit in colours if unit not in marks]), sum(marked_counts.values()), len(srams), unplaced, width, height))
