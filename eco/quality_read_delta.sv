@@ -41,6 +41,10 @@ module eq_quality_delta (
   logic [SUM-1:0]  quality_sum;
   logic [5:0]      quality_count;
   logic            quality_read;
+  logic            newest_valid;
+
+  // Inverted apart from its cast, which would widen the operand first
+  assign newest_valid = ~valid_delay_1_n;
 
   // Window: valid bits 16 to 33 and the count
   always_ff @(posedge clk) begin
@@ -49,7 +53,7 @@ module eq_quality_delta (
       center_count <= '0;
     end else begin
       valid_delay <= {valid_delay[32:16], ~valid_delay_15_n};
-      center_count <= center_count + 6'(~valid_delay_1_n) - 6'(valid_delay[33]);
+      center_count <= center_count + 6'(newest_valid) - 6'(valid_delay[33]);
     end
   end
 

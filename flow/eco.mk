@@ -8,7 +8,7 @@
 ECO_BUILD   ?= build/eq_engine_eco
 ECO_BASE    := $(FECO_BUILD)/final.odb
 ECO_SDC      = constraints/eco_func.sdc constraints/eco_shift.sdc
-ECO_TCL      = flow/eco.tcl flow/post_route.tcl flow/extract.tcl
+ECO_TCL      = flow/eco.tcl flow/post_route.tcl flow/held_wiring.tcl flow/extract.tcl
 
 .PHONY: eco eco-gds
 eco:     $(ECO_BUILD)/final.odb

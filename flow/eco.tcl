@@ -6,6 +6,7 @@
 source flow/common.tcl
 source flow/report.tcl
 source flow/post_route.tcl
+source flow/held_wiring.tcl
 
 #------------------------------------------------------------------------------
 # Settings

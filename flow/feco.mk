@@ -9,7 +9,7 @@ FECO_BUILD   ?= build/eq_engine_feco
 FECO_BASE    := $(BUILD)/final.odb
 FECO_CHAINS  := $(BUILD)/scan_chains.txt
 FECO_SIGNOFF  = build/signoff/eq_engine_feco
-FECO_TCL      = flow/feco.tcl flow/feco_spef.py flow/post_route.tcl flow/extract.tcl
+FECO_TCL      = flow/feco.tcl flow/feco_spef.py flow/post_route.tcl flow/held_wiring.tcl flow/extract.tcl
 
 .PHONY: feco feco-synth feco-gds
 feco:       $(FECO_BUILD)/final.odb

@@ -19,6 +19,7 @@ if {![info exists feco_compiled]} {
 source flow/common.tcl
 source flow/report.tcl
 source flow/post_route.tcl
+source flow/held_wiring.tcl
 
 #------------------------------------------------------------------------------
 # Settings
@@ -485,7 +486,6 @@ global_route -start_incremental
 # Cells of the delta
 #------------------------------------------------------------------------------
 
-set scan_enable [pin_net [register "select/best_valid"] SE]
 set scan_twin   [$db findMaster SDFHx1_ASAP7_75t_L]
 
 # A gate belongs to the unit whose registers or pins it serves
@@ -570,14 +570,11 @@ foreach cell $delta_cells {
       [$inst findITerm $pin] connect [delta_net $net_name]
     }
   }
-  if {[string match DFF* $master]} {
-    [$inst findITerm SE] connect $scan_enable
-  }
 }
 dict for {name net} $created_nets {
   edit cone_net net [$net getName] new
 }
-set boundary [lsort -unique [concat [dict values $delta_inputs] [list $scan_enable]]]
+set boundary [lsort -unique [dict values $delta_inputs]]
 foreach net $boundary {
   set added [lmap iterm [$net getITerms] {
     expr {[lsearch -exact [concat $new_flops $new_gates] [$iterm getInst]] >= 0 ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
@@ -929,9 +926,14 @@ foreach name $flop_names {
     set output [odb::dbNet_create $block "[$flop getName]_scan"]
     [$flop findITerm QN] connect $output
   }
+  # The scan enable comes from the next flop's own branch of the scan_en
+  # tree, so that no branch takes more than a few new loads
+  set enable [pin_net $next SE]
+  [$flop findITerm SE] connect $enable
   [$flop findITerm SI] connect $shift_in
   [$next findITerm SI] disconnect
   [$next findITerm SI] connect $output
+  edit cone_net net [$enable getName] "loads added: [$flop getName]/SE"
   edit scan_input pin "[$next getName]/SI" "[$shift_in getName] -> [$output getName]"
   edit cone_net net [$shift_in getName] "loads added: [$flop getName]/SI"
   set members [lindex $chains $chain 2]
@@ -1037,6 +1039,7 @@ if {$moved_pct > $moved_cap_pct} {
 #------------------------------------------------------------------------------
 # Local reroute
 #------------------------------------------------------------------------------
+
 
 # Clock nets other than the new sinks' leaves are held as special wiring
 set touched [touched_nets $base_snapshot $changes]
