@@ -31,6 +31,7 @@ set delta_netlist  $::env(FECO_DELTA)
 set patched_synth  $::env(FECO_SYNTH)
 set setup_margin   3
 set hold_margin    2
+set slew_margin    5
 set slvt_cap_pct   32.0
 set moved_cap_pct  3.0
 set max_displacement {10 2}
@@ -1015,6 +1016,21 @@ if {$skew_after > $skew_limit_ps || $skew_after > $skew_before + 0.5 || $inserti
 # footprint, so the resizer edits data cells only
 set_dont_use [get_lib_cells {*/SDFHx[2-9]* */SDFL* */DFF* */DHL* */DLL* */ICGx[2-9]*}]
 set repair_snapshot [netlist_snapshot]
+read_mode func
+
+# Slew first: in r49 the quality read's select, one gate's output across 18
+# word registers, reached 379 ps. The clock gates are held as drivers of
+# clock nets, and the resizer stops on a data net that reaches a held gate's
+# enable, so the gates are released for this repair alone, as in the ECO
+# revision's stage; their clock nets stay held
+set held_gates [lmap object $held {
+  expr {[string match *_p_odb__dbInst $object] && [string match ICG* [[$object getMaster] getName]] ? $object : [continue]}
+}]
+release_held $held_gates
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+foreach gate $held_gates {
+  $gate setDoNotTouch 1
+}
 read_mode func
 routed_setup_repair $setup_margin -skip_buffer_removal
 repair_hold $hold_margin
