@@ -209,9 +209,10 @@ check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
 # The check must reach its verdict and fail on each faulty copy of the placed
-# database. The keep-out faults belong to check-halo
+# database. The keep-out faults belong to check-halo, and those of the
+# functional ECO's edits to feco-edits-fault
 check-floorplan-fault: $(BUILD)/place.odb
-	@for fault in $(filter-out tests/faults/own_% tests/faults/keepout_%,$(wildcard tests/faults/*.tcl)); do \
+	@for fault in $(filter-out tests/faults/own_% tests/faults/keepout_% tests/faults/feco_%,$(wildcard tests/faults/*.tcl)); do \
 	  if FAULT=$$fault $(OPENROAD) -log $(BUILD)/check_fault.log scripts/check_floorplan.tcl > /dev/null 2>&1; then \
 	    echo "FAIL: the check passed with $$fault"; exit 1; \
 	  elif ! grep -q '^CHECK FAILED: [0-9]' $(BUILD)/check_fault.log; then \
