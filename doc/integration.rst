@@ -35,8 +35,13 @@ against 134.940 um). Its logic, clock tree and timing differ as well.
 2.1 Revisions
 -------------
 
-Two revisions of the engine are delivered. Both have the same RTL, ports,
-pins, outline, clock tree and power grid.
+Release 1.2 delivers two revisions of the engine. Both have the same RTL,
+ports, pins, outline, clock tree and power grid. Release 1.3, in progress,
+adds the functional ECO ``eq_engine_feco``, which carries ``QUALITY_READ``
+(interface specification, section 3.2) on release 1.2's routed base, and
+makes the ECO revision on it, so that both delivered revisions of release
+1.3 carry the function. Its views are in ``views/eq_engine_feco/``; the
+notes below describe release 1.2 unless they name release 1.3.
 
 ==================  ===============================================================
 Revision            Timing targets
@@ -44,6 +49,9 @@ Revision            Timing targets
 ``eq_engine``       Base. Hold uncertainty 5 ps, max transition 110 ps
 ``eq_engine_eco``   ECO on the routed base. Hold uncertainty 10 ps, max transition
                     80 ps on data nets
+``eq_engine_feco``  Release 1.3's functional ECO on release 1.2's routed base, with
+                    the base's targets. 54 new registers on 31 leaves of the frozen
+                    clock tree, stitched into the eight chains
 ==================  ===============================================================
 
 The ECO revision is made on the routed base database. It adds and resizes

@@ -55,6 +55,23 @@ r47's routed DEF, netlists and parasitics equal those of r46 byte for
 byte in both revisions (`runs/r47/reproducibility.txt`). Later commits
 add only records.
 
+**Release 1.3 is in progress and not released.** It adds opcode 7,
+`QUALITY_READ`, which reads the phase search's smallest window sum and the
+count of valid symbols in its window for the slot whose phase index
+`PHASE_READ` reads (specification, sections 6.6 and 14; interface, sections
+3.2 to 4). The function is made as an ECO on release 1.2's routed base, so
+that the base's closure is kept: `rtl/`, the bench and its cases stay as
+release 1.2 has them and `make` rebuilds that base, while the change lives
+in `eco/` as patches that `make feco-src` applies to a copy, and as the
+added logic that a scripted stage, `make feco`, stitches into the routed
+database (`flow/feco.tcl`). Three levels are signed off: the base
+`eq_engine`, the functional ECO `eq_engine_feco`, and the hold and
+transition ECO `eq_engine_eco`, now made on the functional ECO so that both
+delivered revisions carry the function. Its state, run by run, is in the
+tenth-pass record (`runs/tenth-pass.rst`) and in section "Release 1.3
+status" below; no clean `make signoff` of all three levels has been run on
+one commit yet.
+
 The RTL was frozen at commit fe3fdbf (12 phases). Release 1.0 changed it twice:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
 register bits removed), and at commit a0da470 for r13's setup miss on the
@@ -186,7 +203,8 @@ Each stage restarts only when the content of its inputs changes.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/`, `macros/` | RTL, one module per file, and the SRAM models |
+| `rtl/`, `macros/` | RTL, one module per file, and the SRAM models (release 1.2's RTL, which the base is built from) |
+| `eco/` | release 1.3's change: the RTL and bench patches applied to a copy (`make feco-src`), the copy's design description and case script, and the added logic written against the routed netlist for the functional ECO stage |
 | `model/` | bit-exact reference model and the bench case generator |
 | `tb/`, `tests/cases/` | self-checking bench and its generated cases |
 | `constraints/` | SDC of the `func` and `shift` modes, of the ECO revision, and of the scan-enable check |
@@ -296,9 +314,14 @@ should also know:
   boundary is timed at the chip from the netlist, SPEF and shift SDC.
 - Two mutants survive in the sign-off count (28 of 30 caught). Both are
   proved equivalent by `make formal-mutants`.
-- CI takes 24 minutes (r41, beside r38's flow) against an aim of 20,
-  with the rotator pair test in its checks of the sources. Synthesis
-  (ABC on one core) and global placement take most of it.
+- CI misses its aim of 20 minutes. Release 1.2's took 24 minutes (r41,
+  beside r38's flow). Release 1.3 adds the patched copy's bench, coverage
+  and mutants, its synthesis and `signoff --early` on `eq_engine_feco` and
+  `eq_engine_eco`: r50ci, `make test TEST_LANES=2` on a clean clone with
+  seven cores (4 for the flow, 3 for the checks of the sources) beside
+  another run, took 36.4 minutes (`runs/r50/ci.txt`). CI's own layout of 8
+  and 7 cores was not timed this session. Synthesis (ABC on one core),
+  global placement and the two benches' mutants take most of it.
 - The leaf balance of the tree stage does not converge in four rounds
   (23 leaves still resized in the fourth); eight rounds did no better.
   Skew and insertion meet their goals by 1.0 and 9.6 ps (own checks,
