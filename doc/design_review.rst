@@ -295,3 +295,63 @@ seventh-pass record.
      - The floorplan takes the frozen 436-row core whatever the cell area.
      - Met in r17: the die is 239.760 x 119.880 um (``goals``), and the
        run's figures are recorded.
+
+4. Review of the release 1.3 plan
+=================================
+
+The plan of release 1.3, the quality readback made as a functional ECO on
+release 1.2's routed base, was reviewed by reading against the
+requirements and release 1.2's records. Its five findings are answered
+below. The runs are recorded in the tenth-pass record in runs/.
+
+.. list-table:: Findings on the release 1.3 plan
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - No.
+     - Finding
+     - Answer
+     - Status and evidence
+   * - Q1
+     - The smallest sum alone does not measure quality: bubbles, requests
+       and slots before reset count 0, so a read after reset or in a burst
+       reads low.
+     - The reply also carries the count of valid symbols in the same
+       window (specification, section 6.6; interface, section 3.3).
+     - The copy's ``quality`` run covers read bursts, periodic gaps, reads
+       after reset, across a phase slip and with ``PHASE_READ``, each
+       reply's sum and count checked; it passes on the patched RTL and in
+       r50's sign-off on the final netlist (``gatesim``), and fails on a
+       planted count fault (``make feco-bench-fault``).
+   * - Q2
+     - The functional ECO had no timing repair; new scan links and the
+       ECO revision's thin FF hold margin are at risk.
+     - The stage locks every base cell before legalizing, stitches new
+       flops after a flop of their own leaf, and repairs slew, setup and
+       hold in both modes; the ECO revision's hold margin rises to 3 ps.
+     - Open. r50's paths through the change meet setup by 102.6 ps and hold
+       by 10.8 ps at FF; sign-off misses setup by 0.043 ps on the tap bank
+       and slew on 2 pins (``signoff/pending``). The ECO revision on it is
+       not yet signed off.
+   * - Q3
+     - A check of "nothing outside the cone" fails a correct ECO.
+     - The stage lists its edits by kind, and ``make feco-edits`` fails on
+       any difference from the base that no listed edit of a matching kind
+       covers.
+     - The check's three faults each fail their own rule alone on a
+       stand-in database; the run on r50 is in ``runs/r50/``.
+   * - Q4
+     - New sinks on frozen leaves against 1.0 ps of own skew.
+     - Leaves are chosen from a per-leaf arrival report, 3 ps inside the
+       spread at both ends with 5 ps of hold, at most two new sinks each;
+       skew, insertion and hold are checked before routing.
+     - r50: 31 leaves, skew and insertion 39.0 and 290.4 ps before and
+       after, each leaf 0.2 to 0.5 ps later (``runs/r50/feco_leaves.rpt``);
+       sign-off skew 37.1 ps against 37.0 ps in release 1.2.
+   * - Q5
+     - CI holds only the base's constraints early.
+     - CI runs ``signoff --early`` on all three levels and the copy's bench,
+       coverage and mutants.
+     - r50ci: ``early``, ``early-feco``, ``early-eco`` and
+       ``function-feco`` pass; 36.4 minutes on seven cores against the aim
+       of 20.

@@ -268,6 +268,12 @@ flop has only an inverting output.
 9. Open items
 =============
 
+Release 1.3 is not ready for integration: its functional ECO misses
+three sign-off checks in run r50 (max transition on two pins, setup at SS
+by 0.043 ps, one short at a new flop's pin) and its ECO revision is not
+yet signed off. Its views in ``views/eq_engine_feco/`` are r50's and serve
+only for trials. The list below is release 1.2's.
+
 Release 1.2 has no open item: in the release run r47 both revisions
 ended in SIGNOFF PASS, and ``signoff run --release`` passed on both. The
 project's own checks passed 11 of 11 on each revision's database. Those of

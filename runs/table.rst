@@ -67,6 +67,10 @@ r46b   GDS (repeat of r46)     12        --           --          --        0   
 r46c   ECO (repeat on r46)     12        --           --          --        --          0       13,167
 r47    GDS, base sign-off      12        +0.09        0           +4.1      0           0       13,159
 r47    ECO, sign-off           12        +2.4         0           +0.52     --          0       13,167
+r48    functional ECO, sign.   12        +0.08        0           +4.1      --          0       13,194
+r49    functional ECO (stage)  12        --           --          --        --          0       --
+r50    functional ECO, sign.   12        -0.043       -0.043      +5.2      --          0       13,206
+r50ci  CI on a clean clone     12        --           --          --        not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -172,3 +176,17 @@ area is that of the equal database. r47, the release run of release 1.2,
 the locked limits, rebuilt r46's layouts in both revisions and ended in
 SIGNOFF PASS for both, with ``signoff run --release`` run after it
 (ninth-pass record, section 13).
+r48 made release 1.3's functional ECO on r47's routed base by the stage
+``flow/feco.tcl`` (commit 603d715, run by hand and adopted by make's
+stamps) and signed it off: it failed on three faults of the stage, a
+widened cast in the added count, one ``scan_en`` branch loaded with every
+new flop, and a short at a new flop's pin. r49 ran the stage again with
+those fixed (commit 0de4d2b) and was stopped before sign-off on a slew of
+379 ps, so its row has only the router's markers. r50 (commit 18ac2d2)
+added slew repair; its sign-off passed every function check and failed on
+2 pins over 110 ps, setup at SS by 0.043 ps and the same short (tenth-pass
+record, section 6). Its TNS is that of its one missing endpoint. r50ci is
+``make test TEST_LANES=2`` on a clean clone of the same commit on seven
+cores beside r50: all checks of the sources passed, and the floorplan
+fault step failed on the new edit faults until commit 7f9cca1 (tenth-pass
+record, section 7).

@@ -199,3 +199,77 @@ Its views and sign-off were stopped, and so was the ECO revision's stage
 started on it. The stage now runs ``repair_design`` ahead of the timing
 repair, the clock gates released for it alone as in the ECO revision's
 stage (commit 18ac2d2).
+
+6. Third run, r50
+=================
+
+r50 ran ``make feco`` at commit 18ac2d2 (cores 0 to 7, 8 threads, 05:07
+to 05:58 UTC), then ``make feco-gds views-feco views-feco-copy`` and the
+sign-off run ``signoff run signoff/eq_engine_feco.toml -j 7 --record`` on
+cores 8 to 14 (06:13 UTC on). The stage kept the leaves and chains of r48
+and r49. Its slew repair found 57 pins over the limit, added 126 buffers and
+resized the two reset buffers whose nets the cone loads, which
+legalization then moved; hold repair added 19 buffers, as in r48. With
+the cone's 211 cells it added 356 cells in all
+(``runs/r50/feco_stage.txt``):
+
+======================================  ==================================
+Stage figure (``feco.rpt``)             r50
+======================================  ==================================
+Cells added                             356: 211 of the cone, 145 by repair
+Cells resized, removed, moved           2, 0, 2 (0.002% of the base's)
+Leaves taken, new flops by chain        31; 7, 7, 7, 7, 7, 7, 7, 5
+Skew and insertion before routing       39.0 and 290.4 ps, unchanged
+Worst hold of the leaves' base sinks    +5.1 ps, after a predicted
+                                        0.2 to 0.5 ps later arrival
+Nets given to the router, more changed  543, 409
+Router markers, frozen objects changed  0, 31 leaf nets (listed)
+Setup and hold in the flow              -0.0 ps; +2.9 ps at FF
+Worst path through the change           setup +102.6 ps, hold +10.8 ps
+                                        at FF (scan input of a word
+                                        register)
+Pins over 110 ps in the flow            2 (112.7 and 111.7 ps)
+======================================  ==================================
+
+Its sign-off (``runs/r50/signoff_feco_summary.txt``) passed the function
+in full: bench with the quality run, coverage, mutants, ``equiv`` against
+the patched RTL's synthesized netlist, ``rtl`` against the patched RTL,
+and ``gatesim``. It also passed ``frozen`` with the 54 new registers as
+the clock tree's only exceptions, and ``rebuilt`` with the views written
+from r50. It failed three checks:
+
+* ``electrical``: the 2 pins that the flow had shown, 2.7 and 1.7 ps
+  over 110 ps at SS: a word register's data input and the mux that drives
+  it. The slew repair ran on placement estimates, with 5 ps of margin, and
+  the routed wires came out longer.
+* ``slack``: setup at SS misses by 0.043 ps on the base's worst path, the
+  tap bank's coefficient sums (+0.08 ps in release 1.2's sign-off). The
+  tree above the launching flop's leaf carries new sinks and arrives
+  0.1 ps later at that flop; no cell of the path changed.
+* ``lvs`` (and ``routing``, on the same spot): the short of r48 again, at
+  the same place. ``window/valid_delay[29]`` is legalized under an M2 wire
+  of ``clknet_leaf_110_clk_regs``, and the router reaches its scan-enable
+  pin with a via onto that wire. The obstructions did not prevent it,
+  which points at the router's pin access, which chose the access point
+  without the held wire. The router reported no marker.
+
+All three are the stage's and are listed in ``signoff/pending`` with
+these figures. The fixes, not yet run, are: keeping new cells off sites
+whose pins lie under a held clock wire on M2 (a placement blockage over
+those wires while the new cells are legalized); a routed touch-up after
+extraction that swaps the two slew drivers and the tap bank path's cells
+to faster Vt, which needs no new wiring; and a second extraction.
+
+7. CI, r50ci
+============
+
+``make test TEST_LANES=2`` ran on a clean clone of commit 18ac2d2 with an
+empty build folder, on seven cores beside r50's stage: the flow on four
+(cores 8 to 11) and the checks of the sources on three (cores 12 to 14)
+(``runs/r50/ci.txt``). All eleven checks of the sources passed, the copy's
+``function-feco``, ``early-feco`` and ``early-eco`` among them. In the flow
+lane ``early`` and ``check-floorplan`` passed and ``check-floorplan-fault``
+failed, since it ran the functional ECO's edit faults against the
+floorplan check; commit 7f9cca1 leaves them to ``feco-edits-fault``, and
+the step then passed in 54 s. The whole command took 36.4 minutes on
+those seven cores. CI's layout of 8 and 7 cores was not timed.

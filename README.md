@@ -130,6 +130,42 @@ report and ECO stage report of r47 are in `runs/r47/`; the power by unit
 and the placement picture of the same layout in `runs/r46/`. Earlier runs are
 in `runs/table.rst` and the pass records.
 
+## Release 1.3 status
+
+Release 1.3's functional ECO, `eq_engine_feco`, was built three times on
+r47's routed base this session (tenth-pass record). The latest, r50
+(`make feco` at commit 18ac2d2), passes every function check and misses
+three layout checks by small margins, all listed in `signoff/pending`.
+The ECO revision has not yet been made on it and signed off, and no clean
+`make signoff` of the three levels has been run, so `signoff run
+--release` was not run on any level of release 1.3. Release 1.2 stays as
+released and buildable from its commit.
+
+The table gives r50's figures beside release 1.2's base, on which the
+functional ECO is made. Its sign-off run is `signoff run
+signoff/eq_engine_feco.toml --record` on r50's database
+(`runs/r50/signoff_feco_summary.txt`), the stage's figures come from its
+report (`runs/r50/feco_stage.txt`).
+
+| Figure | Specification | Release 1.2 base (r47, 5c1576b) | Functional ECO (r50, 18ac2d2) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | FAIL: 26 passed; routing, lvs, slack, electrical failed (pending) |
+| Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 8 runs pass; 99.7% and 98.2%; 28 of 30, 20 of 20 | 9 runs pass, the quality run among them; 99.7% and 98.3%; 28 of 30, 20 of 20 |
+| `equiv`, `rtl`, `gatesim` | proved, pass | pass | pass: the ECO netlist against the patched RTL's synthesized netlist, the patched RTL, 18 of 18 runs |
+| Frozen base | clock tree, pins, pin order, outline, power grid | -- | 0 changes but the 54 new registers on 31 leaves, the tree's only exceptions (`frozen`) |
+| Moved cells | at most 3% of the base's | -- | 2 moved, 0.0019% (`moved_share`); 356 added (211 of the change, 145 repair buffers), 2 resized |
+| Power at the workload, TT | at most 149.0 mW | 146.33 mW | 146.56 mW |
+| Setup at SS, WNS | slack 0 or better | +0.09 ps | -0.043 ps on the tap bank's coefficient sums (pending): the tree above the launching leaf arrives 0.1 ps later |
+| Hold, worst | slack 0 or better (5 ps uncertainty) | +4.1 ps at FF | +5.2 ps |
+| Max transition | 110 ps | 0 pins over | 2 pins over, 112.7 and 111.7 ps at SS (pending) |
+| Clock skew and latency at SS (sign-off) | 40 ps, 300 ps | 37.0 ps, 273.1 ps | 37.1 ps, 273.5 ps |
+| Own clock-skew and insertion, before routing | 40 ps, 300 ps | 39.0 ps, 290.4 ps | 39.0 ps, 290.4 ps predicted by the stage; the own checks on r50 are in `runs/r50/own_checks_feco.tsv` |
+| Static IR drop | 3% per rail | 2.21% | 2.21% |
+| LVS and routing | clean | clean | one short of `clknet_leaf_110_clk_regs` to a `scan_en` branch at a new flop's pin (pending) |
+| Worst path through the change | met with margin, never the worst | -- | setup +102.6 ps, hold +10.8 ps at FF (`runs/r50/feco_paths.rpt`) |
+
+![Functional ECO r50 by unit, the 211 cells of the change in magenta and the 145 repair buffers in cyan](runs/r50/feco_units.png)
+
 ## Release 1.2 against release 1.1
 
 Release 1.2's figures (r47, commit 5c1576b; its layout is r46's, byte for
@@ -283,10 +319,32 @@ extraction holds.
 
 ## Open items
 
-Release 1.1's one open target, the power goal of at most 149.0 mW, is met
-by release 1.2 in both revisions, at 146.33 mW and 146.35 mW (r47), so it
-is no longer listed in `signoff/pending`, which is empty. No check of
-release 1.2 is skipped or waived. What is thin or left undone:
+Release 1.2 has no open item: its power goal is met in both revisions, at
+146.33 mW and 146.35 mW (r47), and no check of it is skipped or waived.
+Release 1.3 is not done. `signoff/pending` lists the four checks that its
+functional ECO misses in r50, each with its figure and cause (section
+"Release 1.3 status"), and these are left:
+
+- The functional ECO misses max transition by 2.7 ps on two pins, setup at
+  SS by 0.043 ps on a path that it does not touch, and has one short at a
+  new flop's pin, where the router put a pin-access via on a held clock
+  wire (tenth-pass record, section 6). The fixes are planned, not run: new
+  cells kept off sites under held clock wires while they are legalized,
+  and a routed touch-up by Vt swap after extraction.
+- The ECO revision has not been made on the functional ECO and signed off,
+  so its FF hold margin against release 1.2's +0.52 ps is not measured.
+  Its stage now holds hold repair to a 3 ps margin for that reason.
+- No clean `make signoff` of the three levels on one commit has been run,
+  and `signoff run --release` was run on no level of release 1.3.
+- The functional ECO's integration tables were not generated; the
+  committed views of `eq_engine_feco` are r50's, whose sign-off failed.
+- `duplicates` lists the functional ECO stage's closing steps (database
+  writes, the frozen-wiring comparison, the change figures) against the ECO
+  revision's stage and the finishing stage. They are kept apart because
+  `flow/post_route.tcl` is an input of the base's closure stage, whose
+  scripts stay as signed off.
+
+What is thin or left undone in release 1.2:
 
 - The flow repeats its layout now that cells are mirrored in a fixed order
   (commit 797cee2): r46, r46b and r47, clean runs of two commits with the
