@@ -339,10 +339,13 @@ functional ECO misses in r50, each with its figure and cause (section
 - The functional ECO's integration tables were not generated; the
   committed views of `eq_engine_feco` are r50's, whose sign-off failed.
 - `duplicates` lists the functional ECO stage's closing steps (database
-  writes, the frozen-wiring comparison, the change figures) against the ECO
-  revision's stage and the finishing stage. They are kept apart because
-  `flow/post_route.tcl` is an input of the base's closure stage, whose
-  scripts stay as signed off.
+  writes, the frozen-wiring comparison, the change figures) and its release
+  of the clock gates for slew repair against the ECO revision's stage and
+  the finishing stage, and the edit check's wire-shape reader against
+  `flow/post_route.tcl`. They are kept apart because `flow/post_route.tcl`
+  is an input of the base's closure stage, whose scripts stay as signed
+  off; moving the two stages' shared steps into `flow/held_wiring.tcl` is
+  left for their next run.
 
 What is thin or left undone in release 1.2:
 
