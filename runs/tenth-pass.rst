@@ -273,3 +273,51 @@ failed, since it ran the functional ECO's edit faults against the
 floorplan check; commit 7f9cca1 leaves them to ``feco-edits-fault``, and
 the step then passed in 54 s. The whole command took 36.4 minutes on
 those seven cores. CI's layout of 8 and 7 cores was not timed.
+
+8. Own steps on r50
+===================
+
+The functional ECO's own steps ran on r50's database after its sign-off
+(``runs/r50/own_steps_feco.txt``):
+
+=============================  ===============================================
+Step                           Result
+=============================  ===============================================
+``own-checks-feco``            11 of 11 pass: clock skew 39.3 ps (39.0 in
+                               release 1.2), insertion 290.6 ps, SRAM hold at
+                               FF +19.2 ps, hold buffers 0.54% of cell area,
+                               routed utilization 52.6%, worst bin 64.2%
+                               (``runs/r50/own_checks_feco.tsv``)
+``power-frozen-feco``          every supply shape on M1 to M7 equals the
+                               base's; the moved strap fails it
+``scan-sim-feco``              8 of 8 chains shift, 696 to 703 flops
+``feco-edits``                 fails: every difference from the base is
+                               covered by a listed edit and every kind's rule
+                               holds for leaves, moves, repair cells, the
+                               clock tree, macros, pins and power, but the
+                               list has faults of its own (below)
+``feco-edits-fault``           cannot show its faults while the clean run
+                               fails
+=============================  ===============================================
+
+The edit check's failures are the stage's list and one rule of the check:
+
+* The stage lists a pin or net twice where two new flops go into one link
+  of a chain, or where a scan link's net is both a stitched input and a
+  boundary net: 56 lines are rejected as repeats.
+* It lists the scan input as it stood after stitching, and hold repair
+  then put a buffer on some of those links, so 24 entries name the
+  wrong net.
+* It lists every net given to the router as rerouted, and the router gave
+  10 of them back unchanged, so they match no difference.
+* The check holds cone cells to cone and boundary nets, and the slew
+  repair put buffers on cone nets, so 189 cone-cell pins sit on repair
+  nets.
+
+The list is to be written from the final database against the base, with
+each edit's final state, and the cone rule is to admit nets that the
+repair lists; both need a new run of the stage.
+
+The ECO revision's stage was started on r50 at 05:59 UTC on cores 0 to 7
+(``make eco`` at commit 18ac2d2). It was still routing when these records
+were written, and its sign-off was not run.

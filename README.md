@@ -159,7 +159,8 @@ report (`runs/r50/feco_stage.txt`).
 | Hold, worst | slack 0 or better (5 ps uncertainty) | +4.1 ps at FF | +5.2 ps |
 | Max transition | 110 ps | 0 pins over | 2 pins over, 112.7 and 111.7 ps at SS (pending) |
 | Clock skew and latency at SS (sign-off) | 40 ps, 300 ps | 37.0 ps, 273.1 ps | 37.1 ps, 273.5 ps |
-| Own clock-skew and insertion, before routing | 40 ps, 300 ps | 39.0 ps, 290.4 ps | 39.0 ps, 290.4 ps predicted by the stage; the own checks on r50 are in `runs/r50/own_checks_feco.tsv` |
+| Own checks (11) | clock skew 40 ps, insertion 300 ps, SRAM hold at FF 10 ps | 11 of 11 pass: 39.0 ps, 290.4 ps, +16.2 ps | 11 of 11 pass: 39.3 ps, 290.6 ps, +19.2 ps (`runs/r50/own_checks_feco.tsv`) |
+| Scan shift, power grid frozen, edit check | pass, and each fault fails its check | -- | 8 of 8 chains (696 to 703 flops); every supply shape on M1 to M7 equal, moved strap fails it; the edit check fails on faults of the stage's list and of its own cone rule, so its faults cannot show (tenth-pass record, section 8) |
 | Static IR drop | 3% per rail | 2.21% | 2.21% |
 | LVS and routing | clean | clean | one short of `clknet_leaf_110_clk_regs` to a `scan_en` branch at a new flop's pin (pending) |
 | Worst path through the change | met with margin, never the worst | -- | setup +102.6 ps, hold +10.8 ps at FF (`runs/r50/feco_paths.rpt`) |
@@ -336,6 +337,10 @@ functional ECO misses in r50, each with its figure and cause (section
   Its stage now holds hold repair to a 3 ps margin for that reason.
 - No clean `make signoff` of the three levels on one commit has been run,
   and `signoff run --release` was run on no level of release 1.3.
+- The functional ECO's edit check (`make feco-edits`) fails on r50: the
+  stage's list repeats and misnames some edits and the check's cone rule
+  does not admit repair nets, so its faults cannot show yet (tenth-pass
+  record, section 8).
 - The functional ECO's integration tables were not generated; the
   committed views of `eq_engine_feco` are r50's, whose sign-off failed.
 - `duplicates` lists the functional ECO stage's closing steps (database
