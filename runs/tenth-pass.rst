@@ -319,5 +319,7 @@ each edit's final state, and the cone rule is to admit nets that the
 repair lists; both need a new run of the stage.
 
 The ECO revision's stage was started on r50 at 05:59 UTC on cores 0 to 7
-(``make eco`` at commit 18ac2d2). It was still routing when these records
-were written, and its sign-off was not run.
+(``make eco`` at commit 18ac2d2). It was stopped at 06:59 UTC while it
+routed, after slew and hold repair (its flow read +3.0 ps of hold at FF
+under 10 ps of uncertainty, before setup repair and routing), and its
+sign-off was not run.
