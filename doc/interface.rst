@@ -6,13 +6,13 @@ Polkadot-EQ engine interface
 ========
 
 Every port is synchronous to the rising edge of ``clk`` except ``rst_n``.
-Inputs enter on the west edge and outputs leave on the east edge. The ports
-are listed below.
+Inputs enter on the west edge except ``clk``, which enters on the north
+edge, and outputs leave on the east edge. The ports are listed below.
 
 ============  ====  =====  =====  ====================================================
 Port          Dir   Width  Edge   Function
 ============  ====  =====  =====  ====================================================
-clk           in    1      west   DSP clock, 943 ps (4 ns test clock in shift mode)
+clk           in    1      north  DSP clock, 943 ps (4 ns test clock in shift mode)
 rst_n         in    1      west   Reset, active low, asynchronous to clk
 in_valid      in    1      west   Beat valid. There is no backpressure
 in_type       in    1      west   0 for samples, 1 for a configuration packet
@@ -88,9 +88,10 @@ Bits       Field
 47:36      Y Q
 =========  ===============
 
-Exactly one output beat leaves for each input slot, so the count of symbol
-beats out equals the count of sample beats in (``symbols_per_beat`` = 1 once
-the pipeline has drained).
+Exactly one output beat leaves for each input slot, so where no internal
+reset falls between them (section 5) the count of symbol beats out equals
+the count of sample beats in (``symbols_per_beat`` = 1 once the pipeline has
+drained).
 
 3. Configuration
 ================
@@ -123,8 +124,9 @@ Opcode   Name         Effect
 0        NOP          None
 1        SET_STEP     Step size mu = argument (0 to 15). The LMS shift is mu + 8
 2        TAP_RESET    All twelve taps load their initial values
-3        FREEZE       Tap writes stop. Errors are still formed and the position advances
-4        RUN          Tap writes resume
+3        FREEZE       LMS updates stop. Errors are still formed and the position
+                      advances; TAP_RESET still loads the initial taps
+4        RUN          LMS updates resume
 5        TAP_READ     Reads one tap: argument bits 1:0 name the filter (0 XX, 1 XY,
                       2 YX, 3 YY), bits 3:2 the position (0 to 2)
 6        PHASE_READ   Reads the phase index applied to the latest valid symbol
@@ -203,8 +205,8 @@ below.
    * - QUALITY_READ and PHASE_READ in consecutive cycles, either first
      - Both read the decision of one slot, the latest valid symbol before
        the first of them, so the phase index and the quality belong
-       together. Each packet's own slot is a bubble within 15 slots after
-       that symbol, so it lies in its window and counts 0 in S* and N.
+       together. A packet that follows that symbol by 15 slots or fewer
+       lies in its window and counts 0 in S* and N.
    * - QUALITY_READ in the first cycle after reset
      - Sum and count read zero, as no valid symbol has been decided.
    * - QUALITY_READ between a bubble and a symbol

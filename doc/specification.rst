@@ -66,6 +66,11 @@ func    943 ps          ``scan_en`` = 0   Function and scan capture
 shift   4.0 ns          ``scan_en`` = 1   Scan shift at 250 MHz
 ======  ==============  ================  ===================================
 
+``clk`` may stop at either level. The engine is fully synchronous, so it
+holds its state while the clock is stopped and carries on exactly where it
+left off when the clock restarts; ``rst_n`` takes effect at the rising edges
+that follow (section 3.2).
+
 3.2 Reset
 ---------
 
@@ -119,6 +124,10 @@ chains are stitched after placement. From then on each ``scan_out`` bit is
 driven by the last flop of its chain, so its value is defined only in scan
 shift. ``scan_en`` is also the test enable of
 every clock gate.
+
+Shift loads every flop from the chains, so the pipeline, the window sums,
+the taps and the configuration registers hold arbitrary values afterwards. A
+reset (section 3.2) must follow scan shift before functional traffic.
 
 4. Number formats
 =================
@@ -488,8 +497,9 @@ window sums with at least 8 um of core beside them. Every macro has a 2 um
 halo.
 
 The inputs are spread along the west edge on M4 in ``in_data`` bit order,
-with the control and scan inputs beside them and ``clk`` at mid-height. The
-outputs are on the east edge on M4.
+with the control and scan inputs beside them. ``clk`` is on M5 on the north
+edge, above the registers' centroid (x = 126.780 um). The outputs are on
+the east edge on M4.
 
 11.3 Routing layers
 -------------------
