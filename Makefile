@@ -246,25 +246,31 @@ check-halo-fault: $(BUILD)/repair.odb
 
 SCAN_SIM = taskset -c $(CPUS) $(PYTHON) scripts/scan_shift_sim.py --jobs $(THREADS)
 
-.PHONY: scan-sim scan-sim-fault
-scan-sim: $(BUILD)/final.odb
-	$(SCAN_SIM) $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim
+# Arguments: the targets' suffix, the level's build folder, whose final.v is
+# simulated, and its chain list. The simulation must fail on a chain, not on
+# its setup, with each fault
+define scan_sim_rules
+.PHONY: scan-sim$(1) scan-sim$(1)-fault
+scan-sim$(1): $(2)/final.odb
+	$$(SCAN_SIM) $(2)/final.v $(3) $(2)/scan_sim
 
-# The simulation must fail on a chain, not on its setup, with each fault
-scan-sim-fault: $(BUILD)/final.odb
+scan-sim$(1)-fault: $(2)/final.odb
 	@for fault in tests/faults/scan_*.py; do \
-	  name=$$(basename $$fault .py); \
-	  $(SCAN_SIM) --fault $$fault $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/$$name \
-	    > $(BUILD)/$$name.log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 1 ]; then \
-	    echo "PASS: the simulation failed with $$fault"; \
-	    grep '^Fault\|^FAIL\|^      trace' $(BUILD)/$$name.log; \
+	  name=$$$$(basename $$$$fault .py); \
+	  $$(SCAN_SIM) --fault $$$$fault $(2)/final.v $(3) $(2)/$$$$name \
+	    > $(2)/$$$$name.log 2>&1; \
+	  status=$$$$?; \
+	  if [ $$$$status -eq 1 ]; then \
+	    echo "PASS: the simulation failed with $$$$fault"; \
+	    grep '^Fault\|^FAIL\|^      trace' $(2)/$$$$name.log; \
 	  else \
-	    echo "FAIL: the simulation ended with status $$status with $$fault"; \
-	    tail -5 $(BUILD)/$$name.log; exit 1; \
+	    echo "FAIL: the simulation ended with status $$$$status with $$$$fault"; \
+	    tail -5 $(2)/$$$$name.log; exit 1; \
 	  fi; \
 	done
+endef
+
+$(eval $(call scan_sim_rules,,$(BUILD),$(BUILD)/scan_chains.txt))
 
 #------------------------------------------------------------------------------
 # Four-state reset simulation
@@ -483,8 +489,9 @@ unit-picture:
 SIGNOFF_BASE_STEPS = views signoff-run reset-x reset-x-fault scan-sim scan-sim-fault own-checks own-checks-fault \
                      check-halo check-halo-fault scan-enable scan-enable-fault clock-groups views-fault
 SIGNOFF_FECO_STEPS = feco-gds views-feco signoff-feco-run own-checks-feco power-frozen-feco power-frozen-feco-fault \
-                     scan-sim-feco feco-edits feco-edits-fault
-SIGNOFF_ECO_STEPS  = eco-gds views-eco signoff-eco-run own-checks-eco power-frozen power-frozen-fault
+                     scan-sim-feco scan-sim-feco-fault scan-enable-feco scan-enable-feco-fault feco-edits feco-edits-fault
+SIGNOFF_ECO_STEPS  = eco-gds views-eco signoff-eco-run own-checks-eco power-frozen power-frozen-fault \
+                     scan-sim-eco scan-sim-eco-fault scan-enable-eco scan-enable-eco-fault
 SIGNOFF_STEPS      = $(SIGNOFF_BASE_STEPS) $(SIGNOFF_FECO_STEPS) $(SIGNOFF_ECO_STEPS)
 
 # With SIGNOFF_LANES = 2, the base's steps run beside those of the two ECO

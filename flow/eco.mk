@@ -7,8 +7,8 @@
 # delivered revisions carry the function
 ECO_BUILD   ?= build/eq_engine_eco
 ECO_BASE    := $(FECO_BUILD)/final.odb
-ECO_SDC      = constraints/eco_func.sdc constraints/eco_shift.sdc
-ECO_TCL      = flow/eco.tcl flow/post_route.tcl flow/held_wiring.tcl flow/extract.tcl
+ECO_SDC      = constraints/eco_func.sdc constraints/eco_shift.sdc constraints/eco_scan_enable.sdc constraints/scan_enable.sdc
+ECO_TCL      = flow/eco.tcl flow/post_route.tcl flow/held_wiring.tcl flow/extract.tcl scripts/scan_enable_tree.tcl
 
 .PHONY: eco eco-gds
 eco:     $(ECO_BUILD)/final.odb
@@ -35,3 +35,11 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
 	rm -f $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_merged.gds
 	$(ORFS) WORK_HOME=$(ECO_BUILD)/orfs do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+#------------------------------------------------------------------------------
+# Scan shift
+#------------------------------------------------------------------------------
+
+# The ECO stitches no chain, and its hold buffers on chain nets are traced
+# through, so the shift runs through the functional ECO's chain list
+$(eval $(call scan_sim_rules,-eco,$(ECO_BUILD),$(FECO_BUILD)/scan_chains.txt))

@@ -7,6 +7,7 @@ source flow/common.tcl
 source flow/report.tcl
 source flow/post_route.tcl
 source flow/held_wiring.tcl
+source scripts/scan_enable_tree.tcl
 
 #------------------------------------------------------------------------------
 # Settings
@@ -58,11 +59,38 @@ proc mode_figures {mode} {
     hold_ff_${mode}_ps   [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]]
 }
 
+# scan_en's nets are constant in both modes, so its own figures come from
+# the scan-enable mode of the test clock: the worst hold slack from the port
+# at SS and FF, and the worst transition on the tree
+proc scan_enable_figures {} {
+  read_mode eco_scan_enable
+  set figures {}
+  foreach scene {slow fast} corner {ss ff} {
+    set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes $scene \
+                        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      error "no hold path from scan_en at $corner"
+    }
+    lappend figures scan_en_hold_${corner}_ps [format %.1f [get_property $path slack]]
+  }
+  set worst {0 {}}
+  foreach pin [dict get [scan_enable_tree] pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew [get_full_name $pin]]
+    }
+  }
+  lappend figures scan_en_slew_ps [format %.1f [lindex $worst 0]] scan_en_slew_pin [lindex $worst 1]
+  read_mode eco_func
+  return $figures
+}
+
 proc eco_figures {} {
   set figures {}
   foreach mode {eco_func eco_shift} {
     lappend figures {*}[mode_figures $mode] {*}[slew_figures $mode]
   }
+  lappend figures {*}[scan_enable_figures]
   read_mode eco_func
   return $figures
 }
@@ -247,6 +275,52 @@ foreach mode {eco_func eco_shift} {
 read_mode eco_func
 
 #------------------------------------------------------------------------------
+# Hold from scan_en under 10 ps
+#------------------------------------------------------------------------------
+
+# scan_en's paths to the scan flops' and clock gates' SE pins are timed only
+# in the scan-enable mode, where scan_en is free. A pin under the margin at
+# SS or FF gets a delay buffer between it and its net, one buffer for the
+# pins of a net, in up to three rounds
+proc repair_scan_enable_hold {margin cell} {
+  set inserted 0
+  for {set round 0} {$round < 3} {incr round} {
+    read_mode eco_scan_enable
+    set pins [dict create]
+    foreach scene {fast slow} {
+      foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes $scene \
+                      -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+    if {![dict size $pins]} {
+      break
+    }
+    set by_net [dict create]
+    dict for {name pin} $pins {
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net loads} $by_net {
+      insert_buffer -buffer_cell $cell -load_pins $loads
+      incr inserted
+    }
+    puts "scan_en hold, round [expr {$round + 1}]: [dict size $pins] pins under $margin ps on [dict size $by_net] nets"
+  }
+  read_mode eco_scan_enable
+  foreach scene {fast slow} {
+    if {[llength [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes $scene \
+                    -slack_max 0 -group_path_count 1]]} {
+      error "scan_en hold still fails at $scene after $inserted buffers"
+    }
+  }
+  read_mode eco_func
+  return $inserted
+}
+set scan_enable_buffers [repair_scan_enable_hold $hold_margin BUFx2_ASAP7_75t_L]
+puts "scan_en hold: $scan_enable_buffers buffers"
+
+#------------------------------------------------------------------------------
 # Local legalization and reroute
 #------------------------------------------------------------------------------
 
@@ -325,6 +399,7 @@ lappend summary nets_rerouted   [llength $rerouted]
 lappend summary nets_changed_beyond [llength $beyond]
 lappend summary router_markers  $markers
 lappend summary frozen_checked  [expr {$clock_nets + $special_nets}]
+lappend summary scan_en_hold_buffers $scan_enable_buffers
 lappend summary slvt_pct        [slvt_pct]
 lappend summary eco_s           [expr {[clock seconds] - $start}]
 stage_summary eco $summary

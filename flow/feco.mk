@@ -76,7 +76,7 @@ $(FECO_BUILD)/final.gds: $(FECO_BUILD)/final.odb
 # Sign-off and own checks
 #------------------------------------------------------------------------------
 
-.PHONY: signoff-feco-run own-checks-feco scan-sim-feco power-frozen-feco power-frozen-feco-fault
+.PHONY: signoff-feco-run own-checks-feco power-frozen-feco power-frozen-feco-fault
 .PHONY: function-feco early-feco early-eco
 
 # Its design is the patched copy, whose synthesized netlist is the
@@ -94,8 +94,7 @@ signoff-eco-run: $(FECO_SRC)/done
 
 # The new flops join the chains, so the shift runs through the stage's own
 # chain list
-scan-sim-feco: $(FECO_BUILD)/final.odb
-	$(SCAN_SIM) $(FECO_BUILD)/final.v $(FECO_BUILD)/scan_chains.txt $(FECO_BUILD)/scan_sim
+$(eval $(call scan_sim_rules,-feco,$(FECO_BUILD),$(FECO_BUILD)/scan_chains.txt))
 
 power-frozen-feco: $(FECO_BUILD)/final.odb
 	POWER_BASE=$(FECO_BASE) POWER_ECO=$(FECO_BUILD)/final.odb \

@@ -20,6 +20,8 @@ file delete -force $report_file $paths_file
 set failures {}
 set lines    {}
 
+source [file dirname [info script]]/scan_enable_tree.tcl
+
 proc record {label value} {
   global lines
   lappend lines [format "%-28s %s" $label $value]
@@ -90,40 +92,12 @@ record "budget reference"   [expr {$reference eq "clk" ? "clock edge" : [plain $
 # Scan enable tree
 #------------------------------------------------------------------------------
 
-# Buffers and inverters are followed from the port, every other input pin is
-# a leaf
-set tree_nets  {}
-set tree_pins  [list [get_ports scan_en]]
-set leaves     {}
-set buffers    0
-set depth      0
-set front      [list [get_nets scan_en]]
-while {[llength $front]} {
-  set next {}
-  foreach net $front {
-    lappend tree_nets $net
-    foreach pin [get_pins -of_objects $net] {
-      lappend tree_pins $pin
-      if {[get_property $pin direction] ne "input"} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set master [get_lib_cells -of_objects $cell]
-      if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
-        incr buffers
-        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-          lappend next [get_nets -of_objects $output]
-        }
-      } else {
-        lappend leaves $pin
-      }
-    }
-  }
-  if {[llength $next]} {
-    incr depth
-  }
-  set front $next
-}
+set tree       [scan_enable_tree]
+set tree_nets  [dict get $tree nets]
+set tree_pins  [dict get $tree pins]
+set leaves     [dict get $tree leaves]
+set buffers    [dict get $tree buffers]
+set depth      [dict get $tree depth]
 
 set scan_flops  0
 set clock_gates 0
