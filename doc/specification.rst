@@ -356,6 +356,21 @@ freeze bit in force in cycle *n* + 37. It is skipped while frozen, and it is
 discarded when a tap reset loads the initial taps at the same edge. The
 position advances whether or not the write is skipped.
 
+From their initial values at the default step size, the taps acquire a
+polarization rotation of up to 7 degrees. A larger rotation is not
+acquired reliably. The crosstalk of the outer 64-QAM level (7, with levels
+2 apart) is 7 sin(theta), which reaches half the level spacing at about 8
+degrees, and the decision-directed update then follows wrong decisions. In
+the reference model at B = 12, over 20,000 symbols of a pure rotation with
+a random carrier phase, rotations of 5 and 7 degrees were acquired in 16 of
+16 streams and rotations of 8 to 15 degrees in none of 40. At 8 degrees,
+one of three streams of 80,000 symbols locked (run r51).
+
+After a loss of signal the taps may not find the lock again, and a
+TAP_RESET restarts acquisition. After 30,000 beats of noise alone at 5
+degrees of rotation, the decisions recovered in 3 of 3 streams with a
+TAP_RESET before the signal returned and in 1 of 3 without one (run r51).
+
 9. Pipeline and timing
 ======================
 
@@ -570,8 +585,8 @@ Run            Purpose
 workload       Sustained traffic on a mixing channel with phase noise, frequency
                offset and noise. Measures ``symbols_per_beat`` and gives the
                activity for power
-convergence    Taps and phase from reset on a strongly mixing channel, with a
-               readback of every tap
+convergence    Taps and phase from reset on a channel whose two rotations leave a
+               net rotation of 5.7 degrees, with a readback of every tap
 phase_slips    Phase crossing several quadrants, with no slip against the
                transmitted symbols
 gaps           One idle beat in three (every tap position moves) and 40-beat gaps
