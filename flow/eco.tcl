@@ -60,10 +60,17 @@ proc mode_figures {mode} {
 }
 
 # scan_en's nets are constant in both modes, so its own figures come from
-# the scan-enable mode of the test clock: the worst hold slack from the port
-# at SS and FF, and the worst transition on the tree
-proc scan_enable_figures {} {
+# the scan-enable mode of the test clock. Reading a mode keeps the case that
+# the mode before it set on scan_en, so the case is lifted here
+proc read_scan_enable_mode {} {
   read_mode eco_scan_enable
+  unset_case_analysis [get_ports scan_en]
+}
+
+# The worst hold slack from the port at SS and FF, and the worst transition
+# on the tree
+proc scan_enable_figures {} {
+  read_scan_enable_mode
   set figures {}
   foreach scene {slow fast} corner {ss ff} {
     set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes $scene \
@@ -278,6 +285,34 @@ read_mode eco_func
 # Hold from scan_en under 10 ps
 #------------------------------------------------------------------------------
 
+# A buffer between a net and some of its loads, at their centroid. The
+# resizer's insert_buffer crashes on this database while naming the buffer,
+# so the edit is made in odb. A held clock gate is released for its own pin
+proc insert_load_buffer {loads cell name} {
+  set block  [ord::get_db_block]
+  set iterms [lmap pin $loads { sta::sta_to_db_pin $pin }]
+  set net    [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    $inst setDoNotTouch $held
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+}
+
 # scan_en's paths to the scan flops' and clock gates' SE pins are timed only
 # in the scan-enable mode, where scan_en is free. A pin under the margin at
 # SS or FF gets a delay buffer between it and its net, one buffer for the
@@ -285,7 +320,7 @@ read_mode eco_func
 proc repair_scan_enable_hold {margin cell} {
   set inserted 0
   for {set round 0} {$round < 3} {incr round} {
-    read_mode eco_scan_enable
+    read_scan_enable_mode
     set pins [dict create]
     foreach scene {fast slow} {
       foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes $scene \
@@ -302,12 +337,12 @@ proc repair_scan_enable_hold {margin cell} {
       dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
     }
     dict for {net loads} $by_net {
-      insert_buffer -buffer_cell $cell -load_pins $loads
+      insert_load_buffer $loads $cell scan_en_hold_$inserted
       incr inserted
     }
     puts "scan_en hold, round [expr {$round + 1}]: [dict size $pins] pins under $margin ps on [dict size $by_net] nets"
   }
-  read_mode eco_scan_enable
+  read_scan_enable_mode
   foreach scene {fast slow} {
     if {[llength [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes $scene \
                     -slack_max 0 -group_path_count 1]]} {
