@@ -71,6 +71,10 @@ r48    functional ECO, sign.   12        +0.08        0           +4.1      --  
 r49    functional ECO (stage)  12        --           --          --        --          0       --
 r50    functional ECO, sign.   12        -0.043       -0.043      +5.2      --          0       13,206
 r50ci  CI on a clean clone     12        --           --          --        not run     --      --
+r52    GDS, base sign-off      12        +0.09        0           +4.1      0           0       13,159
+r52    functional ECO, sign.   12        -0.043       -0.043      +5.2      --          0       13,206
+r52    ECO on the functional   12        --           --          --        --          636     --
+       ECO (stage)
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -190,3 +194,9 @@ record, section 6). Its TNS is that of its one missing endpoint. r50ci is
 cores beside r50: all checks of the sources passed, and the floorplan
 fault step failed on the new edit faults until commit 7f9cca1 (tenth-pass
 record, section 7).
+r52 rebuilt release 1.2's base on an empty build folder (commit 37697e1,
+its DEF and netlist equal r47's) and the functional ECO on it, with r50's
+figures, and signed both off: the base passed and the functional ECO
+ended open on its pending rows. The ECO revision's stage on that
+functional ECO (commit bc944ca) stopped on 636 router markers, so its row
+has no timing (eleventh-pass record, sections 4 and 5).

@@ -122,7 +122,8 @@ release 1.1" below.
 | Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | 0 router markers; DRC and LVS pass |
 | Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | ECO netlist = base's final netlist (`equiv`); RTL against it passes (`rtl`) |
 | Frozen base | clock tree, pins, pin order, outline, logic, power grid | -- | 0 changes in each (`frozen`, M8 to M9); every power shape on M1 to M7 equal (`make power-frozen`, 42,482 VDD and 42,688 VSS shapes); 333 clock nets, 153 pins and 350 macro and clock cells equal (ECO stage) |
-| `scan_en` on the 4 ns test clock | slack 0 or better, 110 ps | setup +1,616.7 ps, hold +29.3 ps at SS and +5.7 ps at FF, worst slew 94.5 ps (`make scan-enable`) | -- |
+| `scan_en` on the 4 ns test clock | slack 0 or better; 110 ps (the ECO revision: 10 ps of hold uncertainty, 80 ps) | setup +1,616.7 ps, hold +29.3 ps at SS and +5.7 ps at FF, worst slew 94.5 ps (`make scan-enable`; r47, and r52 at 37697e1 the same) | not measured: release 1.2's revision was not timed, and the revision as built now, on the functional ECO, has no routed database (r52's stage at bc944ca ended on 636 router markers) |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains (`make scan-sim`, r47 and r52) | not run on a routed revision, for the same reason (`make scan-sim-eco`) |
 | ECO changes | at most 3% of the base's instances moved | -- | 105 cells added (81 slew buffers, 24 hold buffers), 9 resized, 15 swapped in Vt, 0 removed, 43 moved: 0.04% of the base's cells (goal `moved_share` 0.00040); 298 nets given to the router (sign-off counts 299 nets rerouted) |
 
 The sign-off summaries, release runs, own checks, clock groups, `scan_en`
@@ -136,9 +137,11 @@ Release 1.3's functional ECO, `eq_engine_feco`, was built three times on
 r47's routed base this session (tenth-pass record). The latest, r50
 (`make feco` at commit 18ac2d2), passes every function check and misses
 three layout checks by small margins, all listed in `signoff/pending`.
-The ECO revision has not yet been made on it and signed off, and no clean
-`make signoff` of the three levels has been run, so `signoff run
---release` was not run on any level of release 1.3. Release 1.2 stays as
+r52 rebuilt it with the same figures and signed it off again, open on the
+same items. The ECO revision's stage made on it in r52 ended on 636 router
+markers, so that revision is not signed off, and no clean `make signoff`
+of the three levels has been run. `signoff run --release` was not run on
+any level of release 1.3. Release 1.2 stays as
 released and buildable from its commit.
 
 The table gives r50's figures beside release 1.2's base, on which the
@@ -226,7 +229,7 @@ The ASAP7 files are used where they are installed and none are copied here.
     make signoff       # the whole flow, both ECO stages, the three sign-off runs, the views and the project's own checks
     make signoff SIGNOFF_LANES=2   # the same, with the base's steps beside the functional ECO's and then the ECO revision's, after the GDS
     make clock-groups  # clock arrival by group (ungated tree, each clock gate, SRAMs) at SS and FF
-    make scan-enable   # scan_en timed on the test clock at SS and FF
+    make scan-enable   # scan_en timed on the test clock at SS and FF (scan-enable-feco, scan-enable-eco for the other levels)
     make stage-power STAGE=cts     # workload power at TT of a built stage database (cts, grt or final), in build/eq_engine/power_cts.rpt
     make own-checks-eco            # the own checks on the ECO revision, after its sign-off run
     make integration-tables TABLE_RUN=r22   # the generated tables of the integration notes, from the routed base
@@ -305,6 +308,8 @@ the ECO of r17 that rewired two clock nets (`runs/r17/eco_stop.txt`).
 | `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r22/own_checks.tsv`) | 11 of 11 pass (`runs/r47/own_checks.tsv`) |
 | `own-checks-eco` | the same checks on the ECO revision's database, with its own sign-off parasitics; hold buffers of both revisions | 11 of 11 pass (`runs/r22/own_checks_eco.tsv`) | 11 of 11 pass (`runs/r47/own_checks_eco.tsv`) |
 | `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints) | pass (5,576 endpoints; hold +5.7 ps at FF, `runs/r47/scan_enable.rpt`) |
+| `scan-enable-feco`, `scan-enable-eco` | the same on the functional ECO at the base's limits, and on the ECO revision with 10 ps of hold uncertainty and 80 ps on the `scan_en` nets; each fails on a late `scan_en`, and the ECO revision's also on a weak `scan_en` driver (about 100 ps edge, not yet seen to fail a level) | -- | functional ECO pass (r52: 5,630 endpoints, hold +6.6 ps at FF, `runs/r52/scan_enable_feco.rpt`); ECO revision not run, as its stage did not finish |
+| `scan-sim-feco`, `scan-sim-eco` | the scan shift simulation on the functional ECO's and the ECO revision's final netlists, through the functional ECO's chain list, each with the chain faults | -- | functional ECO 8 of 8 chains, both faults fail it (r52); ECO revision not run |
 | `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r22/clock_groups.rpt` | `runs/r47/clock_groups.rpt` |
 | `check-halo` | no cell inside a macro halo on the legal placement (repair stage's database); fails on a cell moved into a halo (`check-halo-fault`) | pass, and its fault fails it (r30) | pass, and its fault fails it |
 | `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | pass (42,697 VDD and 42,903 VSS shapes) | pass (42,482 VDD and 42,688 VSS shapes), and its moved strap fails it (`runs/r47/power_frozen.txt`) |
@@ -332,11 +337,24 @@ functional ECO misses in r50, each with its figure and cause (section
   wire (tenth-pass record, section 6). The fixes are planned, not run: new
   cells kept off sites under held clock wires while they are legalized,
   and a routed touch-up by Vt swap after extraction.
-- The ECO revision has not been made on the functional ECO and signed off,
-  so its FF hold margin against release 1.2's +0.52 ps is not measured.
-  Its stage now holds hold repair to a 3 ps margin for that reason.
+- The ECO revision made on the functional ECO is not signed off. Its
+  stage ran to the end in r52 (commit bc944ca) and stopped on its own
+  check: the router left 636 markers, nearly all on M2 and M3 between data
+  nets, whose cause was not found (eleventh-pass record, section 5). Its
+  GDS, views, sign-off, own checks, `scan-enable-eco`, `scan-sim-eco` and
+  their faults therefore did not run, and its FF hold margin against
+  release 1.2's +0.52 ps and its `scan_en` figures are not measured.
+- `scan_en` in the ECO revisions: release 1.2's ECO revision was never
+  timed from `scan_en` at its own limits. Its base reads +5.7 ps of hold at
+  FF under 5 ps of uncertainty, and the ECO stage's own timer read -1.2 ps
+  at 10 ps on that base (r52, `runs/r52/eco_scan_enable_trial.txt`), so
+  that revision was probably short of its 10 ps there. The ECO stage now
+  repairs it (3 buffers in that trial, 2 in r52's stage).
 - No clean `make signoff` of the three levels on one commit has been run,
-  and `signoff run --release` was run on no level of release 1.3.
+  and `signoff run --release` was run on no level of release 1.3. r52 ran
+  the base's and the functional ECO's lanes by hand, as the Makefile's
+  steps (`runs/r52/lanes.txt`); the base signed off and the functional ECO
+  ended open on its pending rows.
 - The functional ECO's edit check (`make feco-edits`) fails on r50: the
   stage's list repeats and misnames some edits and the check's cone rule
   does not admit repair nets, so its faults cannot show yet (tenth-pass
