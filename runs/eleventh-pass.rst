@@ -168,13 +168,17 @@ and the stage routed that net again. The second detailed route fell from
 later one. The markers are 319 shorts, 216 end-of-line keep-outs and 101
 others, nearly all on M2 and M3 and spread over the die. Twelve of them
 have a held clock wire as one source, and the rest lie between data nets.
-Their cause was not found in this pass. Release 1.2's ECO stage, on the
+They gather at the edits: 537 of them lie within 5 um of a cell that the
+ECO added, moved or sized. Their cause was not found in this pass. Release 1.2's ECO stage, on the
 base, routed 298 nets with no marker.
 
 Since the stage did not finish, the ECO revision has no database, and its
 GDS, views, sign-off run, own checks, ``scan-sim-eco``, ``scan-enable-eco``
 and their faults did not run. ``scan_en``'s setup, hold and slew in the ECO
-revision are not measured.
+revision are not measured. The scan shift simulation, run by hand on the
+netlist that the stage wrote before its check stopped it, shifted 8 of 8
+chains, so its hold buffers kept the chains logically; that netlist is not
+a signed-off revision.
 
 6. Not run or not met
 =====================
