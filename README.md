@@ -123,7 +123,7 @@ release 1.1" below.
 | Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | ECO netlist = base's final netlist (`equiv`); RTL against it passes (`rtl`) |
 | Frozen base | clock tree, pins, pin order, outline, logic, power grid | -- | 0 changes in each (`frozen`, M8 to M9); every power shape on M1 to M7 equal (`make power-frozen`, 42,482 VDD and 42,688 VSS shapes); 333 clock nets, 153 pins and 350 macro and clock cells equal (ECO stage) |
 | `scan_en` on the 4 ns test clock | slack 0 or better; 110 ps (the ECO revision: 10 ps of hold uncertainty, 80 ps) | setup +1,616.7 ps, hold +29.3 ps at SS and +5.7 ps at FF, worst slew 94.5 ps (`make scan-enable`; r47, and r52 at 37697e1 the same) | not measured: release 1.2's revision was not timed, and the revision as built now, on the functional ECO, has no routed database (r52's stage at bc944ca ended on 636 router markers) |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains (`make scan-sim`, r47 and r52) | not run on a routed revision, for the same reason (`make scan-sim-eco`) |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains (`make scan-sim`, r47 and r52) | `make scan-sim-eco` not run, for the same reason; by hand on the netlist that r52's stage wrote before it stopped, 8 of 8 chains (`runs/r52/eco_stage_stop.txt`) |
 | ECO changes | at most 3% of the base's instances moved | -- | 105 cells added (81 slew buffers, 24 hold buffers), 9 resized, 15 swapped in Vt, 0 removed, 43 moved: 0.04% of the base's cells (goal `moved_share` 0.00040); 298 nets given to the router (sign-off counts 299 nets rerouted) |
 
 The sign-off summaries, release runs, own checks, clock groups, `scan_en`
