@@ -193,6 +193,8 @@ a signed-off revision.
   has not been seen to fail a level that meets 80 ps
   (``runs/r52/eco_scan_enable_faults.txt``).
 * ``feco-edits`` still fails as in r50, so its faults cannot show.
-* No clean ``make signoff`` of all levels on one commit, no
-  ``signoff run --release``, and no CI run before landing were made in
-  this pass.
+* No clean ``make signoff`` of all levels on one commit and no
+  ``signoff run --release`` were made in this pass. ``make test
+  TEST_LANES=2`` on a clean clone of commit dea09e0 (r52ci), alone on the
+  machine's 15 cores, passed 14 of 14 steps in 19.7 minutes
+  (``runs/r52/ci.txt``).

@@ -75,6 +75,7 @@ r52    GDS, base sign-off      12        +0.09        0           +4.1      0   
 r52    functional ECO, sign.   12        -0.043       -0.043      +5.2      --          0       13,206
 r52    ECO on the functional   12        --           --          --        --          636     --
        ECO (stage)
+r52ci  CI on a clean clone     12        --           --          --        not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -200,3 +201,5 @@ figures, and signed both off: the base passed and the functional ECO
 ended open on its pending rows. The ECO revision's stage on that
 functional ECO (commit bc944ca) stopped on 636 router markers, so its row
 has no timing (eleventh-pass record, sections 4 and 5).
+r52ci is ``make test TEST_LANES=2`` on a clean clone of commit dea09e0,
+alone on the machine's 15 cores: 14 of 14 steps passed in 19.7 minutes.
