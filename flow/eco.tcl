@@ -383,11 +383,37 @@ foreach kind {added resized moved} {
 }
 set touched [touched_data_nets $snapshot $changes ECO]
 
+# The router's starting point, with the clock wiring held, its obstructions
+# in place and the touched nets without wires, is written as eco_route.odb
+# on the first call, so that a routing trial can start from it
+file delete $build/eco_route.odb
+rename detailed_route detailed_route_alone
+proc detailed_route {args} {
+  global build
+  if {![file exists $build/eco_route.odb]} {
+    write_db $build/eco_route.odb
+  }
+  uplevel 1 [list detailed_route_alone {*}$args]
+}
+
 # Clock nets are held as special wiring while the router runs, so that it
 # cannot rewire them. Wires that change beyond the nets given to the router
 # are counted from their length and shape count
 set signatures [wire_signatures]
-set rerouted [reroute_touched $touched eco 1]
+
+# On the functional ECO, the router kept 636 markers from its third
+# iteration to its last when it was given the touched nets alone, and the
+# same markers came back when every net that they named was routed again.
+# Every signal net therefore loses its wire and is routed from its guide,
+# which routed clean in a trial from the same start
+set reroute_nets $touched
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![is_clock_net $net] && [$net getWire] ne "NULL"} {
+    dict set reroute_nets [$net getName] $net
+  }
+}
+puts "Signal nets routed from their guides: [dict size $reroute_nets], of which [dict size $touched] touched by the ECO"
+set rerouted [reroute_touched $reroute_nets eco 1]
 set markers  [drt::detailed_route_num_drvs]
 set left     [llength [unrouted_nets]]
 set beyond   [lmap name [changed_wires $signatures] {
@@ -411,6 +437,7 @@ set route_seconds [expr {[clock seconds] - $start}]
 
 lassign [compare_frozen_wiring $base_db $build/final.odb] clock_nets special_nets differ
 if {$markers || $left || [llength $differ]} {
+  file rename -force $build/final.odb $build/eco_unclean.odb
   error "the ECO left $markers router markers, $left unrouted nets and [llength $differ] changed frozen objects: [lrange $differ 0 9]"
 }
 
