@@ -76,6 +76,8 @@ r52    functional ECO, sign.   12        -0.043       -0.043      +5.2      --  
 r52    ECO on the functional   12        --           --          --        --          636     --
        ECO (stage)
 r52ci  CI on a clean clone     12        --           --          --        not run     --      --
+r53    ECO on the functional   12        +2.1         0           -1.2      --          0       13,223
+       ECO, sign-off
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -203,3 +205,8 @@ functional ECO (commit bc944ca) stopped on 636 router markers, so its row
 has no timing (eleventh-pass record, sections 4 and 5).
 r52ci is ``make test TEST_LANES=2`` on a clean clone of commit dea09e0,
 alone on the machine's 15 cores: 14 of 14 steps passed in 19.7 minutes.
+r53 ran the ECO revision's stage on r52's functional ECO with every
+signal net routed from its guide (commit 3144b4b), after the incremental
+route had stayed at 636 markers once more, and signed it off: it failed
+on 14 pins over 80 ps, hold at FF by 1.2 ps, the functional ECO's short
+and eight spacing items at held clock wires (twelfth-pass record).

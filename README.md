@@ -68,9 +68,9 @@ database (`flow/feco.tcl`). Three levels are signed off: the base
 `eq_engine`, the functional ECO `eq_engine_feco`, and the hold and
 transition ECO `eq_engine_eco`, now made on the functional ECO so that both
 delivered revisions carry the function. Its state, run by run, is in the
-tenth-pass record (`runs/tenth-pass.rst`) and in section "Release 1.3
-status" below; no clean `make signoff` of all three levels has been run on
-one commit yet.
+tenth to twelfth pass records (`runs/tenth-pass.rst` to
+`runs/twelfth-pass.rst`) and in section "Release 1.3 status" below; no
+clean `make signoff` of all three levels has been run on one commit yet.
 
 The RTL was frozen at commit fe3fdbf (12 phases). Release 1.0 changed it twice:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
@@ -91,8 +91,11 @@ SIGNOFF_LANES=2` on a clean clone of commit 5c1576b beside the locked
 limits, with an empty build folder (ninth-pass record, section 13). The
 base's figures come from its sign-off run (recorded in `runs/signoff.csv`)
 and the own checks on its database, those of the ECO revision from its own
-sign-off run (recorded too), the own checks on its database and the ECO
-stage's report (`build/eq_engine_eco/eco.rpt`). Releases 1.0 and 1.1
+sign-off run, the own checks on its database and the ECO stage's report
+(`build/eq_engine_eco/eco.rpt`). `runs/signoff.csv` now holds the figures
+of r53's ECO revision, made on the functional ECO, in place of r47's, which
+stand at release 1.2's commit. The `scan_en` and scan shift rows give the
+ECO revision as built now (r53). Releases 1.0 and 1.1
 (runs r22 and r30) are compared with it in section "Release 1.2 against
 release 1.1" below.
 
@@ -122,8 +125,8 @@ release 1.1" below.
 | Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | 0 router markers; DRC and LVS pass |
 | Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | ECO netlist = base's final netlist (`equiv`); RTL against it passes (`rtl`) |
 | Frozen base | clock tree, pins, pin order, outline, logic, power grid | -- | 0 changes in each (`frozen`, M8 to M9); every power shape on M1 to M7 equal (`make power-frozen`, 42,482 VDD and 42,688 VSS shapes); 333 clock nets, 153 pins and 350 macro and clock cells equal (ECO stage) |
-| `scan_en` on the 4 ns test clock | slack 0 or better; 110 ps (the ECO revision: 10 ps of hold uncertainty, 80 ps) | setup +1,616.7 ps, hold +29.3 ps at SS and +5.7 ps at FF, worst slew 94.5 ps (`make scan-enable`; r47, and r52 at 37697e1 the same) | not measured: release 1.2's revision was not timed, and the revision as built now, on the functional ECO, has no routed database (r52's stage at bc944ca ended on 636 router markers) |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains (`make scan-sim`, r47 and r52) | `make scan-sim-eco` not run, for the same reason; by hand on the netlist that r52's stage wrote before it stopped, 8 of 8 chains (`runs/r52/eco_stage_stop.txt`) |
+| `scan_en` on the 4 ns test clock | slack 0 or better; 110 ps (the ECO revision: 10 ps of hold uncertainty, 80 ps) | setup +1,616.7 ps, hold +29.3 ps at SS and +5.7 ps at FF, worst slew 94.5 ps (`make scan-enable`; r47, and r52 at 37697e1 the same) | the revision as built now, on the functional ECO (r53, 3144b4b): setup +1,616.9 ps, hold +28.3 ps at SS and +5.8 ps at FF under 10 ps, worst slew 68.2 ps at SS, 5,630 endpoints (`make scan-enable-eco`, `runs/r53/scan_enable_eco.rpt`); release 1.2's revision was not timed |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains (`make scan-sim`, r47 and r52) | 8 of 8 chains in the revision as built now, and the broken and inverted chains fail it (`make scan-sim-eco`, r53, 3144b4b, `runs/r53/scan_sim_eco.txt`) |
 | ECO changes | at most 3% of the base's instances moved | -- | 105 cells added (81 slew buffers, 24 hold buffers), 9 resized, 15 swapped in Vt, 0 removed, 43 moved: 0.04% of the base's cells (goal `moved_share` 0.00040); 298 nets given to the router (sign-off counts 299 nets rerouted) |
 
 The sign-off summaries, release runs, own checks, clock groups, `scan_en`
@@ -138,35 +141,41 @@ r47's routed base this session (tenth-pass record). The latest, r50
 (`make feco` at commit 18ac2d2), passes every function check and misses
 three layout checks by small margins, all listed in `signoff/pending`.
 r52 rebuilt it with the same figures and signed it off again, open on the
-same items. The ECO revision's stage made on it in r52 ended on 636 router
-markers, so that revision is not signed off, and no clean `make signoff`
-of the three levels has been run. `signoff run --release` was not run on
-any level of release 1.3. Release 1.2 stays as
-released and buildable from its commit.
+same items. The ECO revision made on it routes clean since commit 3144b4b,
+whose stage routes every signal net from its guide. Its sign-off in r53
+failed on max transition at SS, hold at FF by 1.2 ps, the functional ECO's
+short and eight spacing items at held clock wires, and its own clock-skew
+check misses by 0.7 ps. All of these are now listed in `signoff/pending`
+(twelfth-pass record), so that revision is not signed off. No clean `make
+signoff` of the three levels has been run, and `signoff run --release` was
+not run on any level of release 1.3. Release 1.2 stays as released and
+buildable from its commit.
 
 The table gives r50's figures beside release 1.2's base, on which the
 functional ECO is made. Its sign-off run is `signoff run
 signoff/eq_engine_feco.toml --record` on r50's database
 (`runs/r50/signoff_feco_summary.txt`), the stage's figures come from its
-report (`runs/r50/feco_stage.txt`).
+report (`runs/r50/feco_stage.txt`). The ECO revision's figures are r53's,
+from its first sign-off run (`runs/r53/signoff_eco_summary.txt`), its own
+checks and its lane (`runs/r53/lanes.txt`).
 
-| Figure | Specification | Release 1.2 base (r47, 5c1576b) | Functional ECO (r50, 18ac2d2) |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | FAIL: 26 passed; routing, lvs, slack, electrical failed (pending) |
-| Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 8 runs pass; 99.7% and 98.2%; 28 of 30, 20 of 20 | 9 runs pass, the quality run among them; 99.7% and 98.3%; 28 of 30, 20 of 20 |
-| `equiv`, `rtl`, `gatesim` | proved, pass | pass | pass: the ECO netlist against the patched RTL's synthesized netlist, the patched RTL, 18 of 18 runs |
-| Frozen base | clock tree, pins, pin order, outline, power grid | -- | 0 changes but the 54 new registers on 31 leaves, the tree's only exceptions (`frozen`) |
-| Moved cells | at most 3% of the base's | -- | 2 moved, 0.0019% (`moved_share`); 356 added (211 of the change, 145 repair buffers), 2 resized |
-| Power at the workload, TT | at most 149.0 mW | 146.33 mW | 146.56 mW |
-| Setup at SS, WNS | slack 0 or better | +0.09 ps | -0.043 ps on the tap bank's coefficient sums (pending): the tree above the launching leaf arrives 0.1 ps later |
-| Hold, worst | slack 0 or better (5 ps uncertainty) | +4.1 ps at FF | +5.2 ps |
-| Max transition | 110 ps | 0 pins over | 2 pins over, 112.7 and 111.7 ps at SS (pending) |
-| Clock skew and latency at SS (sign-off) | 40 ps, 300 ps | 37.0 ps, 273.1 ps | 37.1 ps, 273.5 ps |
-| Own checks (11) | clock skew 40 ps, insertion 300 ps, SRAM hold at FF 10 ps | 11 of 11 pass: 39.0 ps, 290.4 ps, +16.2 ps | 11 of 11 pass: 39.3 ps, 290.6 ps, +19.2 ps (`runs/r50/own_checks_feco.tsv`) |
-| Scan shift, power grid frozen, edit check | pass, and each fault fails its check | -- | 8 of 8 chains (696 to 703 flops); every supply shape on M1 to M7 equal, moved strap fails it; the edit check fails on faults of the stage's list and of its own cone rule, so its faults cannot show (tenth-pass record, section 8) |
-| Static IR drop | 3% per rail | 2.21% | 2.21% |
-| LVS and routing | clean | clean | one short of `clknet_leaf_110_clk_regs` to a `scan_en` branch at a new flop's pin (pending) |
-| Worst path through the change | met with margin, never the worst | -- | setup +102.6 ps, hold +10.8 ps at FF (`runs/r50/feco_paths.rpt`) |
+| Figure | Specification | Release 1.2 base (r47, 5c1576b) | Functional ECO (r50, 18ac2d2) | ECO revision (r53, 3144b4b) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | FAIL: 26 passed; routing, lvs, slack, electrical failed (pending) | FAIL: 25 passed; routing, lvs, slack, electrical and rebuilt failed, the last on release 1.2's committed views |
+| Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 8 runs pass; 99.7% and 98.2%; 28 of 30, 20 of 20 | 9 runs pass, the quality run among them; 99.7% and 98.3%; 28 of 30, 20 of 20 | the same as the functional ECO's: 99.7% and 98.3%; 28 of 30, 20 of 20 |
+| `equiv`, `rtl`, `gatesim` | proved, pass | pass | pass: the ECO netlist against the patched RTL's synthesized netlist, the patched RTL, 18 of 18 runs | pass: the ECO netlist against the functional ECO's final netlist, the patched RTL, 18 of 18 runs |
+| Frozen base | clock tree, pins, pin order, outline, power grid | -- | 0 changes but the 54 new registers on 31 leaves, the tree's only exceptions (`frozen`) | 0 changes against the functional ECO (`frozen`, 8 of 8) |
+| Moved cells | at most 3% of the base's | -- | 2 moved, 0.0019% (`moved_share`); 356 added (211 of the change, 145 repair buffers), 2 resized | 85 moved, 0.079% (`moved_share`); 214 added (162 slew, 50 hold and 2 `scan_en` buffers), 32 resized, Vt swaps among them |
+| Power at the workload, TT | at most 149.0 mW | 146.33 mW | 146.56 mW | 146.61 mW |
+| Setup at SS, WNS | slack 0 or better | +0.09 ps | -0.043 ps on the tap bank's coefficient sums (pending): the tree above the launching leaf arrives 0.1 ps later | +2.1 ps |
+| Hold, worst | slack 0 or better (5 ps uncertainty) | +4.1 ps at FF | +5.2 ps | -1.227 ps at FF under 10 ps, `sample_delay/held_x[7]` to `delayed_x[7]`, 5 endpoints (pending) |
+| Max transition | 110 ps | 0 pins over | 2 pins over, 112.7 and 111.7 ps at SS (pending) | 80 ps: 14 pins on 4 nets over, worst 83.47 ps at SS (pending) |
+| Clock skew and latency at SS (sign-off) | 40 ps, 300 ps | 37.0 ps, 273.1 ps | 37.1 ps, 273.5 ps | 38.3 ps, 275.1 ps |
+| Own checks (11) | clock skew 40 ps, insertion 300 ps, SRAM hold at FF 10 ps | 11 of 11 pass: 39.0 ps, 290.4 ps, +16.2 ps | 11 of 11 pass: 39.3 ps, 290.6 ps, +19.2 ps (`runs/r50/own_checks_feco.tsv`) | 10 of 11 pass: `clock_skew` 40.7 ps (pending), 293.8 ps, +19.5 ps (`runs/r53/own_checks_eco.tsv`) |
+| Scan shift, power grid frozen, edit check | pass, and each fault fails its check | -- | 8 of 8 chains (696 to 703 flops); every supply shape on M1 to M7 equal, moved strap fails it; the edit check fails on faults of the stage's list and of its own cone rule, so its faults cannot show (tenth-pass record, section 8) | 8 of 8 chains; every supply shape on M1 to M7 equal, moved strap fails it; the edit check is the functional ECO's alone |
+| Static IR drop | 3% per rail | 2.21% | 2.21% | 2.21% |
+| LVS and routing | clean | clean | one short of `clknet_leaf_110_clk_regs` to a `scan_en` branch at a new flop's pin (pending) | the functional ECO's short at the same place, and 1 corner spacing on M3, 4 on M4 and 3 end-of-line keep-outs on M4 between held clock wires and signal wires (pending) |
+| Worst path through the change | met with margin, never the worst | -- | setup +102.6 ps, hold +10.8 ps at FF (`runs/r50/feco_paths.rpt`) | -- |
 
 ![Functional ECO r50 by unit, the 211 cells of the change in magenta and the 145 repair buffers in cyan](runs/r50/feco_units.png)
 
@@ -251,7 +260,7 @@ Each stage restarts only when the content of its inputs changes.
 | `flow/` | synthesis settings and the OpenROAD stages |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | floorplan and scan check, own checks, scan shift and reset simulations, scan-enable timing, clock groups, IR feed points |
-| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl), those of release 1.2 (base and ECO revision of r46, written again with the SDC views' derates sorted, which r47 rebuilt equal): LEF, Liberty per corner for the functional mode and for scan shift, and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
+| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl): the base's of release 1.2 (r46, written again with the SDC views' derates sorted, which r47 rebuilt equal), the functional ECO's of r50 and the ECO revision's of r53, made on the functional ECO (release 1.2's ECO revision's are at its commit): LEF, Liberty per corner for the functional mode and for scan shift, and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
 | `runs/` | run table, run records, layout pictures |
 
 ## Checks in CI
@@ -311,8 +320,8 @@ the ECO of r17 that rewired two clock nets (`runs/r17/eco_stop.txt`).
 | `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r22/own_checks.tsv`) | 11 of 11 pass (`runs/r47/own_checks.tsv`) |
 | `own-checks-eco` | the same checks on the ECO revision's database, with its own sign-off parasitics; hold buffers of both revisions | 11 of 11 pass (`runs/r22/own_checks_eco.tsv`) | 11 of 11 pass (`runs/r47/own_checks_eco.tsv`) |
 | `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints) | pass (5,576 endpoints; hold +5.7 ps at FF, `runs/r47/scan_enable.rpt`) |
-| `scan-enable-feco`, `scan-enable-eco` | the same on the functional ECO at the base's limits, and on the ECO revision with 10 ps of hold uncertainty and 80 ps on the `scan_en` nets; each fails on a late `scan_en`, and the ECO revision's also on a weak `scan_en` driver (about 100 ps edge, not yet seen to fail a level) | -- | functional ECO pass (r52: 5,630 endpoints, hold +6.6 ps at FF, `runs/r52/scan_enable_feco.rpt`); ECO revision not run, as its stage did not finish |
-| `scan-sim-feco`, `scan-sim-eco` | the scan shift simulation on the functional ECO's and the ECO revision's final netlists, through the functional ECO's chain list, each with the chain faults | -- | functional ECO 8 of 8 chains, both faults fail it (r52); ECO revision not run |
+| `scan-enable-feco`, `scan-enable-eco` | the same on the functional ECO at the base's limits, and on the ECO revision with 10 ps of hold uncertainty and 80 ps on the `scan_en` nets; each fails on a late `scan_en`, and the ECO revision's also on a weak `scan_en` driver (about 100 ps edge) | -- | functional ECO pass (r52: 5,630 endpoints, hold +6.6 ps at FF, `runs/r52/scan_enable_feco.rpt`); ECO revision pass (r53: 5,630 endpoints, hold +5.8 ps at FF under 10 ps, slew 68.2 ps, `runs/r53/scan_enable_eco.rpt`); the late fault fails both, and the weak driver fails the ECO revision at 100.4 ps |
+| `scan-sim-feco`, `scan-sim-eco` | the scan shift simulation on the functional ECO's and the ECO revision's final netlists, through the functional ECO's chain list, each with the chain faults | -- | functional ECO 8 of 8 chains, both faults fail it (r52); ECO revision the same (r53) |
 | `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r22/clock_groups.rpt` | `runs/r47/clock_groups.rpt` |
 | `check-halo` | no cell inside a macro halo on the legal placement (repair stage's database); fails on a cell moved into a halo (`check-halo-fault`) | pass, and its fault fails it (r30) | pass, and its fault fails it |
 | `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | pass (42,697 VDD and 42,903 VSS shapes) | pass (42,482 VDD and 42,688 VSS shapes), and its moved strap fails it (`runs/r47/power_frozen.txt`) |
@@ -331,8 +340,9 @@ extraction holds.
 Release 1.2 has no open item: its power goal is met in both revisions, at
 146.33 mW and 146.35 mW (r47), and no check of it is skipped or waived.
 Release 1.3 is not done. `signoff/pending` lists the four checks that its
-functional ECO misses in r50, each with its figure and cause (section
-"Release 1.3 status"), and these are left:
+functional ECO misses in r50 and the four that its ECO revision misses in
+r53, with the ECO revision's own clock-skew check, each with its figure and
+cause (section "Release 1.3 status"), and these are left:
 
 - The functional ECO misses max transition by 2.7 ps on two pins, setup at
   SS by 0.043 ps on a path that it does not touch, and has one short at a
@@ -340,19 +350,25 @@ functional ECO misses in r50, each with its figure and cause (section
   wire (tenth-pass record, section 6). The fixes are planned, not run: new
   cells kept off sites under held clock wires while they are legalized,
   and a routed touch-up by Vt swap after extraction.
-- The ECO revision made on the functional ECO is not signed off. Its
-  stage ran to the end in r52 (commit bc944ca) and stopped on its own
-  check: the router left 636 markers, nearly all on M2 and M3 between data
-  nets, whose cause was not found (eleventh-pass record, section 5). Its
-  GDS, views, sign-off, own checks, `scan-enable-eco`, `scan-sim-eco` and
-  their faults therefore did not run, and its FF hold margin against
-  release 1.2's +0.52 ps and its `scan_en` figures are not measured.
+- The ECO revision made on the functional ECO is not signed off. The
+  incremental route of its stage stays at 636 markers whose cause inside
+  the router was not found, so since commit 3144b4b the stage routes every
+  signal net from its guide, which is clean. r53's sign-off of that layout
+  failed on 14 pins over 80 ps at SS (worst 83.47 ps), hold at FF by
+  1.227 ps, the functional ECO's short, and eight spacing items between
+  held clock wires and the rerouted signal wires, which the router did not
+  report. Its own clock-skew check reads 40.7 ps against 40 ps. Each has
+  a row in `signoff/pending` with its cause (twelfth-pass record). A routed
+  Vt touch-up of the four slew nets' drivers met 80 ps with no slack lost
+  in a trial (`runs/r53/eco_slew_trial.txt`), but it is not in the flow,
+  and the hold and spacing misses have no fix yet.
 - `scan_en` in the ECO revisions: release 1.2's ECO revision was never
   timed from `scan_en` at its own limits. Its base reads +5.7 ps of hold at
   FF under 5 ps of uncertainty, and the ECO stage's own timer read -1.2 ps
   at 10 ps on that base (r52, `runs/r52/eco_scan_enable_trial.txt`), so
   that revision was probably short of its 10 ps there. The ECO stage now
-  repairs it (3 buffers in that trial, 2 in r52's stage).
+  repairs it (3 buffers in that trial, 2 in r52's and r53's stage), and
+  the ECO revision built now meets it with +5.8 ps at FF (r53).
 - No clean `make signoff` of the three levels on one commit has been run,
   and `signoff run --release` was run on no level of release 1.3. r52 ran
   the base's and the functional ECO's lanes by hand, as the Makefile's
