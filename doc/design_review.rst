@@ -240,7 +240,9 @@ seventh-pass record.
        The ECO revision reroutes with every clock net held as special
        wiring, after the router had rewired two clock nets in the ECO of
        r17; in r19 it rerouted 354 nets to 0 markers with all 376 clock
-       wires unchanged.
+       wires unchanged. Made on the functional ECO, it routes every signal
+       net from its guide, since the touched nets alone stayed at 636
+       markers there (r53: 0 markers).
    * - 5
      - Five FIR data pins over 110 ps.
      - Repair uses a fan-out limit of 16 and a slew margin; the post-route

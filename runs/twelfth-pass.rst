@@ -91,7 +91,8 @@ Data pins over 80 ps        0, worst 78.7 ps     14, worst 83.5 ps
 
 The repairs were judged on placement estimates of the new nets, before
 routing. Once every net was routed again, the margins of 3 ps on hold and
-3% on slew did not hold.
+3% on slew did not hold. ``runs/r53/eco_units.png`` shows the revision's
+cells by unit (``make unit-picture`` on its database).
 
 5. r53: the ECO revision's lane
 ===============================
