@@ -10,7 +10,8 @@ been through its whole lane. Its sign-off fails on max transition at SS,
 hold at FF by 1.2 ps, one short that it takes over from the functional ECO
 and eight spacing items between held clock wires and signal wires. These
 stand in ``signoff/pending`` with their figures and causes, as does the own
-clock-skew check, which reads 40.7 ps against 40 ps. ``scan_en`` meets its
+clock-skew check, which reads 40.7 ps against 40 ps, and with them the
+sign-off ends in SIGNOFF OPEN. ``scan_en`` meets its
 ECO limits (hold +5.8 ps at FF under 10 ps of uncertainty, 68.2 ps of
 slew), every chain shifts, and every fault of these checks fails its
 check. The revision is not signed off.
@@ -139,9 +140,11 @@ The sign-off's failed items are these:
   release 1.2 had none.
 * ``rebuilt``: the committed views were release 1.2's ECO revision's.
 
-The revision's views are now committed, and a second sign-off run with
-the pending rows gives the verdict in ``runs/r53/signoff_eco_open_summary.txt``.
-Both runs wrote the revision's figures into ``runs/signoff.csv``.
+The revision's views are now committed. A second sign-off run on the same
+database, with the pending rows listed, ended in SIGNOFF OPEN: 26 checks
+passed, and routing, lvs, slack and electrical failed on exactly the listed
+items (``runs/r53/signoff_eco_open_summary.txt``). Both runs wrote the
+revision's figures into ``runs/signoff.csv``.
 
 6. Trial of a routed Vt touch-up
 ================================

@@ -146,7 +146,8 @@ whose stage routes every signal net from its guide. Its sign-off in r53
 failed on max transition at SS, hold at FF by 1.2 ps, the functional ECO's
 short and eight spacing items at held clock wires, and its own clock-skew
 check misses by 0.7 ps. All of these are now listed in `signoff/pending`
-(twelfth-pass record), so that revision is not signed off. No clean `make
+(twelfth-pass record), and a second sign-off run with them ended in
+SIGNOFF OPEN. That revision is not signed off. No clean `make
 signoff` of the three levels has been run, and `signoff run --release` was
 not run on any level of release 1.3. Release 1.2 stays as released and
 buildable from its commit.
@@ -161,7 +162,7 @@ checks and its lane (`runs/r53/lanes.txt`).
 
 | Figure | Specification | Release 1.2 base (r47, 5c1576b) | Functional ECO (r50, 18ac2d2) | ECO revision (r53, 3144b4b) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | FAIL: 26 passed; routing, lvs, slack, electrical failed (pending) | FAIL: 25 passed; routing, lvs, slack, electrical and rebuilt failed, the last on release 1.2's committed views |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | FAIL: 26 passed; routing, lvs, slack, electrical failed (pending) | OPEN: 26 passed; routing, lvs, slack and electrical open on their pending rows, with the revision's views committed (`runs/r53/signoff_eco_open_summary.txt`); its first run, on release 1.2's views, also failed `rebuilt` |
 | Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 8 runs pass; 99.7% and 98.2%; 28 of 30, 20 of 20 | 9 runs pass, the quality run among them; 99.7% and 98.3%; 28 of 30, 20 of 20 | the same as the functional ECO's: 99.7% and 98.3%; 28 of 30, 20 of 20 |
 | `equiv`, `rtl`, `gatesim` | proved, pass | pass | pass: the ECO netlist against the patched RTL's synthesized netlist, the patched RTL, 18 of 18 runs | pass: the ECO netlist against the functional ECO's final netlist, the patched RTL, 18 of 18 runs |
 | Frozen base | clock tree, pins, pin order, outline, power grid | -- | 0 changes but the 54 new registers on 31 leaves, the tree's only exceptions (`frozen`) | 0 changes against the functional ECO (`frozen`, 8 of 8) |
