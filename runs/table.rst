@@ -78,6 +78,7 @@ r52    ECO on the functional   12        --           --          --        --  
 r52ci  CI on a clean clone     12        --           --          --        not run     --      --
 r53    ECO on the functional   12        +2.1         0           -1.2      --          0       13,223
        ECO, sign-off
+r53ci  CI on a clean clone     12        --           --          --        not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -210,3 +211,5 @@ signal net routed from its guide (commit 3144b4b), after the incremental
 route had stayed at 636 markers once more, and signed it off: it failed
 on 14 pins over 80 ps, hold at FF by 1.2 ps, the functional ECO's short
 and eight spacing items at held clock wires (twelfth-pass record).
+r53ci is ``make test TEST_LANES=2`` on a clean clone of commit 32b89be,
+alone on the machine's 15 cores: 14 of 14 steps passed in 21.7 minutes.

@@ -171,5 +171,6 @@ has not been checked.
 * The functional ECO and the base were not rebuilt in this pass, and no
   clean ``make signoff`` of all levels on one commit and no ``signoff run
   --release`` were made.
-* CI was not run locally in this pass. Its inputs did not change: only the
-  ECO stage, records, views and pending rows did.
+* ``make test TEST_LANES=2`` on a clean clone of commit 32b89be (r53ci),
+  alone on the machine's 15 cores, passed 14 of 14 steps in 21.7 minutes
+  (``runs/r53/ci.txt``). ``.ci/run`` with an empty HOME was not run.

@@ -280,10 +280,11 @@ r24's) until detailed placement moves them out, so the rule that no cell
 lies inside a halo is held on the legal placement by `check-halo` in `make
 signoff`, which fails on a cell moved into a halo (`check-halo-fault`).
 
-CI aims at 20 minutes. The latest timing, r52ci, is `make test
-TEST_LANES=2` on a clean clone of commit dea09e0, alone on the machine's 15
-cores: 14 of 14 steps in 19.7 minutes (`runs/r52/ci.txt`); it ran
-`make test` directly, not `.ci/run` with an empty HOME. A run of `.ci/run` on a clean clone
+CI aims at 20 minutes. The latest timing, r53ci, is `make test
+TEST_LANES=2` on a clean clone of commit 32b89be, alone on the machine's 15
+cores: 14 of 14 steps in 21.7 minutes (`runs/r53/ci.txt`; r52ci on commit
+dea09e0 took 19.7); it ran `make test` directly, not `.ci/run` with an
+empty HOME. A run of `.ci/run` on a clean clone
 of commit 6af04c5 (r32), with an empty HOME and only the system's own
 directories on the path, passed all nine steps in 25.4 minutes in two
 lanes. The same nine steps in turn on commit 6767116 (r31) took 28.5
