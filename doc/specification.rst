@@ -357,14 +357,16 @@ discarded when a tap reset loads the initial taps at the same edge. The
 position advances whether or not the write is skipped.
 
 From their initial values at the default step size, the taps acquire a
-polarization rotation of up to 7 degrees. A larger rotation is not
-acquired reliably. The crosstalk of the outer 64-QAM level (7, with levels
-2 apart) is 7 sin(theta), which reaches half the level spacing at about 8
-degrees, and the decision-directed update then follows wrong decisions. In
-the reference model at B = 12, over 20,000 symbols of a pure rotation with
-a random carrier phase, rotations of 5 and 7 degrees were acquired in 16 of
-16 streams and rotations of 8 to 15 degrees in none of 40. At 8 degrees,
-one of three streams of 80,000 symbols locked (run r51).
+polarization rotation of up to 5.5 degrees. Between 5.5 and 8 degrees a
+few streams in a hundred are not acquired. The crosstalk of the outer
+64-QAM level (7, with levels 2 apart) is 7 sin(theta), which reaches half
+the level spacing at about 8 degrees, and the decision-directed update then
+follows wrong decisions. In the reference model at B = 12, over 20,000
+symbols of a pure rotation with a random carrier phase, 200 of 200 streams
+were acquired at each of 5.0, 5.5 and 6.0 degrees, 99 of 100 at 6.5
+degrees and 94 of 100 at 7 degrees (run r54); rotations of 8 to 15 degrees
+were acquired in none of 40 streams, and at 8 degrees one of three streams
+of 80,000 symbols locked (run r51).
 
 After a loss of signal the taps may not find the lock again, and a
 TAP_RESET restarts acquisition. After 30,000 beats of noise alone at 5

@@ -280,19 +280,11 @@ r24's) until detailed placement moves them out, so the rule that no cell
 lies inside a halo is held on the legal placement by `check-halo` in `make
 signoff`, which fails on a cell moved into a halo (`check-halo-fault`).
 
-CI aims at 20 minutes. The latest timing, r53ci, is `make test
-TEST_LANES=2` on a clean clone of commit 32b89be, alone on the machine's 15
-cores: 14 of 14 steps in 21.7 minutes (`runs/r53/ci.txt`; r52ci on commit
-dea09e0 took 19.7); it ran `make test` directly, not `.ci/run` with an
-empty HOME. A run of `.ci/run` on a clean clone
-of commit 6af04c5 (r32), with an empty HOME and only the system's own
-directories on the path, passed all nine steps in 25.4 minutes in two
-lanes. The same nine steps in turn on commit 6767116 (r31) took 28.5
-minutes. Both ran beside the release run's flow on the other cores. The
-flow's lane sets the time: synthesis 10.3 minutes, of which ABC takes 8 on
-one core, global placement 9.5, and the early and floorplan checks 4.7
-(eighth-pass record, section 2). Earlier, raising the threads from 4 to 8
-took r20's 35 minutes to r21's 28.5 with the repair stage still in CI.
+CI aims at 20 minutes and misses it. Its latest timing, r53ci, ran `make
+test TEST_LANES=2` on a clean clone of commit 32b89be, alone on the
+machine's 15 cores (not `.ci/run` with an empty HOME): 14 of 14 steps
+passed in 21.7 minutes (`runs/r53/ci.txt`). The flow's lane sets the time,
+with synthesis (ABC on one core) and global placement most of it.
 
 | Step | What it holds |
 |---|---|
@@ -339,9 +331,16 @@ extraction holds.
 
 ## Open items
 
-Release 1.2 has no open item: its power goal is met in both revisions, at
-146.33 mW and 146.35 mW (r47), and no check of it is skipped or waived.
-Release 1.3 is not done. `signoff/pending` lists the four checks that its
+Release 1.2 has one open item: its ECO revision was not timed from
+`scan_en` at its own limits, 10 ps of hold uncertainty and 80 ps on the
+`scan_en` nets, since its sign-off holds `scan_en` by case analysis and
+`make scan-enable` read only the base. On its base, the ECO stage's timer
+read -1.2 ps of hold from `scan_en` at FF under 10 ps (r52,
+`runs/r52/eco_scan_enable_trial.txt`), so that revision probably misses
+hold there. The base's worst `scan_en` pin read 94.5 ps at SS
+(`sample_delay/held_gate/gate/SE`); whether that revision's slew repair,
+which lifted the case on `scan_en`, brought it under 80 ps was not read. Its power goal is met in both revisions, at 146.33 mW and
+146.35 mW (r47). Release 1.3 is not done. `signoff/pending` lists the four checks that its
 functional ECO misses in r50 and the four that its ECO revision misses in
 r53, with the ECO revision's own clock-skew check, each with its figure and
 cause (section "Release 1.3 status"), and these are left:
@@ -364,13 +363,6 @@ cause (section "Release 1.3 status"), and these are left:
   Vt touch-up of the four slew nets' drivers met 80 ps with no slack lost
   in a trial (`runs/r53/eco_slew_trial.txt`), but it is not in the flow,
   and the hold and spacing misses have no fix yet.
-- `scan_en` in the ECO revisions: release 1.2's ECO revision was never
-  timed from `scan_en` at its own limits. Its base reads +5.7 ps of hold at
-  FF under 5 ps of uncertainty, and the ECO stage's own timer read -1.2 ps
-  at 10 ps on that base (r52, `runs/r52/eco_scan_enable_trial.txt`), so
-  that revision was probably short of its 10 ps there. The ECO stage now
-  repairs it (3 buffers in that trial, 2 in r52's and r53's stage), and
-  the ECO revision built now meets it with +5.8 ps at FF (r53).
 - No clean `make signoff` of the three levels on one commit has been run,
   and `signoff run --release` was run on no level of release 1.3. r52 ran
   the base's and the functional ECO's lanes by hand, as the Makefile's
@@ -419,14 +411,6 @@ should also know:
   boundary is timed at the chip from the netlist, SPEF and shift SDC.
 - Two mutants survive in the sign-off count (28 of 30 caught). Both are
   proved equivalent by `make formal-mutants`.
-- CI misses its aim of 20 minutes. Release 1.2's took 24 minutes (r41,
-  beside r38's flow). Release 1.3 adds the patched copy's bench, coverage
-  and mutants, its synthesis and `signoff --early` on `eq_engine_feco` and
-  `eq_engine_eco`: r50ci, `make test TEST_LANES=2` on a clean clone with
-  seven cores (4 for the flow, 3 for the checks of the sources) beside
-  another run, took 36.4 minutes (`runs/r50/ci.txt`). CI's own layout of 8
-  and 7 cores was not timed this session. Synthesis (ABC on one core),
-  global placement and the two benches' mutants take most of it.
 - The leaf balance of the tree stage does not converge in four rounds
   (23 leaves still resized in the fourth); eight rounds did no better.
   Skew and insertion meet their goals by 1.0 and 9.6 ps (own checks,
