@@ -550,6 +550,7 @@ endif
 # The ECO revision starts from the functional ECO, so the copy's folder is
 # set ahead of it, and the functional ECO's views follow the view rules
 include flow/feco_src.mk
+include flow/touchup.mk
 include flow/eco.mk
 include flow/views.mk
 include flow/scan_enable.mk

@@ -21,8 +21,11 @@ $(ECO_BUILD)/eco.stamp: FORCE | $(ECO_BASE)
 # count, so it runs at the routing stages' fixed count
 ECO_OPENROAD = taskset -c $(ROUTE_CPUS) openroad -exit -no_init -threads $(ROUTE_THREADS)
 
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.stamp
+$(ECO_BUILD)/routed.odb: $(ECO_BUILD)/eco.stamp
 	BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD) -log $(ECO_BUILD)/eco.log flow/eco.tcl
+
+# The routed touch-up at the revision's own limit of 80 ps on data nets
+$(eval $(call touchup_rules,$(ECO_BUILD),eco_func eco_shift,80,))
 
 # Streamed as the base is, from the ECO's own results folder. The later
 # WORK_HOME on the command line takes the place of the base's, and the

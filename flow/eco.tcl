@@ -13,13 +13,13 @@ source scripts/scan_enable_tree.tcl
 # Settings
 #------------------------------------------------------------------------------
 
-# A flow margin of 2 ps left +0.52 ps of FF hold at sign-off in release
-# 1.2's ECO revision, whose new nets are judged from placement estimates
-# until they are routed. The margin is 3 ps, so that the revision keeps at
-# least that much on the functional ECO
+# New nets are judged from placement estimates until they are routed, and
+# routing every signal net again cost the worst FF hold 1.5 ps of the 3 ps
+# margin in r53, where sign-off's extraction then read 2.7 ps less than the
+# stage's own and missed by 1.2 ps. The hold margin is 5 ps
 set base_db          $::env(ECO_BASE)
 set setup_margin     3
-set hold_margin      3
+set hold_margin      5
 set eco_slew_margin  3
 set hold_setup_guard 40
 set slvt_cap_pct     32.0
@@ -406,6 +406,10 @@ set signatures [wire_signatures]
 # same markers came back when every net that they named was routed again.
 # Every signal net therefore loses its wire and is routed from its guide,
 # which routed clean in a trial from the same start
+# With every signal wire taken up, each held clock wire's end on M3 and
+# above also gets a cap, so that the router keeps the end-of-line and
+# corner rules that it applies only from its own wires
+set ::clock_end_caps 1
 set reroute_nets $touched
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![is_clock_net $net] && [$net getWire] ne "NULL"} {
@@ -429,15 +433,12 @@ filler_placement [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERx
 global_connect
 check_placement -verbose
 
-write_db      $build/final.odb
-write_def     $build/final.def
-write_verilog $build/final.v
-write_verilog -include_pwr_gnd $build/final_pg.v
+write_db      $build/routed.odb
 set route_seconds [expr {[clock seconds] - $start}]
 
-lassign [compare_frozen_wiring $base_db $build/final.odb] clock_nets special_nets differ
+lassign [compare_frozen_wiring $base_db $build/routed.odb] clock_nets special_nets differ
 if {$markers || $left || [llength $differ]} {
-  file rename -force $build/final.odb $build/eco_unclean.odb
+  file rename -force $build/routed.odb $build/eco_unclean.odb
   error "the ECO left $markers router markers, $left unrouted nets and [llength $differ] changed frozen objects: [lrange $differ 0 9]"
 }
 
@@ -448,11 +449,11 @@ if {$markers || $left || [llength $differ]} {
 # The database is written, so extraction may now rewrite this session's wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_spef $build/routed.spef
+read_spef $build/routed.spef
 
 set after [eco_figures]
-set summary [timing_report final]
+set summary [timing_report routed]
 lappend summary {*}$after
 lappend summary {*}[change_figures $changes]
 lappend summary moved_pct       [format %.2f $moved_pct]

@@ -56,10 +56,14 @@ $(FECO_BUILD)/feco.stamp: FORCE | $(FECO_BASE) $(FECO_BUILD)/delta.v $(FECO_BUIL
 
 # The stage ends in the detailed router, so it runs at the routing stages'
 # fixed thread count, as the ECO revision does
-$(FECO_BUILD)/final.odb: $(FECO_BUILD)/feco.stamp
+$(FECO_BUILD)/routed.odb: $(FECO_BUILD)/feco.stamp
 	BUILD=$(FECO_BUILD) FECO_BASE=$(FECO_BASE) FECO_CHAINS=$(FECO_CHAINS) FECO_DELTA=$(FECO_BUILD)/delta.v \
 	FECO_SYNTH=$(FECO_BUILD)/synth.v \
 	  $(ECO_OPENROAD) -log $(FECO_BUILD)/feco.log flow/feco.tcl
+
+# The routed touch-up at the base's limits. Its Vt swaps join the stage's
+# list of edits
+$(eval $(call touchup_rules,$(FECO_BUILD),func shift,110,$(FECO_BUILD)/feco_edits.tsv))
 
 # Streamed from the results folder of the copy's synthesis, as the ECO
 # revision is from its own

@@ -1072,12 +1072,9 @@ filler_placement [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERx
 global_connect
 check_placement -verbose
 
-write_db      $build/final.odb
-write_def     $build/final.def
-write_verilog $build/final.v
-write_verilog -include_pwr_gnd $build/final_pg.v
+write_db      $build/routed.odb
 
-lassign [compare_frozen_wiring $base_db $build/final.odb] clock_nets special_nets differ
+lassign [compare_frozen_wiring $base_db $build/routed.odb] clock_nets special_nets differ
 set leaf_keys [lmap leaf [dict keys $taken] {string cat clock: $leaf}]
 set unexpected [lmap key $differ {expr {$key in $leaf_keys ? [continue] : $key}}]
 if {$markers || $left || [llength $unexpected]} {
@@ -1146,11 +1143,11 @@ close $handle
 # The database is written, so extraction may now rewrite this session's wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_spef $build/routed.spef
+read_spef $build/routed.spef
 read_mode func
 
-set summary [timing_report final]
+set summary [timing_report routed]
 lappend summary {*}[change_figures $changes]
 lappend summary cone_registers  [llength $new_flops]
 lappend summary cone_gates      [llength $new_gates]
