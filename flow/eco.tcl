@@ -7,6 +7,34 @@ source flow/common.tcl
 source flow/report.tcl
 source flow/post_route.tcl
 source flow/held_wiring.tcl
+
+# A cap beside a macro's pin row takes the track that a neighbouring pin's
+# route needs: in r54's first run of this stage, the caps at the ends of
+# the SRAM clock wires held 13 markers at the ce_in and we_in pins one
+# track from two SRAMs' clock pins through 45 iterations, and the run was
+# stopped. Caps here keep 0.5 um clear of every macro pin as well
+set cap_macro_clearance_um 0.5
+rename cap_layer_pins cap_layer_cell_pins
+proc cap_layer_pins {} {
+  global cap_extension_um cap_macro_clearance_um
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set clearance [expr {round($cap_macro_clearance_um * [$block getDbUnitsPerMicron])}]
+  set pins [cap_layer_cell_pins]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach box [instance_pin_boxes $inst 1] {
+      lassign $box layer x1 y1 x2 y2
+      foreach name [dict keys $cap_extension_um] {
+        lappend pins [list [$tech findLayer $name] [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] \
+                        [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
+      }
+    }
+  }
+  return $pins
+}
 source scripts/scan_enable_tree.tcl
 
 #------------------------------------------------------------------------------
