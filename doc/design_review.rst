@@ -242,7 +242,11 @@ seventh-pass record.
        r17; in r19 it rerouted 354 nets to 0 markers with all 376 clock
        wires unchanged. Made on the functional ECO, it routes every signal
        net from its guide, since the touched nets alone stayed at 636
-       markers there (r53: 0 markers).
+       markers there (r53: 0 markers). Both ECO levels end in a routed
+       touch-up by Vt swaps, which changes no wire: in r54 the functional
+       ECO's three swaps took setup at SS from -0.05 to +5.45 ps and its
+       worst data transition from 111.7 to 100.9 ps (stage's extraction),
+       and its sign-off then passed.
    * - 5
      - Five FIR data pins over 110 ps.
      - Repair uses a fan-out limit of 16 and a slew margin; the post-route

@@ -39,19 +39,19 @@ eq_engine_eco,wire_length_um,401054
 eq_engine_feco,bench_cycles,7060
 eq_engine_feco,bench_loop_latency,39
 eq_engine_feco,bench_symbols_per_beat,1
-eq_engine_feco,cell_area_um2,13206
+eq_engine_feco,cell_area_um2,13206.1
 eq_engine_feco,core_area_um2,27716
 eq_engine_feco,die_area_um2,28742.4
 eq_engine_feco,die_aspect,2
 eq_engine_feco,excepted_endpoints,4
 eq_engine_feco,exceptions,6
-eq_engine_feco,hold_slack_ns,0.005191
+eq_engine_feco,hold_slack_ns,0.005337
 eq_engine_feco,max_delays_ns,4.943
 eq_engine_feco,moved_share,1.87463e-05
 eq_engine_feco,period_ns,0.943
 eq_engine_feco,power_mw,146.555
-eq_engine_feco,setup_slack_ns,-4.3e-05
+eq_engine_feco,setup_slack_ns,0.005452
 eq_engine_feco,synth_cells,99072
 eq_engine_feco,throughput_gbaud,1.06045
 eq_engine_feco,timed_endpoints,23676
-eq_engine_feco,wire_length_um,401071
+eq_engine_feco,wire_length_um,401058
