@@ -79,6 +79,10 @@ r52ci  CI on a clean clone     12        --           --          --        not 
 r53    ECO on the functional   12        +2.1         0           -1.2      --          0       13,223
        ECO, sign-off
 r53ci  CI on a clean clone     12        --           --          --        not run     --      --
+r54    functional ECO, sign.   12        +5.45        0           +5.3      --          0       13,206
+r54    ECO on the functional   12        +4.0         0           +1.1      --          0       13,232
+       ECO, sign-off
+r54ci  CI on a clean clone     12        --           --          --        not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -213,3 +217,10 @@ on 14 pins over 80 ps, hold at FF by 1.2 ps, the functional ECO's short
 and eight spacing items at held clock wires (twelfth-pass record).
 r53ci is ``make test TEST_LANES=2`` on a clean clone of commit 32b89be,
 alone on the machine's 15 cores: 14 of 14 steps passed in 21.7 minutes.
+r54 built the functional ECO again on r52's base with its new cells
+legalized off clock wires and a routed touch-up by Vt swaps (commit
+9eb0383), and it signed off; the ECO revision on it (commit 4e8b302) routed
+clean and its sign-off ended open on one net at 83.49 ps against 80 ps
+(thirteenth-pass record). r54ci is ``make test`` in one lane on seven
+cores of a clean clone of commit 39c7f77, beside r54's ECO stage: 14 of 14
+steps passed; its 40.4 minutes time no CI layout.

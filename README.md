@@ -93,9 +93,9 @@ base's figures come from its sign-off run (recorded in `runs/signoff.csv`)
 and the own checks on its database, those of the ECO revision from its own
 sign-off run, the own checks on its database and the ECO stage's report
 (`build/eq_engine_eco/eco.rpt`). `runs/signoff.csv` now holds the figures
-of r53's ECO revision, made on the functional ECO, in place of r47's, which
-stand at release 1.2's commit. The `scan_en` and scan shift rows give the
-ECO revision as built now (r53). Releases 1.0 and 1.1
+of r54's functional ECO and ECO revision, made on the functional ECO, in
+place of r47's, which stand at release 1.2's commit. The `scan_en` and scan
+shift rows give the ECO revision as built now (r54). Releases 1.0 and 1.1
 (runs r22 and r30) are compared with it in section "Release 1.2 against
 release 1.1" below.
 
@@ -125,8 +125,8 @@ release 1.1" below.
 | Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | 0 router markers; DRC and LVS pass |
 | Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | ECO netlist = base's final netlist (`equiv`); RTL against it passes (`rtl`) |
 | Frozen base | clock tree, pins, pin order, outline, logic, power grid | -- | 0 changes in each (`frozen`, M8 to M9); every power shape on M1 to M7 equal (`make power-frozen`, 42,482 VDD and 42,688 VSS shapes); 333 clock nets, 153 pins and 350 macro and clock cells equal (ECO stage) |
-| `scan_en` on the 4 ns test clock | slack 0 or better; 110 ps (the ECO revision: 10 ps of hold uncertainty, 80 ps) | setup +1,616.7 ps, hold +29.3 ps at SS and +5.7 ps at FF, worst slew 94.5 ps (`make scan-enable`; r47, and r52 at 37697e1 the same) | the revision as built now, on the functional ECO (r53, 3144b4b): setup +1,616.9 ps, hold +28.3 ps at SS and +5.8 ps at FF under 10 ps, worst slew 68.2 ps at SS, 5,630 endpoints (`make scan-enable-eco`, `runs/r53/scan_enable_eco.rpt`); release 1.2's revision was not timed |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains (`make scan-sim`, r47 and r52) | 8 of 8 chains in the revision as built now, and the broken and inverted chains fail it (`make scan-sim-eco`, r53, 3144b4b, `runs/r53/scan_sim_eco.txt`) |
+| `scan_en` on the 4 ns test clock | slack 0 or better; 110 ps (the ECO revision: 10 ps of hold uncertainty, 80 ps) | setup +1,616.7 ps, hold +29.3 ps at SS and +5.7 ps at FF, worst slew 94.5 ps (`make scan-enable`; r47, and r52 at 37697e1 the same) | the revision as built now, on the functional ECO (r54, 4e8b302): setup +1,612.5 ps, hold +45.5 ps at SS and +13.1 ps at FF under 10 ps, worst slew 68.7 ps at SS, 5,630 endpoints (`make scan-enable-eco`, `runs/r54/scan_enable_eco.rpt`); release 1.2's revision was not timed |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains (`make scan-sim`, r47 and r52) | 8 of 8 chains in the revision as built now, and the broken and inverted chains fail it (`make scan-sim-eco`, r54, 4e8b302, `runs/r54/scan_sim_eco.txt`) |
 | ECO changes | at most 3% of the base's instances moved | -- | 105 cells added (81 slew buffers, 24 hold buffers), 9 resized, 15 swapped in Vt, 0 removed, 43 moved: 0.04% of the base's cells (goal `moved_share` 0.00040); 298 nets given to the router (sign-off counts 299 nets rerouted) |
 
 The sign-off summaries, release runs, own checks, clock groups, `scan_en`
@@ -136,49 +136,42 @@ in `runs/table.rst` and the pass records.
 
 ## Release 1.3 status
 
-Release 1.3's functional ECO, `eq_engine_feco`, was built three times on
-r47's routed base this session (tenth-pass record). The latest, r50
-(`make feco` at commit 18ac2d2), passes every function check and misses
-three layout checks by small margins, all listed in `signoff/pending`.
-r52 rebuilt it with the same figures and signed it off again, open on the
-same items. The ECO revision made on it routes clean since commit 3144b4b,
-whose stage routes every signal net from its guide. Its sign-off in r53
-failed on max transition at SS, hold at FF by 1.2 ps, the functional ECO's
-short and eight spacing items at held clock wires, and its own clock-skew
-check misses by 0.7 ps. All of these are now listed in `signoff/pending`
-(twelfth-pass record), and a second sign-off run with them ended in
-SIGNOFF OPEN. That revision is not signed off. No clean `make
+Release 1.3's functional ECO, `eq_engine_feco`, was built again on release
+1.2's base in r54 (commit 9eb0383): its new and resized cells are legalized
+off clock wires that would cover their pins, which removes r50's short at a
+new flop, and a routed touch-up by Vt swaps follows its route (thirteenth-
+pass record). Its first sign-off run failed only on the five pending rows
+left from r50's misses, which now matched nothing. With them removed, a
+second run ended in SIGNOFF PASS, 30 checks
+(`runs/r54/signoff_feco_pass_summary.txt`). The ECO revision made on it, built in r54 at commit 4e8b302 with the same touch-up and with caps that keep its full reroute off the held clock wires' line ends, ended in SIGNOFF OPEN, 29 checks passing: its one open item is one net of the functional ECO's derotator mux at 83.49 ps against 80 ps at SS, listed in `signoff/pending` (`runs/r54/signoff_eco_summary.txt`). That revision is not signed off. No clean `make
 signoff` of the three levels has been run, and `signoff run --release` was
 not run on any level of release 1.3. Release 1.2 stays as released and
 buildable from its commit.
 
-The table gives r50's figures beside release 1.2's base, on which the
-functional ECO is made. Its sign-off run is `signoff run
-signoff/eq_engine_feco.toml --record` on r50's database
-(`runs/r50/signoff_feco_summary.txt`), the stage's figures come from its
-report (`runs/r50/feco_stage.txt`). The ECO revision's figures are r53's,
-from its first sign-off run (`runs/r53/signoff_eco_summary.txt`), its own
-checks and its lane (`runs/r53/lanes.txt`).
+The table gives r54's figures beside release 1.2's base, on which the
+functional ECO is made. The functional ECO's come from its second sign-off
+run, its stage and touch-up reports (`runs/r54/feco_stage.txt`) and its lane
+(`runs/r54/lanes.txt`). The ECO revision's come from its sign-off run, its stage and touch-up reports (`runs/r54/eco_stage.txt`), its own checks and its lane.
 
-| Figure | Specification | Release 1.2 base (r47, 5c1576b) | Functional ECO (r50, 18ac2d2) | ECO revision (r53, 3144b4b) |
+| Figure | Specification | Release 1.2 base (r47, 5c1576b) | Functional ECO (r54, 9eb0383) | ECO revision (r54, 4e8b302) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | FAIL: 26 passed; routing, lvs, slack, electrical failed (pending) | OPEN: 26 passed; routing, lvs, slack and electrical open on their pending rows, with the revision's views committed (`runs/r53/signoff_eco_open_summary.txt`); its first run, on release 1.2's views, also failed `rebuilt` |
-| Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 8 runs pass; 99.7% and 98.2%; 28 of 30, 20 of 20 | 9 runs pass, the quality run among them; 99.7% and 98.3%; 28 of 30, 20 of 20 | the same as the functional ECO's: 99.7% and 98.3%; 28 of 30, 20 of 20 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks (second run; the first failed only on r50's five pending rows, which matched nothing) | OPEN, 29 passed: electrical open on its pending row, 2 pins of one net over 80 ps (`runs/r54/signoff_eco_summary.txt`) |
+| Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 8 runs pass; 99.7% and 98.2%; 28 of 30, 20 of 20 | 12 of 12 bench items, the quality run among them; 99.7% and 98.3%; 28 of 30, 20 of 20 | 12 of 12 bench items; 99.7% and 98.3%; 28 of 30, 20 of 20 |
 | `equiv`, `rtl`, `gatesim` | proved, pass | pass | pass: the ECO netlist against the patched RTL's synthesized netlist, the patched RTL, 18 of 18 runs | pass: the ECO netlist against the functional ECO's final netlist, the patched RTL, 18 of 18 runs |
-| Frozen base | clock tree, pins, pin order, outline, power grid | -- | 0 changes but the 54 new registers on 31 leaves, the tree's only exceptions (`frozen`) | 0 changes against the functional ECO (`frozen`, 8 of 8) |
-| Moved cells | at most 3% of the base's | -- | 2 moved, 0.0019% (`moved_share`); 356 added (211 of the change, 145 repair buffers), 2 resized | 85 moved, 0.079% (`moved_share`); 214 added (162 slew, 50 hold and 2 `scan_en` buffers), 32 resized, Vt swaps among them |
-| Power at the workload, TT | at most 149.0 mW | 146.33 mW | 146.56 mW | 146.61 mW |
-| Setup at SS, WNS | slack 0 or better | +0.09 ps | -0.043 ps on the tap bank's coefficient sums (pending): the tree above the launching leaf arrives 0.1 ps later | +2.1 ps |
-| Hold, worst | slack 0 or better (5 ps uncertainty) | +4.1 ps at FF | +5.2 ps | -1.227 ps at FF under 10 ps, `sample_delay/held_x[7]` to `delayed_x[7]`, 5 endpoints (pending) |
-| Max transition | 110 ps | 0 pins over | 2 pins over, 112.7 and 111.7 ps at SS (pending) | 80 ps: 14 pins on 4 nets over, worst 83.47 ps at SS (pending) |
-| Clock skew and latency at SS (sign-off) | 40 ps, 300 ps | 37.0 ps, 273.1 ps | 37.1 ps, 273.5 ps | 38.3 ps, 275.1 ps |
-| Own checks (11) | clock skew 40 ps, insertion 300 ps, SRAM hold at FF 10 ps | 11 of 11 pass: 39.0 ps, 290.4 ps, +16.2 ps | 11 of 11 pass: 39.3 ps, 290.6 ps, +19.2 ps (`runs/r50/own_checks_feco.tsv`) | 10 of 11 pass: `clock_skew` 40.7 ps (pending), 293.8 ps, +19.5 ps (`runs/r53/own_checks_eco.tsv`) |
-| Scan shift, power grid frozen, edit check | pass, and each fault fails its check | -- | 8 of 8 chains (696 to 703 flops); every supply shape on M1 to M7 equal, moved strap fails it; the edit check fails on faults of the stage's list and of its own cone rule, so its faults cannot show (tenth-pass record, section 8) | 8 of 8 chains; every supply shape on M1 to M7 equal, moved strap fails it; the edit check is the functional ECO's alone |
+| Frozen base | clock tree, pins, pin order, outline, power grid | -- | 0 changes but the 54 new registers on 31 leaves, the tree's only exceptions (`frozen`, 8 of 8) | 0 changes against the functional ECO (`frozen`, 8 of 8); every clock and special wire equal (ECO stage) |
+| Moved cells | at most 3% of the base's | -- | 2 moved, 0.0019% (`moved_share`); 358 added (211 of the change, 147 repair buffers), 2 resized, 3 swapped in Vt by the touch-up | 84 moved, 0.078% (`moved_share`); 329 added (147 slew, 180 hold and 2 `scan_en` buffers), 17 resized, 26 swapped in Vt by the stage and 25 by the touch-up |
+| Power at the workload, TT | at most 149.0 mW | 146.33 mW | 146.55 mW | 146.60 mW |
+| Setup at SS, WNS | slack 0 or better | +0.09 ps | +5.45 ps (the stage's -0.05 ps on the tap bank's coefficient sums, mended by one Vt swap) | +4.0 ps |
+| Hold, worst | slack 0 or better (5 ps uncertainty; 10 ps in the ECO revision) | +4.1 ps at FF | +5.34 ps at FF, `sample_delay/held_x[7]` to `delayed_x[7]` | +1.1 ps at FF under 10 ps, `sample_delay/held_x[1]` to `delayed_x[1]/SI` |
+| Max transition | 110 ps (80 ps on data nets in the ECO revision) | 0 pins over | 0 pins over; worst 100.9 ps at SS | 80 ps: 2 pins of one net over, 83.49 ps at `derotator/polarization[0].symbol_imag[1]/D` and 82.74 ps at its driver `derotator/feco_145/Y`, SS (pending); 96.3 ps before the touch-up |
+| Clock skew and latency at SS (sign-off) | 40 ps, 300 ps | 37.0 ps, 273.1 ps | 37.1 ps, 273.5 ps | 37.6 ps, 274.0 ps |
+| Own checks (11) | clock skew 40 ps, insertion 300 ps, SRAM hold at FF 10 ps | 11 of 11 pass: 39.0 ps, 290.4 ps, +16.2 ps | 11 of 11 pass: 39.3 ps, 290.7 ps, +19.3 ps (`runs/r54/own_checks_feco.tsv`) | 11 of 11 pass: 39.9 ps, 291.8 ps, +18.9 ps (`runs/r54/own_checks_eco.tsv`) |
+| Scan shift, power grid frozen, edit check | pass, and each fault fails its check | -- | 8 of 8 chains, both chain faults fail it; every supply shape on M1 to M7 equal, moved strap fails it; the edit check fails on the stage's list and on the touch-up's entry for a cell of the change, so its faults cannot show (`runs/r54/feco_edits.txt`) | 8 of 8 chains, both chain faults fail it; every supply shape on M1 to M7 equal, moved strap fails it; `scan_en` hold +13.1 ps at FF under 10 ps, slew 68.7 ps; the edit check is the functional ECO's alone |
 | Static IR drop | 3% per rail | 2.21% | 2.21% | 2.21% |
-| LVS and routing | clean | clean | one short of `clknet_leaf_110_clk_regs` to a `scan_en` branch at a new flop's pin (pending) | the functional ECO's short at the same place, and 1 corner spacing on M3, 4 on M4 and 3 end-of-line keep-outs on M4 between held clock wires and signal wires (pending) |
-| Worst path through the change | met with margin, never the worst | -- | setup +102.6 ps, hold +10.8 ps at FF (`runs/r50/feco_paths.rpt`) | -- |
+| LVS and routing | clean | clean | clean | clean: 0 shorts, 0 routing rule violations |
+| Worst path through the change | met with margin, never the worst | -- | setup +103.1 ps, hold +11.0 ps at FF (`runs/r54/feco_paths.rpt`, before the touch-up) | -- |
 
-![Functional ECO r50 by unit, the 211 cells of the change in magenta and the 145 repair buffers in cyan](runs/r50/feco_units.png)
+![Functional ECO r54 by unit](runs/r54/feco_units.png)
 
 ## Release 1.2 against release 1.1
 
@@ -233,8 +226,8 @@ The ASAP7 files are used where they are installed and none are copied here.
     make test          # the test command: model, bench, coverage, mutants (also on the patched copy), reset simulation, flow to global placement, early sign-off of every level, floorplan check
     make repair        # synthesis through repair and detailed placement (database per stage in build/eq_engine)
     make gds           # on through clock tree, global and detailed routing, post-route repair, fill and the GDS
-    make feco          # the functional ECO on the routed base, into build/eq_engine_feco
-    make eco           # the ECO revision on the functional ECO, into build/eq_engine_eco
+    make feco          # the functional ECO on the routed base and its routed touch-up by Vt swaps, into build/eq_engine_feco
+    make eco           # the ECO revision on the functional ECO and its routed touch-up, into build/eq_engine_eco
     make views         # hand-off views of the base (views-eco for the ECO revision)
     make signoff       # the whole flow, both ECO stages, the three sign-off runs, the views and the project's own checks
     make signoff SIGNOFF_LANES=2   # the same, with the base's steps beside the functional ECO's and then the ECO revision's, after the GDS
@@ -261,7 +254,7 @@ Each stage restarts only when the content of its inputs changes.
 | `flow/` | synthesis settings and the OpenROAD stages |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | floorplan and scan check, own checks, scan shift and reset simulations, scan-enable timing, clock groups, IR feed points |
-| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl): the base's of release 1.2 (r46, written again with the SDC views' derates sorted, which r47 rebuilt equal), the functional ECO's of r50 and the ECO revision's of r53, made on the functional ECO (release 1.2's ECO revision's are at its commit): LEF, Liberty per corner for the functional mode and for scan shift, and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
+| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl): the base's of release 1.2 (r46, written again with the SDC views' derates sorted, which r47 rebuilt equal), the functional ECO's and the ECO revision's of r54, the latter made on the functional ECO (release 1.2's ECO revision's are at its commit): LEF, Liberty per corner for the functional mode and for scan shift, and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
 | `runs/` | run table, run records, layout pictures |
 
 ## Checks in CI
@@ -284,7 +277,10 @@ CI aims at 20 minutes and misses it. Its latest timing, r53ci, ran `make
 test TEST_LANES=2` on a clean clone of commit 32b89be, alone on the
 machine's 15 cores (not `.ci/run` with an empty HOME): 14 of 14 steps
 passed in 21.7 minutes (`runs/r53/ci.txt`). The flow's lane sets the time,
-with synthesis (ABC on one core) and global placement most of it.
+with synthesis (ABC on one core) and global placement most of it. r54ci ran
+`make test` in one lane of seven cores on a clean clone of commit 39c7f77,
+beside another run, and passed 14 of 14 steps (`runs/r54/ci.txt`); it
+times no CI layout.
 
 | Step | What it holds |
 |---|---|
@@ -314,8 +310,8 @@ the ECO of r17 that rewired two clock nets (`runs/r17/eco_stop.txt`).
 | `own-checks` | SLVT share, hold-buffer share, utilization at the start and after routing, density per region and per 10 um bin, clock skew and insertion at SS, hold at the SRAM inputs at FF under 10 ps of uncertainty, held M7 share, loop latency | 11 of 11 pass (`runs/r22/own_checks.tsv`) | 11 of 11 pass (`runs/r47/own_checks.tsv`) |
 | `own-checks-eco` | the same checks on the ECO revision's database, with its own sign-off parasitics; hold buffers of both revisions | 11 of 11 pass (`runs/r22/own_checks_eco.tsv`) | 11 of 11 pass (`runs/r47/own_checks_eco.tsv`) |
 | `scan-enable` | `scan_en` to every scan flop and clock-gate test enable on the 4 ns test clock with the 1.6 ns port budget, by standalone OpenSTA at SS and FF | pass (6,774 endpoints) | pass (5,576 endpoints; hold +5.7 ps at FF, `runs/r47/scan_enable.rpt`) |
-| `scan-enable-feco`, `scan-enable-eco` | the same on the functional ECO at the base's limits, and on the ECO revision with 10 ps of hold uncertainty and 80 ps on the `scan_en` nets; each fails on a late `scan_en`, and the ECO revision's also on a weak `scan_en` driver (about 100 ps edge) | -- | functional ECO pass (r52: 5,630 endpoints, hold +6.6 ps at FF, `runs/r52/scan_enable_feco.rpt`); ECO revision pass (r53: 5,630 endpoints, hold +5.8 ps at FF under 10 ps, slew 68.2 ps, `runs/r53/scan_enable_eco.rpt`); the late fault fails both, and the weak driver fails the ECO revision at 100.4 ps |
-| `scan-sim-feco`, `scan-sim-eco` | the scan shift simulation on the functional ECO's and the ECO revision's final netlists, through the functional ECO's chain list, each with the chain faults | -- | functional ECO 8 of 8 chains, both faults fail it (r52); ECO revision the same (r53) |
+| `scan-enable-feco`, `scan-enable-eco` | the same on the functional ECO at the base's limits, and on the ECO revision with 10 ps of hold uncertainty and 80 ps on the `scan_en` nets; each fails on a late `scan_en`, and the ECO revision's also on a weak `scan_en` driver (about 100 ps edge) | -- | functional ECO pass (r54: 5,630 endpoints, hold +6.6 ps at FF, `runs/r54/scan_enable_feco.rpt`); ECO revision pass (r54: 5,630 endpoints, hold +13.1 ps at FF under 10 ps, slew 68.7 ps, `runs/r54/scan_enable_eco.rpt`); the late fault fails both, and the weak driver fails the ECO revision at 100.6 ps |
+| `scan-sim-feco`, `scan-sim-eco` | the scan shift simulation on the functional ECO's and the ECO revision's final netlists, through the functional ECO's chain list, each with the chain faults | -- | functional ECO 8 of 8 chains, both faults fail it (r54); ECO revision the same (r54) |
 | `clock-groups` | a report, not a check: clock arrival of each clock group at SS and FF | `runs/r22/clock_groups.rpt` | `runs/r47/clock_groups.rpt` |
 | `check-halo` | no cell inside a macro halo on the legal placement (repair stage's database); fails on a cell moved into a halo (`check-halo-fault`) | pass, and its fault fails it (r30) | pass, and its fault fails it |
 | `power-frozen` | every power shape of the ECO revision on M1 to M7 equals the base's | pass (42,697 VDD and 42,903 VSS shapes) | pass (42,482 VDD and 42,688 VSS shapes), and its moved strap fails it (`runs/r47/power_frozen.txt`) |
@@ -339,41 +335,33 @@ read -1.2 ps of hold from `scan_en` at FF under 10 ps (r52,
 `runs/r52/eco_scan_enable_trial.txt`), so that revision probably misses
 hold there. The base's worst `scan_en` pin read 94.5 ps at SS
 (`sample_delay/held_gate/gate/SE`); whether that revision's slew repair,
-which lifted the case on `scan_en`, brought it under 80 ps was not read. Its power goal is met in both revisions, at 146.33 mW and
-146.35 mW (r47). Release 1.3 is not done. `signoff/pending` lists the four checks that its
-functional ECO misses in r50 and the four that its ECO revision misses in
-r53, with the ECO revision's own clock-skew check, each with its figure and
-cause (section "Release 1.3 status"), and these are left:
+which lifted the case on `scan_en`, brought it under 80 ps was not read.
+Its power goal is met in both revisions, at 146.33 mW and 146.35 mW (r47).
 
-- The functional ECO misses max transition by 2.7 ps on two pins, setup at
-  SS by 0.043 ps on a path that it does not touch, and has one short at a
-  new flop's pin, where the router put a pin-access via on a held clock
-  wire (tenth-pass record, section 6). The fixes are planned, not run: new
-  cells kept off sites under held clock wires while they are legalized,
-  and a routed touch-up by Vt swap after extraction.
-- The ECO revision made on the functional ECO is not signed off. The
-  incremental route of its stage stays at 636 markers whose cause inside
-  the router was not found, so since commit 3144b4b the stage routes every
-  signal net from its guide, which is clean. r53's sign-off of that layout
-  failed on 14 pins over 80 ps at SS (worst 83.47 ps), hold at FF by
-  1.227 ps, the functional ECO's short, and eight spacing items between
-  held clock wires and the rerouted signal wires, which the router did not
-  report. Its own clock-skew check reads 40.7 ps against 40 ps. Each has
-  a row in `signoff/pending` with its cause (twelfth-pass record). A routed
-  Vt touch-up of the four slew nets' drivers met 80 ps with no slack lost
-  in a trial (`runs/r53/eco_slew_trial.txt`), but it is not in the flow,
-  and the hold and spacing misses have no fix yet.
+Release 1.3 is not done. Its functional ECO signs off (r54). These are
+left:
+
+- The ECO revision is not signed off. One net of the functional ECO's
+  derotator mux, `derotator/feco_145/Y` to
+  `derotator/polarization[0].symbol_imag[1]/D`, reads 83.49 ps against
+  80 ps at SS (r54). The ECO stage repairs slew on placement estimates and
+  then routes every signal net again, which left that net at 96.3 ps; the
+  touch-up's SLVT twin of its driver brought it to 83.49 ps, and a larger
+  driver or a buffer needs a reroute, which the touch-up does not make.
+  It stands in `signoff/pending` with its cause. Its hold at FF is met by
+  1.1 ps under 10 ps of uncertainty, setup at SS by 4.0 ps, and its own
+  clock-skew check by 0.1 ps (39.9 ps).
 - No clean `make signoff` of the three levels on one commit has been run,
-  and `signoff run --release` was run on no level of release 1.3. r52 ran
-  the base's and the functional ECO's lanes by hand, as the Makefile's
-  steps (`runs/r52/lanes.txt`); the base signed off and the functional ECO
-  ended open on its pending rows.
-- The functional ECO's edit check (`make feco-edits`) fails on r50: the
-  stage's list repeats and misnames some edits and the check's cone rule
-  does not admit repair nets, so its faults cannot show yet (tenth-pass
-  record, section 8).
-- The functional ECO's integration tables were not generated; the
-  committed views of `eq_engine_feco` are r50's, whose sign-off failed.
+  and `signoff run --release` was run on no level of release 1.3. r54
+  built the functional ECO and the ECO revision on r52's base, whose lane
+  r52 ran and which signed off, by the Makefile's targets in lanes of
+  their own (`runs/r54/lanes.txt`).
+- The functional ECO's edit check (`make feco-edits`) fails: the stage's
+  list repeats 56 lines and names 11 edits that match no difference, and
+  the touch-up lists its Vt swap of a cell of the change as a repaired
+  cell, which the check admits only for buffers, inverters and delay
+  cells, so its faults cannot show (`runs/r54/feco_edits.txt`).
+- The functional ECO's integration tables were not generated.
 - `duplicates` lists the functional ECO stage's closing steps (database
   writes, the frozen-wiring comparison, the change figures) and its release
   of the clock gates for slew repair against the ECO revision's stage and
