@@ -10,9 +10,10 @@
 # and pin shapes, so that no wire changes and the stage's parasitics stay
 # exact: the drivers of data nets near the transition limit and cells on
 # setup paths near zero go from LVT to SLVT, and SLVT cells on hold paths
-# under the hold target go to LVT where setup keeps a guard. Every swap is
-# timed before it is kept, and one that worsens the worst transition, the
-# worst setup or the worst hold of any mode is undone
+# under the hold target go to LVT where setup keeps a guard, with each
+# such path's capturing register tried in SLVT. Every swap is timed through
+# its cell before it is kept, and the stage stops if a mode's worst setup,
+# hold or transition ends worse than it began
 
 source flow/common.tcl
 source flow/report.tcl
@@ -289,64 +290,52 @@ proc endpoint_slack {name delay} {
   return $value
 }
 
-# Setup at SS in the first mode: on the worst path under the target, LVT
-# cells whose own hold keeps a guard at FF go to SLVT, from the endpoint
-# back, until the path meets the target; then the next path, up to a cap
+# On the worst path under a target, the cells of one flavour whose opposite
+# slack keeps a guard go to the other, from the endpoint back, until the
+# path meets the target; then the next path, up to a cap. A pin with no
+# opposite path passes the guard where the kind allows it
 set path_cap 40
-set skip {}
-read_mode [lindex $modes 0]
-for {set count 0} {$count < $path_cap} {incr count} {
-  set path [worst_path max slow $setup_target $skip]
-  if {![llength $path]} {
-    break
-  }
-  lassign $path endpoint outputs
-  puts "Setup path [expr {$count + 1}] to $endpoint: [format %.2f [endpoint_slack $endpoint max]] ps, [llength $outputs] cells"
-  foreach name $outputs {
-    set pin [get_pins $name]
-    set hold [get_property $pin slack_min]
-    if {$hold ne "INF" && $hold > $setup_hold_guard} {
-      try_swap [inst_of_pin $pin] SL setup
-    }
-    if {[endpoint_slack $endpoint max] >= $setup_target} {
-      break
-    }
-  }
-  lappend skip $endpoint
-}
-
-# Hold at FF in each mode: on the worst path under the target, SLVT cells
-# whose setup keeps a guard at SS go to LVT, from the endpoint back, and
-# then the capturing register is tried in SLVT, whose hold time differs;
-# each swap is kept only where it raises hold without lowering that of the
-# paths through the cell
-foreach mode $modes {
-  read_mode $mode
+proc repair_paths {kind label delay scene target opposite guard infinite to} {
+  global path_cap
   set skip {}
   for {set count 0} {$count < $path_cap} {incr count} {
-    set path [worst_path min fast $hold_target $skip]
+    set path [worst_path $delay $scene $target $skip]
     if {![llength $path]} {
       break
     }
     lassign $path endpoint outputs
-    puts "Hold path [expr {$count + 1}] in $mode to $endpoint: [format %.2f [endpoint_slack $endpoint min]] ps, [llength $outputs] cells"
+    puts "$label path [expr {$count + 1}] to $endpoint: [format %.2f [endpoint_slack $endpoint $delay]] ps, [llength $outputs] cells"
     foreach name $outputs {
       set pin [get_pins $name]
-      set setup [get_property $pin slack_max]
-      if {$setup eq "INF" || $setup > $hold_setup_guard} {
-        try_swap [inst_of_pin $pin] L hold
+      set slack [get_property $pin $opposite]
+      if {$slack eq "INF" ? $infinite : $slack > $guard} {
+        try_swap [inst_of_pin $pin] $to $kind
       }
-      if {[endpoint_slack $endpoint min] >= $hold_target} {
+      if {[endpoint_slack $endpoint $delay] >= $target} {
         break
       }
     }
+    # A hold path's capturing register is tried in SLVT, whose hold time
+    # differs, and kept only where it raises hold without lowering that of
+    # the paths that it launches
     set capture [get_pins -quiet $endpoint]
-    if {[endpoint_slack $endpoint min] < $hold_target && [llength $capture]
+    if {$kind eq "hold" && [endpoint_slack $endpoint $delay] < $target && [llength $capture]
         && [string match SDF* [get_property [get_cells -of_objects $capture] ref_name]]} {
       try_swap [inst_of_pin $capture] SL hold
     }
     lappend skip $endpoint
   }
+}
+
+# Setup at SS in the first mode; LVT cells whose hold keeps a guard at FF
+read_mode [lindex $modes 0]
+repair_paths setup Setup max slow $setup_target slack_min $setup_hold_guard 0 SL
+
+# Hold at FF in each mode; SLVT cells whose setup keeps a guard at SS, or
+# that lie on no setup path
+foreach mode $modes {
+  read_mode $mode
+  repair_paths hold "Hold in $mode" min fast $hold_target slack_max $hold_setup_guard 1 L
 }
 read_mode [lindex $modes 0]
 
@@ -384,17 +373,20 @@ dict for {name entry} $swaps {
 }
 close $record
 
-# A stage with a list of edits gets it back with each swap as a repaired
-# cell: a cell that the stage had repaired keeps its old master and takes
-# the new one, a cell that the stage added is listed from its own master,
-# and a base cell from the master that it had
+# A stage with a list of edits gets it back with each swap in it: a cell
+# of the change takes its new master in its own entry, a cell that the
+# stage had repaired keeps its old master and takes the new one, and any
+# other cell is listed as repaired from the master that it had
 if {$edits_file ne ""} {
   set lines {}
   set repaired [dict create]
   set stream [open $edits_file]
   while {[gets $stream line] >= 0} {
     lassign [split $line \t] kind object name detail
-    if {$kind eq "repair_cell" && [dict exists $swaps $name]} {
+    if {$kind eq "cone_cell" && [dict exists $swaps $name]} {
+      set line [join [list cone_cell cell $name [lindex [dict get $swaps $name] 1]] \t]
+      dict set repaired $name 1
+    } elseif {$kind eq "repair_cell" && [dict exists $swaps $name]} {
       set old [string trim [lindex [split [string map {" -> " \x01} $detail] \x01] 0]]
       set line [join [list repair_cell cell $name "$old -> [lindex [dict get $swaps $name] 1]"] \t]
       dict set repaired $name 1

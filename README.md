@@ -357,10 +357,16 @@ left:
   r52 ran and which signed off, by the Makefile's targets in lanes of
   their own (`runs/r54/lanes.txt`).
 - The functional ECO's edit check (`make feco-edits`) fails: the stage's
-  list repeats 56 lines and names 11 edits that match no difference, and
-  the touch-up lists its Vt swap of a cell of the change as a repaired
-  cell, which the check admits only for buffers, inverters and delay
-  cells, so its faults cannot show (`runs/r54/feco_edits.txt`).
+  list repeats 56 lines and names 11 edits that match no difference, so
+  its faults cannot show (`runs/r54/feco_edits.txt`). In r54 the touch-up
+  also listed its Vt swap of a cell of the change as a repaired cell,
+  which the check admits only for buffers, inverters and delay cells;
+  `flow/touchup.tcl` now gives that swap in the cell's own entry, and a
+  scratch run of it made r54's three swaps and passed that rule
+  (`runs/r54/touchup_trials.txt`, trial 4). The change, with its setup and
+  hold rounds made one procedure and its header corrected, came after
+  r54's runs, so the next build runs both touch-ups and the ECO revision's
+  stage again.
 - The functional ECO's integration tables were not generated.
 - `duplicates` lists the functional ECO stage's closing steps (database
   writes, the frozen-wiring comparison, the change figures) and its release
