@@ -24,8 +24,18 @@ ECO_OPENROAD = taskset -c $(ROUTE_CPUS) openroad -exit -no_init -threads $(ROUTE
 $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/eco.stamp
 	BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD) -log $(ECO_BUILD)/eco.log flow/eco.tcl
 
+# Transition and hold repaired once more on the routed revision's own
+# parasitics, with only the changed cells' nets routed again
+REPAIR_TCL   = flow/routed_repair.tcl flow/routed_figures.tcl flow/post_route.tcl flow/held_wiring.tcl
+
+$(ECO_BUILD)/repaired.stamp: FORCE | $(ECO_BUILD)/routed.odb
+	$(call stamp,$(ECO_BASE) $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.spef $(REPAIR_TCL) $(FLOW_TCL) $(FLOW_SDC) $(ECO_SDC))
+
+$(ECO_BUILD)/repaired.odb: $(ECO_BUILD)/repaired.stamp
+	BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD) -log $(ECO_BUILD)/repaired.log flow/routed_repair.tcl
+
 # The routed touch-up at the revision's own limit of 80 ps on data nets
-$(eval $(call touchup_rules,$(ECO_BUILD),eco_func eco_shift,80,))
+$(eval $(call touchup_rules,$(ECO_BUILD),eco_func eco_shift,80,,repaired))
 
 # Streamed as the base is, from the ECO's own results folder. The later
 # WORK_HOME on the command line takes the place of the base's, and the

@@ -63,7 +63,7 @@ $(FECO_BUILD)/routed.odb: $(FECO_BUILD)/feco.stamp
 
 # The routed touch-up at the base's limits. Its Vt swaps join the stage's
 # list of edits
-$(eval $(call touchup_rules,$(FECO_BUILD),func shift,110,$(FECO_BUILD)/feco_edits.tsv))
+$(eval $(call touchup_rules,$(FECO_BUILD),func shift,110,$(FECO_BUILD)/feco_edits.tsv,routed))
 
 # Streamed from the results folder of the copy's synthesis, as the ECO
 # revision is from its own
