@@ -1057,9 +1057,24 @@ if {$moved_pct > $moved_cap_pct} {
 #------------------------------------------------------------------------------
 
 
+# Every signal wire by the size of its encoding, its shape count and a
+# checksum of its shapes, for the edit list. A rerouted net can come back
+# on another path with the same size and count, so the shapes count too
+proc wire_fingerprints {} {
+  set fingerprints [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      dict set fingerprints [$net getName] [list [$wire length] [$wire count] [zlib crc32 [wire_shapes $wire]]]
+    }
+  }
+  return $fingerprints
+}
+
 # Clock nets other than the new sinks' leaves are held as special wiring
 set touched [touched_nets $base_snapshot $changes]
 set signatures [wire_signatures]
+set fingerprints [wire_fingerprints]
 set rerouted [reroute_touched $touched feco 1]
 set markers  [drt::detailed_route_num_drvs]
 set left     [llength [unrouted_nets]]
@@ -1109,7 +1124,6 @@ foreach inst [dict get $changes moved] {
   }
 }
 set cone_net_names [lmap entry $edits {expr {[lindex $entry 0] in {cone_net leaf_net} ? [lindex $entry 2] : [continue]}}]
-set scan_pins [lmap entry $edits {expr {[lindex $entry 0] eq "scan_input" ? [lindex $entry 2] : [continue]}}]
 lassign $cone_snapshot cone_instances cone_nets
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -1124,15 +1138,55 @@ foreach net [$block getNets] {
     edit unlisted net $name "pins changed outside the listed edits"
   }
 }
+
+# A net given to the router that came back with its old wire is no edit
+set routed_wires [wire_fingerprints]
+set given [dict create]
 foreach name $rerouted {
-  edit rerouted net $name given
+  dict set given $name 1
+  set before [expr {[dict exists $fingerprints $name] ? [dict get $fingerprints $name] : ""}]
+  set after  [expr {[dict exists $routed_wires $name] ? [dict get $routed_wires $name] : ""}]
+  if {$before ne $after} {
+    edit rerouted net $name given
+  }
 }
-foreach name $beyond {
-  edit rerouted net $name beyond
+dict for {name fingerprint} $routed_wires {
+  if {![dict exists $given $name] && [dict exists $fingerprints $name] && [dict get $fingerprints $name] ne $fingerprint} {
+    edit rerouted net $name beyond
+  }
+}
+
+# One line for each object, as the database holds it. A scan input
+# stitched again for the second new flop of its leaf keeps the net that it
+# left first, a cone net that gained loads twice lists them all, and a cone
+# cell that the repair resized takes its new master. The scan input of a
+# new flop belongs to its cell and is not listed
+set listed [dict create]
+foreach entry $edits {
+  lassign $entry kind object name detail
+  set key [list $kind $name]
+  if {![dict exists $listed $key]} {
+    dict set listed $key [list $object $detail]
+  } elseif {[regexp {^loads added: (.*)$} $detail -> loads] && [string match "loads added: *" [lindex [dict get $listed $key] 1]]} {
+    dict set listed $key [list $object "[lindex [dict get $listed $key] 1] $loads"]
+  }
 }
 set handle [open $build/feco_edits.tsv w]
-foreach entry $edits {
-  puts $handle [join $entry \t]
+dict for {key entry} $listed {
+  lassign $key kind name
+  lassign $entry object detail
+  if {$kind eq "cone_cell"} {
+    set detail [[[$block findInst $name] getMaster] getName]
+  } elseif {$kind in {cone_pin scan_input}} {
+    set cell [file dirname $name]
+    if {$kind eq "scan_input" && $cell in $cone_cells} {
+      continue
+    }
+    set old [lindex [split [string map {" -> " \x01} $detail] \x01] 0]
+    set net [[[$block findInst $cell] findITerm [file tail $name]] getNet]
+    set detail "$old -> [$net getName]"
+  }
+  puts $handle [join [list $kind $object $name $detail] \t]
 }
 close $handle
 

@@ -7,7 +7,7 @@ FECO_CHECK_BASE := $(BUILD)/final.odb
 FECO_CHECK_ENV   = BASE_ODB=$(FECO_CHECK_BASE) FECO_ODB=$(FECO_BUILD)/final.odb EDITS=$(FECO_BUILD)/final_edits.tsv
 
 # Each fault with the one rule that it must fail
-FECO_CHECK_FAULTS = stray_edit:covered leaf_third_sink:leaf_net reverted_repair:listed
+FECO_CHECK_FAULTS = stray_edit:covered leaf_third_sink:leaf_net reverted_repair:listed buffer_off_cone:cone_cell
 
 .PHONY: feco-edits feco-edits-fault
 feco-edits: $(FECO_BUILD)/final.odb

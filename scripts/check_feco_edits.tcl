@@ -327,12 +327,18 @@ dict for {name changes} $net_changes {
   }
 }
 
-# Wires by length and shape count, as the stage counts the router's changes
+# Wires by the size of their encoding and their shape count, as the stage
+# counts the router's changes, and by their shapes where those agree. A
+# rerouted net can come back on another path with the same size and count,
+# as 29 nets of r54's functional ECO did
 set rewired [dict create]
 dict for {name entry} $feco_nets {
   set signature [lindex $entry 1]
   if {[dict exists $base_nets $name]} {
     if {[lindex [dict get $base_nets $name] 1] ne $signature} {
+      dict set rewired $name changed
+    } elseif {$signature ne "" && [wire_shapes [[$base_block findNet $name] getWire]]
+              ne [wire_shapes [[$feco_block findNet $name] getWire]]} {
       dict set rewired $name changed
     }
   } elseif {$signature ne ""} {
@@ -445,8 +451,48 @@ dict for {kind names} $edits {
 # Cone cells, nets and pins
 #------------------------------------------------------------------------------
 
+proc is_buffering {master} {
+  return [regexp {^(BUF|HB[0-9]|INV)} $master]
+}
+
+# A repair buffer on a cone net moves some of its loads onto a net of its
+# own. Such a net, listed as repaired and driven by an added buffer or
+# inverter that the repair lists, is followed back to the net at that
+# cell's input
+proc buffered_source {name} {
+  global feco_block added
+  for {set depth 0} {$depth < 32 && [is_listed repair_net $name]} {incr depth} {
+    set net [$feco_block findNet $name]
+    if {$net eq "NULL"} {
+      break
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![dict exists $added [$buffer getName]] || ![is_listed repair_cell [$buffer getName]]
+        || ![is_buffering [dict get $added [$buffer getName]]]} {
+      break
+    }
+    set inputs {}
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getNet] getName]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set name [lindex $inputs 0]
+  }
+  return $name
+}
+
 # A cone cell is added, with its detail as master, and connects only to cone
-# nets, its clock pin to a listed leaf. A register of the cone is a scan flop
+# nets, or to nets that repair buffers split off them, its clock pin to a
+# listed leaf. A register of the cone is a scan flop
 set cone_cell_faults {}
 dict for {name detail} [dict get $edits cone_cell] {
   if {[dict exists $removed $name]} {
@@ -477,7 +523,7 @@ dict for {name detail} [dict get $edits cone_cell] {
       if {![is_listed leaf_net $net_name]} {
         lappend cone_cell_faults "$name/[$mterm getName] on clock net $net_name, not a listed leaf"
       }
-    } elseif {![is_listed cone_net $net_name] && !([is_listed repair_cell $name] && [is_listed repair_net $net_name])} {
+    } elseif {![is_listed cone_net [buffered_source $net_name]]} {
       lappend cone_cell_faults "$name/[$mterm getName] on net $net_name, not a cone net"
     }
   }
@@ -513,7 +559,8 @@ result [expr {![llength $cone_net_faults]}] cone_net [dict size [dict get $edits
   "cone nets new or gaining loads only" $cone_net_faults
 
 # Each listed pin edit gives the nets as found, and moves the pin onto a
-# cone net, or an existing scan flop's SI onto a new scan flop's output
+# cone net, or an existing scan flop's SI onto a new scan flop's output,
+# either of them through repair buffers
 proc pin_edit_faults {kind} {
   global edits pin_moves base_cells feco_block added
   set faults {}
@@ -526,7 +573,7 @@ proc pin_edit_faults {kind} {
       lappend faults "$pin moved '$old' -> '$new', listed as '$detail'"
     }
     if {$kind eq "cone_pin"} {
-      if {![is_listed cone_net $new]} {
+      if {![is_listed cone_net [buffered_source $new]]} {
         lappend faults "$pin moved onto $new, not a cone net"
       }
       continue
@@ -536,7 +583,7 @@ proc pin_edit_faults {kind} {
       lappend faults "$pin is no scan input ($master)"
       continue
     }
-    set net [$feco_block findNet $new]
+    set net [$feco_block findNet [buffered_source $new]]
     set driver ""
     if {$net ne "NULL"} {
       foreach iterm [$net getITerms] {
@@ -617,10 +664,6 @@ proc cell_function {master} {
   regsub {_ASAP7_75t_[A-Z]+$} $master {} name
   regsub {x[0-9p]+f?$} $name {} name
   return $name
-}
-
-proc is_buffering {master} {
-  return [regexp {^(BUF|HB[0-9]|INV)} $master]
 }
 
 set repair_faults {}
