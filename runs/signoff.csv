@@ -20,22 +20,22 @@ eq_engine,wire_length_um,394032
 eq_engine_eco,bench_cycles,7060
 eq_engine_eco,bench_loop_latency,39
 eq_engine_eco,bench_symbols_per_beat,1
-eq_engine_eco,cell_area_um2,13231.8
+eq_engine_eco,cell_area_um2,13235.7
 eq_engine_eco,core_area_um2,27716
 eq_engine_eco,die_area_um2,28742.4
 eq_engine_eco,die_aspect,2
 eq_engine_eco,excepted_endpoints,4
 eq_engine_eco,exceptions,6
-eq_engine_eco,hold_slack_ns,0.001098
+eq_engine_eco,hold_slack_ns,0.002403
 eq_engine_eco,max_delays_ns,4.943
 eq_engine_eco,moved_share,0.000784709
 eq_engine_eco,period_ns,0.943
-eq_engine_eco,power_mw,146.595
-eq_engine_eco,setup_slack_ns,0.003997
+eq_engine_eco,power_mw,146.604
+eq_engine_eco,setup_slack_ns,0.003993
 eq_engine_eco,synth_cells,107046
 eq_engine_eco,throughput_gbaud,1.06045
 eq_engine_eco,timed_endpoints,23676
-eq_engine_eco,wire_length_um,401465
+eq_engine_eco,wire_length_um,401471
 eq_engine_feco,bench_cycles,7060
 eq_engine_feco,bench_loop_latency,39
 eq_engine_feco,bench_symbols_per_beat,1
