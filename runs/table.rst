@@ -83,6 +83,10 @@ r54    functional ECO, sign.   12        +5.45        0           +5.3      --  
 r54    ECO on the functional   12        +4.0         0           +1.1      --          0       13,232
        ECO, sign-off
 r54ci  CI on a clean clone     12        --           --          --        not run     --      --
+r55    base sign-off again     12        +0.09        0           +4.1      --          0       13,159
+r55    functional ECO, sign.   12        +5.45        0           +5.3      --          0       13,206
+r55    ECO, routed repair,     12        +4.0         0           +2.4      --          0       13,236
+       sign-off
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -224,3 +228,9 @@ clean and its sign-off ended open on one net at 83.49 ps against 80 ps
 (thirteenth-pass record). r54ci is ``make test`` in one lane on seven
 cores of a clean clone of commit 39c7f77, beside r54's ECO stage: 14 of 14
 steps passed; its 40.4 minutes time no CI layout.
+r55 signed off the base again on r52's layout (commit 0ab9df3), built the
+functional ECO again with its corrected edit list (commit f69117c), which
+gave r54's database byte for byte, and passed r54's routed ECO revision
+through the new routed repair stage (commit 19abe22). All three levels
+ended in SIGNOFF PASS, and ``signoff run --release`` passed on each at
+commit 5c04466 (fourteenth-pass record).

@@ -68,9 +68,10 @@ database (`flow/feco.tcl`). Three levels are signed off: the base
 `eq_engine`, the functional ECO `eq_engine_feco`, and the hold and
 transition ECO `eq_engine_eco`, now made on the functional ECO so that both
 delivered revisions carry the function. Its state, run by run, is in the
-tenth to twelfth pass records (`runs/tenth-pass.rst` to
-`runs/twelfth-pass.rst`) and in section "Release 1.3 status" below; no
-clean `make signoff` of all three levels has been run on one commit yet.
+tenth to fourteenth pass records (`runs/tenth-pass.rst` to
+`runs/fourteenth-pass.rst`) and in section "Release 1.3 status" below.
+Each level now signs off, but no clean `make signoff` of all three levels
+has been run on one commit yet.
 
 The RTL was frozen at commit fe3fdbf (12 phases). Release 1.0 changed it twice:
 at commit 26f25d2 for the `rtl` report of r10 (constant and duplicate
@@ -93,9 +94,9 @@ base's figures come from its sign-off run (recorded in `runs/signoff.csv`)
 and the own checks on its database, those of the ECO revision from its own
 sign-off run, the own checks on its database and the ECO stage's report
 (`build/eq_engine_eco/eco.rpt`). `runs/signoff.csv` now holds the figures
-of r54's functional ECO and ECO revision, made on the functional ECO, in
+of r55's functional ECO and ECO revision, made on the functional ECO, in
 place of r47's, which stand at release 1.2's commit. The `scan_en` and scan
-shift rows give the ECO revision as built now (r54). Releases 1.0 and 1.1
+shift rows give the ECO revision as built now (r55). Releases 1.0 and 1.1
 (runs r22 and r30) are compared with it in section "Release 1.2 against
 release 1.1" below.
 
@@ -125,8 +126,8 @@ release 1.1" below.
 | Router violations, DRC, LVS | clean | 0 router markers; DRC and LVS pass | 0 router markers; DRC and LVS pass |
 | Equivalence | proved | final = synthesized netlist; RTL against the netlist passes (`rtl`) | ECO netlist = base's final netlist (`equiv`); RTL against it passes (`rtl`) |
 | Frozen base | clock tree, pins, pin order, outline, logic, power grid | -- | 0 changes in each (`frozen`, M8 to M9); every power shape on M1 to M7 equal (`make power-frozen`, 42,482 VDD and 42,688 VSS shapes); 333 clock nets, 153 pins and 350 macro and clock cells equal (ECO stage) |
-| `scan_en` on the 4 ns test clock | slack 0 or better; 110 ps (the ECO revision: 10 ps of hold uncertainty, 80 ps) | setup +1,616.7 ps, hold +29.3 ps at SS and +5.7 ps at FF, worst slew 94.5 ps (`make scan-enable`; r47, and r52 at 37697e1 the same) | the revision as built now, on the functional ECO (r54, 4e8b302): setup +1,612.5 ps, hold +45.5 ps at SS and +13.1 ps at FF under 10 ps, worst slew 68.7 ps at SS, 5,630 endpoints (`make scan-enable-eco`, `runs/r54/scan_enable_eco.rpt`); release 1.2's revision was not timed |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains (`make scan-sim`, r47 and r52) | 8 of 8 chains in the revision as built now, and the broken and inverted chains fail it (`make scan-sim-eco`, r54, 4e8b302, `runs/r54/scan_sim_eco.txt`) |
+| `scan_en` on the 4 ns test clock | slack 0 or better; 110 ps (the ECO revision: 10 ps of hold uncertainty, 80 ps) | setup +1,616.7 ps, hold +29.3 ps at SS and +5.7 ps at FF, worst slew 94.5 ps (`make scan-enable`; r47, and r52 at 37697e1 the same) | the revision as built now, on the functional ECO (r55, 5c04466): setup +1,612.6 ps, hold +45.5 ps at SS and +13.1 ps at FF under 10 ps, worst slew 68.7 ps at SS, 5,630 endpoints (`make scan-enable-eco`, `runs/r55/scan_enable_eco.rpt`); release 1.2's revision was not timed |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains (`make scan-sim`, r47 and r52) | 8 of 8 chains in the revision as built now, and the broken and inverted chains fail it (`make scan-sim-eco`, r55, 19abe22, `runs/r55/scan_sim_eco.txt`) |
 | ECO changes | at most 3% of the base's instances moved | -- | 105 cells added (81 slew buffers, 24 hold buffers), 9 resized, 15 swapped in Vt, 0 removed, 43 moved: 0.04% of the base's cells (goal `moved_share` 0.00040); 298 nets given to the router (sign-off counts 299 nets rerouted) |
 
 The sign-off summaries, release runs, own checks, clock groups, `scan_en`
@@ -136,42 +137,55 @@ in `runs/table.rst` and the pass records.
 
 ## Release 1.3 status
 
-Release 1.3's functional ECO, `eq_engine_feco`, was built again on release
-1.2's base in r54 (commit 9eb0383): its new and resized cells are legalized
-off clock wires that would cover their pins, which removes r50's short at a
-new flop, and a routed touch-up by Vt swaps follows its route (thirteenth-
-pass record). Its first sign-off run failed only on the five pending rows
-left from r50's misses, which now matched nothing. With them removed, a
-second run ended in SIGNOFF PASS, 30 checks
-(`runs/r54/signoff_feco_pass_summary.txt`). The ECO revision made on it, built in r54 at commit 4e8b302 with the same touch-up and with caps that keep its full reroute off the held clock wires' line ends, ended in SIGNOFF OPEN, 29 checks passing: its one open item is one net of the functional ECO's derotator mux at 83.49 ps against 80 ps at SS, listed in `signoff/pending` (`runs/r54/signoff_eco_summary.txt`). That revision is not signed off. No clean `make
-signoff` of the three levels has been run, and `signoff run --release` was
-not run on any level of release 1.3. Release 1.2 stays as released and
-buildable from its commit.
+Each of release 1.3's three levels signs off on its own build (fourteenth-
+pass record). The base is release 1.2's layout, rebuilt in r52, and its
+sign-off passed again in r55 (commit 0ab9df3). The functional ECO,
+`eq_engine_feco`, legalizes its new and resized cells off clock wires and
+ends in a routed touch-up by Vt swaps (thirteenth-pass record). It was
+built again in r55 with its corrected edit list (commit f69117c) and wrote
+the same database as r54 byte for byte. Its sign-off ended in SIGNOFF PASS
+with 30 checks, and its edit check now passes (`runs/r55/feco_edits.txt`).
+The ECO revision, `eq_engine_eco`, is made on the functional ECO. It now
+passes through a routed repair stage (`flow/routed_repair.tcl`), which
+repairs transition and hold on the revision's own extraction and routes
+only the nets that it changed again. In r55 that stage took the last data
+net over 80 ps, r54's open item, from 96.3 to 77.6 ps, and the revision's
+sign-off ended in SIGNOFF PASS with 30 checks
+(`runs/r55/signoff_eco_summary.txt`). `signoff run --release` passed on
+the base (30 checks), on the ECO revision (31 checks) and on the
+functional ECO (31 checks), all at commit 5c04466
+(`runs/r55/signoff_*_release.txt`).
 
-The table gives r54's figures beside release 1.2's base, on which the
-functional ECO is made. The functional ECO's come from its second sign-off
-run, its stage and touch-up reports (`runs/r54/feco_stage.txt`) and its lane
-(`runs/r54/lanes.txt`). The ECO revision's come from its sign-off run, its stage and touch-up reports (`runs/r54/eco_stage.txt`), its own checks and its lane.
+Release 1.3 is not released. The levels were built by the Makefile's
+targets in lanes of their own across r52, r54 and r55 in one build folder
+(`runs/r55/lanes.txt`), not by one clean `make signoff` on one commit and
+an empty build folder. Release 1.2 stays as released and buildable from
+its commit.
 
-| Figure | Specification | Release 1.2 base (r47, 5c1576b) | Functional ECO (r54, 9eb0383) | ECO revision (r54, 4e8b302) |
+The table gives r55's figures beside release 1.2's base, on which the
+functional ECO is made. They come from each level's sign-off run, its
+stage and touch-up reports (`runs/r55/feco_stage.txt`,
+`runs/r55/eco_repair.txt`), its own checks and its lane.
+
+| Figure | Specification | Release 1.2 base (r47, 5c1576b; r55 at 0ab9df3 the same) | Functional ECO (r55, f69117c; layout of r54) | ECO revision (r55, 19abe22; sign-off at e6ef2e4) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks (second run; the first failed only on r50's five pending rows, which matched nothing) | OPEN, 29 passed: electrical open on its pending row, 2 pins of one net over 80 ps (`runs/r54/signoff_eco_summary.txt`) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 30 checks (r55) | PASS, 30 checks; `--release` PASS, 31 checks | PASS, 30 checks (`runs/r55/signoff_eco_summary.txt`); `--release` PASS, 31 checks |
 | Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 8 runs pass; 99.7% and 98.2%; 28 of 30, 20 of 20 | 12 of 12 bench items, the quality run among them; 99.7% and 98.3%; 28 of 30, 20 of 20 | 12 of 12 bench items; 99.7% and 98.3%; 28 of 30, 20 of 20 |
 | `equiv`, `rtl`, `gatesim` | proved, pass | pass | pass: the ECO netlist against the patched RTL's synthesized netlist, the patched RTL, 18 of 18 runs | pass: the ECO netlist against the functional ECO's final netlist, the patched RTL, 18 of 18 runs |
-| Frozen base | clock tree, pins, pin order, outline, power grid | -- | 0 changes but the 54 new registers on 31 leaves, the tree's only exceptions (`frozen`, 8 of 8) | 0 changes against the functional ECO (`frozen`, 8 of 8); every clock and special wire equal (ECO stage) |
-| Moved cells | at most 3% of the base's | -- | 2 moved, 0.0019% (`moved_share`); 358 added (211 of the change, 147 repair buffers), 2 resized, 3 swapped in Vt by the touch-up | 84 moved, 0.078% (`moved_share`); 329 added (147 slew, 180 hold and 2 `scan_en` buffers), 17 resized, 26 swapped in Vt by the stage and 25 by the touch-up |
+| Frozen base | clock tree, pins, pin order, outline, power grid | -- | 0 changes but the 54 new registers on 31 leaves, the tree's only exceptions (`frozen`, 8 of 8) | 0 changes against the functional ECO (`frozen`, 8 of 8); every clock and special wire equal (ECO and repair stages) |
+| Moved cells | at most 3% of the base's | -- | 2 moved, 0.0019% (`moved_share`); 358 added (211 of the change, 147 repair buffers), 2 resized, 3 swapped in Vt by the touch-up | 84 moved, 0.078% (`moved_share`); 379 added (177 slew, 200 hold and 2 `scan_en` buffers), 18 resized, 26 swapped in Vt by the ECO stage and 9 by the touch-up |
 | Power at the workload, TT | at most 149.0 mW | 146.33 mW | 146.55 mW | 146.60 mW |
-| Setup at SS, WNS | slack 0 or better | +0.09 ps | +5.45 ps (the stage's -0.05 ps on the tap bank's coefficient sums, mended by one Vt swap) | +4.0 ps |
-| Hold, worst | slack 0 or better (5 ps uncertainty; 10 ps in the ECO revision) | +4.1 ps at FF | +5.34 ps at FF, `sample_delay/held_x[7]` to `delayed_x[7]` | +1.1 ps at FF under 10 ps, `sample_delay/held_x[1]` to `delayed_x[1]/SI` |
-| Max transition | 110 ps (80 ps on data nets in the ECO revision) | 0 pins over | 0 pins over; worst 100.9 ps at SS | 80 ps: 2 pins of one net over, 83.49 ps at `derotator/polarization[0].symbol_imag[1]/D` and 82.74 ps at its driver `derotator/feco_145/Y`, SS (pending); 96.3 ps before the touch-up |
+| Setup at SS, WNS | slack 0 or better | +0.09 ps | +5.45 ps, on the tap bank's coefficient sums | +4.0 ps, on the same path |
+| Hold, worst | slack 0 or better (5 ps uncertainty; 10 ps in the ECO revision) | +4.1 ps at FF | +5.34 ps at FF, `sample_delay/held_x[7]` to `delayed_x[7]` | +2.4 ps at FF under 10 ps, `sample_delay/held_x[2]` to `delayed_x[2]` |
+| Max transition | 110 ps (80 ps on data nets in the ECO revision) | 0 pins over | 0 pins over; worst 100.9 ps at SS | 0 pins over 80 ps; worst 77.2 ps at SS, at `sample_delay/sample_line[0].delay/read_data[3]/D` |
 | Clock skew and latency at SS (sign-off) | 40 ps, 300 ps | 37.0 ps, 273.1 ps | 37.1 ps, 273.5 ps | 37.6 ps, 274.0 ps |
-| Own checks (11) | clock skew 40 ps, insertion 300 ps, SRAM hold at FF 10 ps | 11 of 11 pass: 39.0 ps, 290.4 ps, +16.2 ps | 11 of 11 pass: 39.3 ps, 290.7 ps, +19.3 ps (`runs/r54/own_checks_feco.tsv`) | 11 of 11 pass: 39.9 ps, 291.8 ps, +18.9 ps (`runs/r54/own_checks_eco.tsv`) |
-| Scan shift, power grid frozen, edit check | pass, and each fault fails its check | -- | 8 of 8 chains, both chain faults fail it; every supply shape on M1 to M7 equal, moved strap fails it; the edit check fails on the stage's list and on the touch-up's entry for a cell of the change, so its faults cannot show (`runs/r54/feco_edits.txt`) | 8 of 8 chains, both chain faults fail it; every supply shape on M1 to M7 equal, moved strap fails it; `scan_en` hold +13.1 ps at FF under 10 ps, slew 68.7 ps; the edit check is the functional ECO's alone |
+| Own checks (11) | clock skew 40 ps, insertion 300 ps, SRAM hold at FF 10 ps | 11 of 11 pass: 39.0 ps, 290.4 ps, +16.2 ps | 11 of 11 pass: 39.3 ps, 290.7 ps, +19.3 ps (`runs/r55/own_checks_feco.tsv`) | 11 of 11 pass: 39.9 ps, 291.8 ps, +18.9 ps; hold buffers 0.64% (`runs/r55/own_checks_eco.tsv`) |
+| Scan shift, power grid frozen, edit check | pass, and each fault fails its check | -- | 8 of 8 chains, both chain faults fail it; every supply shape on M1 to M7 equal, moved strap fails it; the edit check passes its 14 rules and each of its four faults fails its own rule alone (`runs/r55/feco_edits.txt`) | 8 of 8 chains, both chain faults fail it (`runs/r55/scan_sim_eco.txt`); every supply shape on M1 to M7 equal, moved strap fails it; `scan_en` hold +13.1 ps at FF under 10 ps, slew 68.7 ps; the edit check is the functional ECO's alone |
 | Static IR drop | 3% per rail | 2.21% | 2.21% | 2.21% |
 | LVS and routing | clean | clean | clean | clean: 0 shorts, 0 routing rule violations |
 | Worst path through the change | met with margin, never the worst | -- | setup +103.1 ps, hold +11.0 ps at FF (`runs/r54/feco_paths.rpt`, before the touch-up) | -- |
 
-![Functional ECO r54 by unit](runs/r54/feco_units.png)
+![ECO revision r55 by unit](runs/r55/eco_units.png)
 
 ## Release 1.2 against release 1.1
 
@@ -227,7 +241,7 @@ The ASAP7 files are used where they are installed and none are copied here.
     make repair        # synthesis through repair and detailed placement (database per stage in build/eq_engine)
     make gds           # on through clock tree, global and detailed routing, post-route repair, fill and the GDS
     make feco          # the functional ECO on the routed base and its routed touch-up by Vt swaps, into build/eq_engine_feco
-    make eco           # the ECO revision on the functional ECO and its routed touch-up, into build/eq_engine_eco
+    make eco           # the ECO revision on the functional ECO, its routed repair and touch-up, into build/eq_engine_eco
     make views         # hand-off views of the base (views-eco for the ECO revision)
     make signoff       # the whole flow, both ECO stages, the three sign-off runs, the views and the project's own checks
     make signoff SIGNOFF_LANES=2   # the same, with the base's steps beside the functional ECO's and then the ECO revision's, after the GDS
@@ -252,9 +266,9 @@ Each stage restarts only when the content of its inputs changes.
 | `tb/`, `tests/cases/` | self-checking bench and its generated cases |
 | `constraints/` | SDC of the `func` and `shift` modes, of the ECO revision, and of the scan-enable check |
 | `flow/` | synthesis settings and the OpenROAD stages |
-| `signoff/` | sign-off configurations, locked limits, pending items |
+| `signoff/` | sign-off configurations, locked limits, and `pending` for open items (none at r55) |
 | `scripts/` | floorplan and scan check, own checks, scan shift and reset simulations, scan-enable timing, clock groups, IR feed points |
-| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl): the base's of release 1.2 (r46, written again with the SDC views' derates sorted, which r47 rebuilt equal), the functional ECO's and the ECO revision's of r54, the latter made on the functional ECO (release 1.2's ECO revision's are at its commit): LEF, Liberty per corner for the functional mode and for scan shift, and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
+| `views/` | hand-off views written by `make views` and `make views-eco` (flow/views.tcl): the base's of release 1.2 (r46, written again with the SDC views' derates sorted, which r47 rebuilt equal), the functional ECO's and the ECO revision's of r55, the latter made on the functional ECO (release 1.2's ECO revision's are at its commit): LEF, Liberty per corner for the functional mode and for scan shift, and SDC per mode, which each revision's sign-off run holds to the build (`rebuilt`), and the checksums of the GDS, DEF, SPEF, netlist and database, which `make` rebuilds and which are not committed |
 | `runs/` | run table, run records, layout pictures |
 
 ## Checks in CI
@@ -280,7 +294,8 @@ passed in 21.7 minutes (`runs/r53/ci.txt`). The flow's lane sets the time,
 with synthesis (ABC on one core) and global placement most of it. r54ci ran
 `make test` in one lane of seven cores on a clean clone of commit 39c7f77,
 beside another run, and passed 14 of 14 steps (`runs/r54/ci.txt`); it
-times no CI layout.
+times no CI layout. CI's own run on commit 0ab9df3 passed in 23.2 minutes
+(1,390 s).
 
 | Step | What it holds |
 |---|---|
@@ -338,44 +353,38 @@ hold there. The base's worst `scan_en` pin read 94.5 ps at SS
 which lifted the case on `scan_en`, brought it under 80 ps was not read.
 Its power goal is met in both revisions, at 146.33 mW and 146.35 mW (r47).
 
-Release 1.3 is not done. Its functional ECO signs off (r54). These are
+Release 1.3 is not released. Each level signs off (r55), and these are
 left:
 
-- The ECO revision is not signed off. One net of the functional ECO's
-  derotator mux, `derotator/feco_145/Y` to
-  `derotator/polarization[0].symbol_imag[1]/D`, reads 83.49 ps against
-  80 ps at SS (r54). The ECO stage repairs slew on placement estimates and
-  then routes every signal net again, which left that net at 96.3 ps; the
-  touch-up's SLVT twin of its driver brought it to 83.49 ps, and a larger
-  driver or a buffer needs a reroute, which the touch-up does not make.
-  It stands in `signoff/pending` with its cause. Its hold at FF is met by
-  1.1 ps under 10 ps of uncertainty, setup at SS by 4.0 ps, and its own
-  clock-skew check by 0.1 ps (39.9 ps).
-- No clean `make signoff` of the three levels on one commit has been run,
-  and `signoff run --release` was run on no level of release 1.3. r54
-  built the functional ECO and the ECO revision on r52's base, whose lane
-  r52 ran and which signed off, by the Makefile's targets in lanes of
-  their own (`runs/r54/lanes.txt`).
-- The functional ECO's edit check (`make feco-edits`) fails: the stage's
-  list repeats 56 lines and names 11 edits that match no difference, so
-  its faults cannot show (`runs/r54/feco_edits.txt`). In r54 the touch-up
-  also listed its Vt swap of a cell of the change as a repaired cell,
-  which the check admits only for buffers, inverters and delay cells;
-  `flow/touchup.tcl` now gives that swap in the cell's own entry, and a
-  scratch run of it made r54's three swaps and passed that rule
-  (`runs/r54/touchup_trials.txt`, trial 4). The change, with its setup and
-  hold rounds made one procedure and its header corrected, came after
-  r54's runs, so the next build runs both touch-ups and the ECO revision's
-  stage again.
+- No clean `make signoff` of the three levels on one commit and an empty
+  build folder has been run. r55 built the functional ECO's touch-up and
+  stage again and the ECO revision's routed repair and touch-up, on r52's
+  base and r54's routed revision, by the Makefile's targets in lanes of
+  their own (`runs/r55/lanes.txt`). The ECO revision's stage itself was
+  last run in r54 (commit 4e8b302), and its inputs have not changed since.
+- Margins are thin. Hold at FF in the ECO revision is met by 2.4 ps under
+  10 ps, and its own clock-skew check by 0.1 ps (39.9 ps). Setup at SS in
+  the base is met by 0.09 ps.
+- The stages and the touch-up compare wires before and after a route by
+  their encoding size and shape count (`wire_signatures` in
+  `flow/post_route.tcl`). Ten nets of r54's functional ECO came back on
+  other paths with the same pair, so the "changed beyond" counts of the
+  stages' reports, and the touch-up's check that no wire changed, can
+  miss a changed wire. The functional ECO's edit list and its check now
+  compare shapes. `flow/post_route.tcl` is an input of the base's closure
+  stage and stays as signed off.
+- In r55 the ECO revision's lane began to build the functional ECO's stage
+  a second time, beside that stage's own run, and was stopped. The first
+  run wrote the same database as r54, but its log was overwritten
+  (`runs/r55/lanes.txt`).
 - The functional ECO's integration tables were not generated.
-- `duplicates` lists the functional ECO stage's closing steps (database
-  writes, the frozen-wiring comparison, the change figures) and its release
-  of the clock gates for slew repair against the ECO revision's stage and
-  the finishing stage, and the edit check's wire-shape reader against
-  `flow/post_route.tcl`. They are kept apart because `flow/post_route.tcl`
-  is an input of the base's closure stage, whose scripts stay as signed
-  off; moving the two stages' shared steps into `flow/held_wiring.tcl` is
-  left for their next run.
+- `duplicates` lists the closing steps of the routed repair stage
+  (database write, frozen-wiring comparison, extraction) against those of
+  the ECO revision's stage, the functional ECO stage's against both and
+  against the finishing stage, and the edit check's wire-shape reader
+  against `flow/post_route.tcl`. They are kept apart because the built
+  stages' scripts are inputs of their databases, and a change would build
+  them again.
 
 What is thin or left undone in release 1.2:
 
