@@ -430,7 +430,9 @@ should also know:
 - The databases that OpenROAD writes from global routing on differ in
   their bytes from run to run, while the guides, DEF, netlists and
   extracted parasitics written from them are equal. The GDS carries its
-  stream date. Their recorded checksums are therefore those of r46.
+  stream date. Their recorded checksums are therefore those of r46. In
+  r55 the functional ECO's stage and touch-up, run again, wrote the same
+  `routed.odb` and `final.odb` as r54 byte for byte (`runs/r55/feco_stage.txt`).
 - Two source pairs repeat each other by design (the two SRAM wrappers and
   the two SRAM models, one per macro). In `flow/post_route.tcl` the
   wire-shape reader of the frozen-wiring check and that of the held clock
