@@ -87,6 +87,7 @@ r55    base sign-off again     12        +0.09        0           +4.1      --  
 r55    functional ECO, sign.   12        +5.45        0           +5.3      --          0       13,206
 r55    ECO, routed repair,     12        +4.0         0           +2.4      --          0       13,236
        sign-off
+r55ci  CI on a clean clone     12        --           --          --        not run     --      --
 =====  ======================  ========  ===========  ==========  ========  ==========  ======  ===========
 
 Records: r01 and r02 in the synthesis and sizing record, r03 and r04 in the
@@ -233,4 +234,6 @@ functional ECO again with its corrected edit list (commit f69117c), which
 gave r54's database byte for byte, and passed r54's routed ECO revision
 through the new routed repair stage (commit 19abe22). All three levels
 ended in SIGNOFF PASS, and ``signoff run --release`` passed on each at
-commit 5c04466 (fourteenth-pass record).
+commit 5c04466 (fourteenth-pass record). r55ci is ``make test TEST_LANES=2`` on a clean
+clone of commit 9ca3c84, alone on the machine's 15 cores: 14 of 14 steps
+passed in 22.3 minutes.

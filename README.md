@@ -295,7 +295,9 @@ with synthesis (ABC on one core) and global placement most of it. r54ci ran
 `make test` in one lane of seven cores on a clean clone of commit 39c7f77,
 beside another run, and passed 14 of 14 steps (`runs/r54/ci.txt`); it
 times no CI layout. CI's own run on commit 0ab9df3 passed in 23.2 minutes
-(1,390 s).
+(1,390 s). r55ci, `make test TEST_LANES=2` on a clean clone of commit
+9ca3c84 alone on the machine, passed 14 of 14 steps in 22.3 minutes
+(`runs/r55/ci.txt`), over the 20-minute aim.
 
 | Step | What it holds |
 |---|---|
