@@ -287,17 +287,8 @@ r24's) until detailed placement moves them out, so the rule that no cell
 lies inside a halo is held on the legal placement by `check-halo` in `make
 signoff`, which fails on a cell moved into a halo (`check-halo-fault`).
 
-CI aims at 20 minutes and misses it. Its latest timing, r53ci, ran `make
-test TEST_LANES=2` on a clean clone of commit 32b89be, alone on the
-machine's 15 cores (not `.ci/run` with an empty HOME): 14 of 14 steps
-passed in 21.7 minutes (`runs/r53/ci.txt`). The flow's lane sets the time,
-with synthesis (ABC on one core) and global placement most of it. r54ci ran
-`make test` in one lane of seven cores on a clean clone of commit 39c7f77,
-beside another run, and passed 14 of 14 steps (`runs/r54/ci.txt`); it
-times no CI layout. CI's own run on commit 0ab9df3 passed in 23.2 minutes
-(1,390 s). r55ci, `make test TEST_LANES=2` on a clean clone of commit
-9ca3c84 alone on the machine, passed 14 of 14 steps in 22.3 minutes
-(`runs/r55/ci.txt`), over the 20-minute aim.
+CI's latest run, `.ci/run` (its installs, then `make test`) on commit
+3d907e4, passed in 22.9 minutes (1,376 s), over CI's aim of 20 minutes.
 
 | Step | What it holds |
 |---|---|
